@@ -1,0 +1,72 @@
+.. ============================================================================
+.. design_review.rst  Findings of the architecture review
+.. ============================================================================
+
+===========================
+Driftwood-DFU Design Review
+===========================
+
+
+1 Method
+========
+
+The architecture plan was reviewed against the requirements before any design
+work, by reviewers who had no part in the plan and worked concrete cases
+through it step by step. Only faults shown by a failing case were reported,
+and the plan was corrected for each. Later changes to the architecture get the
+same review.
+
+
+2 Findings
+==========
+
+The findings are listed below with the failing case, the severity, the fix now
+in the specification and the test or run that covers each one.
+
+======  ===================================  ========  ===================================  ==============================
+ID      Failing case                         Severity  Fix                                  Covered by
+======  ===================================  ========  ===================================  ==============================
+DR-1    The grant is chosen in cycle g from  Serious   ``gnt_*`` is registered and high in  Bench assertion on every
+        the ready flops, so a combinational            g + 1, and the result write follows  multiply, and the figure
+        report needs 379 ps against the                it by L - 1 cycles. The latency      ``grant_to_writeback_cycles``
+        358 ps left by the 720 ps output               figure counts from g                 of ``+test=workload``
+        budget
+DR-2    A load and an issue accepted in the  Serious   The reset takes effect at the first  ``+test=core_reset``, with a
+        first cycle of ``rst_n`` complete              edge that samples ``rst_n`` low.     load and an issue in the first
+        at the edge that resets the queue              The load write register is not       cycle of the reset and in the
+        and the load register, so the load             reset, so that load is written in    first cycle after it
+        is lost                                        the next cycle. The issue is
+                                                       dropped, and both readies are low
+                                                       from the next cycle
+DR-3    A 2-cycle ``rst_n`` between two      Serious   A ``clk``-side link flop, cleared    ``+test=core_reset``, with
+        ``hclk`` edges repeats a pending               by ``rst_n`` and set once the        ``rst_n`` pulses of 1, 2 and 4
+        AHB write with OKAY, and a 4-cycle             request is seen low. A request seen  cycles at several phases
+        one answers ERROR for a write that             while it is clear is answered        during a pending write
+        took effect                                    ERROR and not performed
+DR-4    A one-cycle ``hresetn`` while the    Serious   The acknowledge synchronizer is not  ``+test=fabric_reset``, with a
+        acknowledge is high lets the next              reset, and a new request is raised   one-cycle ``hresetn`` while
+        read complete on the old                       only after the acknowledge has been  the acknowledge is high and a
+        acknowledge with old data                      seen low                             read in the first cycle after
+DR-5    The IR drop was judged at the        Serious   The limit is taken at SS, and the    The ``signoff`` ir check at SS
+        typical corner. At SS a grid that              grid is sized for 18.9 mV with       in every full run
+        reads 2.5% at typical reads about              2 mW per macro
+        3.1%
+DR-6    Registering read data in each bank   Minor     Channels hold buffers only. One      ``+test=random``, which checks
+        channel pushes the bank select into            bank-select mux and one register     ``st_*`` exactly two cycles
+        cycle 2, so the store data or the              per copy, with a copy of the         after the store's grant
+        whole pipeline slips a cycle                   operand A register near the north
+                                                       pins
+DR-7    The rule that a coefficient above    Minor     Rule removed. The 24 redundant       ``+test=special``, with each
+        10^34 - 1 is zero cannot fire in               declets decode by the IEEE 754       redundant declet in both
+        DPD, so its logic would be dead and            table                                operands
+        its branch uncoverable
+DR-8    The wakeup budget was given as       Minor     Budget restated. The ready flops     Placed timing of the ``wk_*``
+        358 ps. Setup, clock derate and the            sit with the comparators at the      paths at SS, and the trace
+        30 ps port register offset leave               west edge, or ``wk_tag`` is          comparison if the match is
+        about 285 ps, which a distant ready            registered and the match folded      moved
+        flop misses (312 ps)                           into the next cycle's eligibility
+DR-9    Setting G after the first verified   Minor     G is fixed from the first synthesis  The trace comparison of every
+        RTL is recorded moves every result             before the first verified RTL and    later RTL and netlist against
+        by a cycle per pass, so no later               its traces are recorded              that reference
+        trace can match it
+======  ===================================  ========  ===================================  ==============================

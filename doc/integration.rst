@@ -1,0 +1,138 @@
+.. ============================================================================
+.. integration.rst  Driftwood-DFU notes for chip integration
+.. ============================================================================
+
+===============================
+Driftwood-DFU Integration Notes
+===============================
+
+
+1 Block
+=======
+
+``dfu`` is delivered as one flat hard block in ASAP7, one for each of the eight
+cores on the die. It contains its 16 register file macros, its clock trees and
+its power grid. Two revisions are delivered, the base and the ECO revision,
+which differ only in the rounding of codes 5 and 6. The ECO moves no macro, pin
+or clock tree, so both revisions share one outline, one LEF and one pin order.
+The outline, the pins per edge and the grid are derived in the Driftwood-DFU
+Specification, section 5. The ports, cycle relations and registers are
+specified in the Driftwood-DFU Interface.
+
+
+2 Hand-off Views
+================
+
+``make views`` builds the routed block of each revision and writes the views
+below into ``build/views/base/`` and ``build/views/eco/``. Every view is
+rebuilt from the repository and the installed tools, and none is committed.
+
+==========  =================================================================
+View        Content
+==========  =================================================================
+GDS         Layout of the block. The register file macro is referenced by
+            name, since the kit gives it no layout
+LEF         Abstract with the outline, every pin in its placed order, the
+            routing obstructions and the M7 supply pins
+Liberty     Timing model of the routed block at SS, TT and FF, with its
+            parasitics and clock insertion
+Netlist     Final Verilog netlist with the scan chains stitched
+SPEF        Parasitics of the routed block for each extraction corner
+SDC         ``dfu_func.sdc`` and ``dfu_shift.sdc``, one for each mode
+==========  =================================================================
+
+The register file macro has a typical view only, so its arcs carry a 10%
+derate. Figures in the Liberty model that rest on that view are estimates.
+
+
+3 Pin Order
+===========
+
+The flow places the pins and writes their order into the LEF, which is the
+reference for chip routing. West and east pins are on M4, north and south pins
+on M5. The groups lie along each edge as listed below.
+
+=====  ======================================================================
+Edge   Groups in order
+=====  ======================================================================
+West   Between the two macro rows from north to south, grant, ``iss_ready``
+       and the issue fields, ``clk`` and ``rst_n`` at the middle of the edge,
+       the source fields, then the wakeup
+North  Load return over the west half of the copy A row, store data over its
+       east half, and the result east of the row
+South  AHB-Lite east of the copy B row, with ``hclk`` and ``hresetn`` in the
+       middle of the group
+East   ``scan_in`` and ``scan_out`` of chains 0 to 6 at the middle of seven
+       bands from south to north, chain 7 at the south-east corner, and
+       ``scan_en`` and ``scan_mode`` near the middle
+=====  ======================================================================
+
+
+4 Clocks and Resets
+===================
+
+``clk`` (1111 ps) enters at the middle of the west edge and ``hclk``
+(3333 ps) on the south edge. They are asynchronous to each other, and the block
+needs no phase relation between them. The port budgets of the Driftwood-DFU
+Interface, section 1 count from the mean clock arrival at the block's
+registers, which is about 300 ps after the clock pin at SS. The chip's clock
+tree is balanced to that arrival, as the Liberty model gives it.
+
+``rst_n`` is synchronous to ``clk`` and ``hresetn`` to ``hclk``, both active
+low. Each must come from a reset synchronizer in its own clock domain, and each
+may be asserted alone. ``rst_n`` must be low for at least two ``clk`` cycles at
+power-up. What a reset of one domain does at the ports is specified in the
+Driftwood-DFU Interface, section 3.
+
+
+5 Scan
+======
+
+The block has eight scan chains, from ``scan_in[k]`` to ``scan_out[k]``.
+Chains 0 to 6 are on ``clk`` and chain 7 is on ``hclk``, and no chain crosses
+between them. Shift runs both clocks at 10 ns with ``scan_en`` and
+``scan_mode`` at 1. ``scan_mode`` holds the macro write enables off and opens
+the clock gates, and it must be 0 in operation. The chains are stitched after
+placement, so their lengths are those of the delivered netlist. Every scan
+flop has an inverted output, so a chain of odd length delivers the inverse of
+the data shifted in. Capture uses the functional paths, which are timed in
+func.
+
+
+6 Power
+=======
+
+The supplies are ``VDD`` and ``VSS``, at 0.63 V at the SS corner. The block
+supply pins are the M7 straps, which the chip grid must contact across the
+whole block. The block's own share of the IR-drop limit is 3% of the supply
+(18.9 mV at SS), from its M7 pins to every cell and macro pin, with each macro
+taken at 2 mW. The drop from the chip supply to those pins is outside that
+share and belongs to the chip's own budget. The power at the workload's
+activity is recorded with the sign-off runs in ``runs/``.
+
+
+7 Issue Timing
+==============
+
+The core's issue logic times dependent issue to the fixed grant to write-back
+latency L = 13 + P, which is 17 cycles at G = 3 and never changes for a
+netlist or ECO of the same G. The table gives the cycles that follow a grant
+in cycle g, from the rules of the Driftwood-DFU Interface, section 2.1.
+
+==================================================  ===========  =========
+Event                                               Cycle        At G = 3
+==================================================  ===========  =========
+``gnt_valid`` with ``gnt_op`` and ``gnt_dst``       g + 1        g + 1
+``st_*`` of a store                                 g + 2        g + 2
+Earliest grant of the next multiply                 g + P        g + 4
+Result write and ``res_*``                          g + L        g + 17
+Earliest wakeup for the result register             g + L        g + 17
+Earliest grant of an operation that reads it        g + L + 1    g + 18
+==================================================  ===========  =========
+
+The core can therefore send the wakeup of a multiply's destination exactly
+L - 1 cycles after ``gnt_valid`` (16 at G = 3). A wakeup in the dispatch cycle
+of the operation that needs it is taken, so the core need not hold an issue
+back for one cycle. A load return is taken only in a cycle with ``ld_ready``
+high, and ``ld_ready`` is low in the cycle before every result write, so the
+load-store unit holds ``ld_valid`` and its data until then.

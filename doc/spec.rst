@@ -1,0 +1,638 @@
+.. ============================================================================
+.. spec.rst  Driftwood-DFU block specification
+.. ============================================================================
+
+===========================
+Driftwood-DFU Specification
+===========================
+
+
+1 Design
+========
+
+The DFU multiplies Decimal128 operands held in the IEEE 754 densely packed
+decimal (DPD) encoding. It holds the 256 renamed Decimal128 registers of one
+processor core, accepts decoded multiplies and store-data reads from the core's
+issue unit, and writes results and load returns into its register file. An
+AHB-Lite slave on the fabric clock carries the rounding mode, the trap enables
+and the event counters. The block is built in ASAP7 for 900 MHz as one flat
+hardened level named ``dfu``, with a top module of the same name. At about
+50,000 placed cells a single level keeps both critical loops inside one
+placement, and neither loop crosses a boundary budget.
+
+Operations wait in an eight-entry queue until their operands have been written
+and, for a multiply, the multiplier is free. The register file keeps two read
+copies, one for each operand, of eight 64 x 64 macros each. Unpack splits each
+34-digit coefficient into twelve groups of three digits and converts every group
+to a binary value from 0 to 999. In each pass the array multiplies the twelve
+groups of one operand by G groups of the other and adds the products into 23
+carry-save binary column sums. The normalizer resolves the columns into
+radix-1000 groups, converts them back to BCD and finds the leading digit. The
+rounder then rounds to 34 digits with the exponent, clamping and flags, and the
+result is repacked to DPD and written back. The ports, the cycle relations and
+the results seen at the ports are specified in the Driftwood-DFU Interface.
+
+
+1.1 Sizing parameter
+--------------------
+
+The parameter ``MUL_GROUPS`` (G) sets the multiplier groups per pass and moves
+the size of the block more than any other choice. An operation takes P = 12 / G
+passes, a multiply can be granted every P cycles, and grant to write-back takes
+L = 13 + P cycles. The core's dependent issue is timed to that latency and
+allows at most 14 + P cycles. The table gives the three legal values, with the
+planned logic cell count of each.
+
+=====  =====  ======  =============  ==========  ===========
+G      P      L       Multiply rate  Limit on L  Logic cells
+=====  =====  ======  =============  ==========  ===========
+2      6      19      1 in 6 cycles  20          33,000
+3      4      17      1 in 4 cycles  18          37,000
+4      3      16      1 in 3 cycles  17          41,000
+=====  =====  ======  =============  ==========  ===========
+
+G is 3. The first synthesis gives the area at G = 3 and may set G to 2 or 4.
+G is then fixed before the first verified RTL is recorded, because each pass
+moves every result by one cycle and the port trace of that RTL is the reference
+for every later change. Cycle numbers in this document are written in terms of
+P, or given for G = 3. The cell counts are planned estimates, and the figures
+of the first synthesis are entered beside them in section 5.1.
+
+
+2 Units
+=======
+
+The block contains the units listed below. Cell counts are planned logic cells
+at G = 3, before scan, clock tree and repair, about 37,000 in all.
+
+==================  ========  ===============================================================
+Module              Cells     Function
+==================  ========  ===============================================================
+``dfu_iq``          2,500     Eight entries, wakeup match, age matrix, oldest-eligible select,
+                              read address launch, multiplier-free timer, effective rounding
+                              code at grant, ``iss_ready`` and ``gnt_*`` registers
+``dfu_rf``          3,000     Two read copies of eight macros, bank select, operand and
+                              store-data registers, write port with result priority
+``dfu_unpack`` x2   2,500     Combination field, eleven declets to binary groups, leading
+                              digit group, class and exponent
+``dfu_array``       12,000    12 x G group products in carry-save, 23 column sums, one pass
+                              per cycle
+``dfu_norm``        9,000     Columns to radix-1000 groups, groups to BCD, leading digit
+``dfu_round``       5,000     Align, shift with sticky, round decision, excess-3 increment,
+                              exponent, clamping, flags, special values
+``dfu_pack``        1,000     BCD to DPD, trap, write-back transport registers
+``dfu_ahb``,        2,000     AHB-Lite slave on ``hclk``, mode, trap and counter registers
+``dfu_csr``                   on ``clk``, handshake crossing
+``dfu_rf_macro``,             Wrappers of the register file macro (``fakeregfile_64x64``),
+``dfu_icg``,                  the clock gate (``ICGx2_ASAP7_75t_L``) and the two-flop
+``dfu_sync``                  synchronizer
+==================  ========  ===============================================================
+
+
+3 Pipeline
+==========
+
+Cycle 0 is the grant of an operation. The stages below hold at every G, and
+the second column gives the cycle at G = 3.
+
+==========  ======  ==========  ===========  ==================================================
+Cycle       G = 3   Unit        Stage        Work
+==========  ======  ==========  ===========  ==================================================
+0           0       dfu_iq      Select       Oldest eligible entry granted and cleared, both
+                                             read addresses at the macro pins
+1           1       dfu_rf      Read         Macro data out through the channel buffers, one
+                                             bank-select mux per copy, operands registered
+2           2       dfu_unpack  Unpack       Class, exponent and binary groups of both operands
+3 to 2+P    3 to 6  dfu_array   Product      Pass k in cycle 3 + k, group products registered
+                                             in carry-save
+4 to 3+P    4 to 7  dfu_array   Accumulate   Pass k added into the column sums in cycle 4 + k
+4+P, 5+P    8, 9    dfu_norm    Resolve      Column sums to radix-1000 groups
+6+P         10      dfu_norm    Convert      Groups to BCD, leading digit
+7+P         11      dfu_round   Align        Digits to drop, fold-down amount, exponent
+8+P         12      dfu_round   Shift        34 digits kept, round digit, sticky, parity
+9+P         13      dfu_round   Round        Increment decision and excess-3 increment
+10+P        14      dfu_round   Finish       Carry-out, overflow, clamping, flags, special
+                                             values
+11+P        15      dfu_pack    Repack       DPD encode, trap
+12+P        16      dfu_pack    Transport    Registers beside both register file rows and the
+                                             north pins
+13+P = L    17      dfu_rf      Write-back   Write data at the macro pins, ``res_*`` valid
+==========  ======  ==========  ===========  ==================================================
+
+A store-data operation granted in cycle g reads copy A in g. Its data is
+registered at the end of g + 1 into the store-data register, a copy of the
+operand A register placed near the north pins that drives ``st_*``.
+
+The first pass of a multiply starts from zero in the cycle after the last pass
+of the previous one, while the resolve stage reads the previous column sums. The
+array therefore takes a new multiply every P cycles without an idle cycle.
+Stage registers of 32 bits or more are clock-gated by their stage valid through
+``dfu_icg``.
+
+
+4 Arithmetic
+============
+
+4.1 Format
+----------
+
+Operands and results use the Decimal128 interchange format with a DPD
+coefficient (IEEE 754-2008, section 3.5.2). The fields are placed as follows.
+
+=========  ============================  ============================================
+Bits       Field                         Content
+=========  ============================  ============================================
+127        Sign
+126:122    Combination G0 to G4          Exponent MSBs and leading digit, or a special
+                                         value (G0 is bit 126)
+121:110    Exponent continuation         Low 12 bits of the biased exponent. Bit 121
+                                         marks a signaling NaN
+109:0      Trailing significand          Eleven declets, declet 10 in bits 109:100 and
+                                         declet 0 in bits 9:0
+=========  ============================  ============================================
+
+The combination field is decoded as below.
+
+============  ============  ====  ===================================================
+G0 G1         G2 G3         G4    Meaning
+============  ============  ====  ===================================================
+not 11        any           any   Exponent MSBs G0 G1, leading digit G2 G3 G4 (0 to 7)
+11            not 11        any   Exponent MSBs G2 G3, leading digit 8 + G4
+11            11            0     Infinity
+11            11            1     NaN, signaling when bit 121 is 1
+============  ============  ====  ===================================================
+
+The biased exponent has 14 bits and runs from 0 to 12287 with a bias of 6176.
+The exponent q of the coefficient therefore runs from -6176 to 6111, the
+precision is 34 digits, Emax is 6144 and Emin is -6143.
+
+
+4.2 Unpack
+----------
+
+Each operand is decoded in cycle 2 by its own ``dfu_unpack``. The leading digit
+comes from the combination field and becomes group 11 (0 to 9). Declet i
+(i = 0 to 10) is decoded to a binary value from 0 to 999 and becomes group i,
+so that the coefficient is the sum of group i times 1000^i. The 24 redundant
+declets decode by the table of IEEE 754-2008, section 3.5.2, so no coefficient
+exceeds 10^34 - 1 and no input needs a range check. The unit also gives the
+biased exponent, the sign and the class (zero coefficient, infinity, NaN,
+signaling NaN). For a NaN operand, groups 0 to 10 still hold the payload
+declets and group 11 is forced to 0.
+
+
+4.3 Column sums
+---------------
+
+The array forms the 23 columns of the group product. Column j (j = 0 to 22)
+is the sum of X(i) Y(k) over all i + k = j, where X and Y are the group vectors
+of the two operands. A column reaches at most 12 x 999 x 999 = 11,976,012,
+which is below 2^24, so each column is held as a 24-bit sum and a 24-bit carry
+whose total modulo 2^24 is the column value.
+
+Pass k takes multiplier groups kG to kG + G - 1. Its 12 x G products, each at
+most 998,001 (20 bits), are registered in carry-save in cycle 3 + k and added
+into the columns in cycle 4 + k. At G = 3 a column receives at most three new
+products in a pass, so the accumulate loop is one 8:2 compression per column
+bit (three products in carry-save plus the column's own sum and carry). The
+columns are valid in cycle 4 + P for that cycle only.
+
+Beside the columns, the array gives the sign of the result, the sum of the two
+biased exponents (15 bits, at most 24,574), the class of the result (finite,
+infinity or NaN) and the invalid flag. For a NaN result, X is the payload groups
+of the propagated NaN operand and Y is 1, so the payload passes through the
+same columns as a coefficient.
+
+
+4.4 Resolve and convert
+-----------------------
+
+In cycles 4 + P and 5 + P each column is resolved from its sum and carry, and
+the columns are carried in radix 1000 into 23 groups from 0 to 999. The product
+is below 10^68, so the top group is below 100. In cycle 6 + P the groups are
+converted to 68 BCD digits and the digit count n is found, which is the
+position of the most significant nonzero digit plus one, and 0 for a zero
+product.
+
+
+4.5 Align and shift
+-------------------
+
+The rounder works on the product N of n digits with the biased product exponent
+e = (sum of biased exponents) - 6176. In cycle 7 + P it finds the number of
+digits to drop, d = max(n - 34, -e, 0), and the exponent e + d. A product with
+d = 0 and e above 12287 is folded down. It is shifted left by e - 12287 digits
+and takes exponent 12287, which fits whenever the product does not overflow.
+The product overflows before rounding when n + e - 34 exceeds 12287.
+
+In cycle 8 + P the product is shifted right by d digits. The kept coefficient
+C has 34 digits, the round digit r is digit d - 1 of N (0 when d is 0), and
+the sticky s is 1 when any digit below the round digit is nonzero. The sticky
+is formed beside the shift from the nonzero digits and d, not from the shifted
+result (Energy and Delay Improvement via Decimal Floating Point Units,
+section 2.1). The parity p of the least significant digit of C is registered
+with r, s, the sign and the effective rounding code.
+
+
+4.6 Round
+---------
+
+In cycle 9 + P the increment decision is taken from those five registers alone.
+The conditions per effective code are listed below. The result is inexact when
+r is above 0 or s is 1.
+
+=====  ==================================  ====================================
+Code   Direction                           Increment when
+=====  ==================================  ====================================
+0      RNE, nearest, ties to even          r > 5, or r = 5 and (s = 1 or p = 1)
+1      RNA, nearest, ties away from zero   r >= 5
+2      RZ, toward zero                     never
+3      RP, toward plus infinity            sign 0 and (r > 0 or s = 1)
+4      RM, toward minus infinity           sign 1 and (r > 0 or s = 1)
+5, 6   Spare, base revision                as code 0
+7      MODE holds 7                        as code 0
+=====  ==================================  ====================================
+
+Each condition is the carry out of an injection added at the round digit
+(Energy and Delay Improvement via Decimal Floating Point Units, section 2.1).
+The injection is 5 for the nearest codes, with the tie of RNE settled by the
+parity, and 9 with the sticky as carry-in for rounding away from zero.
+
+The increment adds one to C. The propagate of a digit is true when the digit
+is 9, which is the all-ones test of the excess-3 sum used by the prefix decimal
+adder of the same reference. A prefix tree over the 34 propagates gives the
+carry into every digit, and each digit selects itself or its successor (9
+becomes 0).
+
+
+4.7 Finish and repack
+---------------------
+
+In cycle 10 + P a carry out of the top digit replaces C by 10^33 and raises the
+exponent by one. The result overflows when the product overflowed before
+rounding or the exponent after the carry-out exceeds 12287. The overflow value
+and the flags follow the rules of the Driftwood-DFU Interface, section 6. The
+product is tiny when n + e is below 34, which is an adjusted exponent below
+Emin before rounding, and underflow is a tiny and inexact result. A zero
+product takes the exponent e clamped into 0 to 12287 and never overflows or
+underflows. Infinities and NaNs bypass the rounding, and a NaN keeps its
+payload digits.
+
+In cycle 11 + P the leading digit goes into the combination field and the other
+33 digits into eleven canonical declets (IEEE 754-2008, section 3.5.2).
+``res_trap`` is formed from the flags and ``TRAP_EN``. In cycle 12 + P the
+result is held in duplicate registers beside each register file row and in the
+result registers at the north pins.
+
+
+5 Floorplan
+===========
+
+5.1 Outline
+-----------
+
+Utilization is the synthesized standard-cell area plus the macro area over the
+core area. It starts at 52%, and the outline is a rectangle of about 1.6:1.
+Each macro is 8.36 x 28 um. The outline is derived below from the planned
+estimates. Scan, the clock tree, timing repair and hold buffers are expected to
+add 30% to the logic cells, which gives the placed count. The first synthesis
+replaces the cell area, the outline is recomputed with the same utilization and
+aspect ratio, and it is fixed at RTL freeze.
+
+==========================================  =================  ===============
+Step                                        Planned estimate   First synthesis
+==========================================  =================  ===============
+Logic cells at G = 3                        37,000
+Placed cells, logic cells x 1.3             48,000
+Standard-cell area                          7,000 um2
+Macro area, 16 x 8.36 x 28 um               3,745 um2          3,745 um2
+Sum                                         10,745 um2
+Core area at 52%, 10,745 / 0.52             20,664 um2
+Width, square root of (1.6 x 20,664)        181.8 um
+Height, 181.8 / 1.6                         113.6 um
+Core chosen                                 180 x 114 um
+Utilization of the chosen core              52.4%
+==========================================  =================  ===============
+
+The floorplan script rounds the core to the row height and the track grid.
+
+
+5.2 Macro rows
+--------------
+
+Each read copy is one row of eight macros, copy A flush with the north core
+edge and copy B flush with the south core edge. A row is four channel cells,
+one for each bank. A cell holds the two macros of its bank (bits 63:0 and
+127:64), mirrored so that their M4 pin edges face a channel of about 10 um
+between them. A cell is 2 x 8.36 + 10 = 26.7 um wide, so a row is 106.9 um and
+the rows occupy the west 110 um of the core. The rows are 28 um high and leave
+58 um between them.
+
+A channel holds its bank's address buffers, write data buffers and read data
+buffers, and no register. The read data is registered once for each copy,
+after the bank-select mux. The final channel widths and halos are taken from
+the first placement.
+
+
+5.3 Placement of units
+----------------------
+
+The units are placed along the data flow as listed below. The result leaves
+through the east part of the north edge and returns west to both rows for the
+write.
+
+====================  ========================================================
+Unit                  Region
+====================  ========================================================
+``dfu_iq``            West band between the rows, with the wakeup comparators
+                      and the ready flops they set at the west edge
+``dfu_rf``            Both macro rows, with the buffers in the channels
+``dfu_unpack``        East of the rows
+``dfu_array``         Centre of the core
+``dfu_norm``,         East part of the core
+``dfu_round``
+``dfu_pack``          East part, with its transport registers beside both rows
+                      and at the north pins
+Store-data register   Near the north pins
+``dfu_ahb``,          South-east corner
+``dfu_csr``
+====================  ========================================================
+
+
+5.4 Pins
+--------
+
+Each port group is placed on the edge that faces its partner, as counted below.
+The order along each edge is derived from the first placement and written by
+the flow into the LEF.
+
+=====  ======================================  ====  ===========  ===========
+Edge   Groups                                  Pins  Length       Mean pitch
+=====  ======================================  ====  ===========  ===========
+West   ``clk``, ``rst_n``, issue, wakeup,      59    114 um       1.93 um
+       grant
+North  Load return, result, store data         415   180 um       0.43 um
+South  ``hclk``, ``hresetn``, AHB-Lite         95    180 um       1.89 um
+East   Scan                                    18    114 um       6.33 um
+=====  ======================================  ====  ===========  ===========
+
+The north edge is the densest, with about nine M5 tracks (0.048 um pitch) for
+each pin. North pins above the copy A row are reached on M5 and above, because
+the macros block only M1 to M4.
+
+
+5.5 Power grid and IR drop
+--------------------------
+
+The grid uses the kit's M1 and M2 rails. M5 straps cover the whole core at a
+pitch of 3.6 um, so at least two straps of each supply cross the 8.2 um M4
+supply rails of every macro. M6 and M7 straps run above them, and the M7 straps
+are the block supply pins. Signals route on M1 to M7.
+
+The static drop is at most 3% of the supply on each rail at SS, 0.63 V, 100 C,
+which is 18.9 mV. The check is made at that corner because every target holds
+there, and a grid that reads 2.5% at the typical corner reads about 3.1% at SS.
+Each macro is taken at 2 mW, which is 2 / 0.63 = 3.17 mA, or 50.8 mA for all 16.
+``dfu`` is one flat level, so the whole 3% belongs to it, from its supply pins
+to every cell and macro pin.
+
+
+6 Clocking
+==========
+
+The block has two clocks, which are asynchronous to each other. Their
+periods per mode are given below.
+
+========  ====================  ========  ==========  ===============
+Clock     Function              func      shift       Root
+========  ====================  ========  ==========  ===============
+``clk``   Core clock            1111 ps   10 ns       Middle of west
+``hclk``  Fabric clock          3333 ps   10 ns       South edge
+========  ====================  ========  ==========  ===============
+
+Setup uncertainty is 33 ps and hold uncertainty 8 ps on both clocks. The clock
+tree aims at about 300 ps insertion at SS. Registers on port paths are held
+within 30 ps of their mean clock arrival, from which the port budgets count.
+The macro clock pins (``rclk`` and ``wclk``, both on ``clk``) are leaves of the
+register tree, so no separate macro tree is built. Clock gates are ICG cells
+behind ``dfu_icg``, placed beside the registers they drive. Their test enable
+is ``scan_en`` or ``scan_mode``.
+
+Mode, trap and counter registers are in the ``clk`` domain. An AHB access
+reaches them by a four-phase request and acknowledge handshake through
+``dfu_sync`` (two-flop synchronizers each way). Address, write flag and write
+data are held stable while the request is high, and read data and the error
+bit while the acknowledge is high. Every path between the clocks is therefore
+bounded by a maximum delay of one ``clk`` period without clock latency, and has
+no hold check.
+
+
+7 Resets
+========
+
+Both resets are active low and synchronous to their own clock, so every flop
+has a scan twin in the kit. ``rst_n`` must be held low for at least two ``clk``
+cycles at power-up. The table states what a reset of one domain alone does to
+the state of the block. Its effect at the ports, cycle by cycle, is given in
+the Driftwood-DFU Interface, section 3.
+
+===========  =======================================  ====================================
+Reset        Cleared                                  Kept
+===========  =======================================  ====================================
+``rst_n``    Queue entries, pipeline valids, the      Register file contents, the load
+             ``gnt_*``, ``res_*`` and ``st_*``        write register (valid, tag, data),
+             valids, the readies, ``MODE``,           the whole ``hclk`` domain
+             ``TRAP_EN``, ``FLAGS``, the counters,
+             the ``clk``-side link flop
+``hresetn``  The AHB side, which returns to idle      Acknowledge synchronizer, every
+             (``hreadyout`` 1, ``hresp`` 0)           ``clk`` register including ``MODE``,
+                                                      ``TRAP_EN`` and the counters
+===========  =======================================  ====================================
+
+The ``clk``-side link flop is cleared by ``rst_n`` and set once the request is
+seen low. A request seen high while it is clear is acknowledged with the error
+bit and not performed. A core reset of any length therefore neither repeats a
+pending access nor lets one take effect behind an ERROR response. The
+``hclk``-side acknowledge synchronizer is not reset, and a new request is raised
+only after the acknowledge has been seen low, so a fabric reset of any length
+cannot complete a new access on an old acknowledge.
+
+
+8 Modes
+=======
+
+The block is signed off in two modes, set by case analysis as below.
+
+=======  ===========  =============  ==========================================
+Mode     ``scan_en``  ``scan_mode``  Use
+=======  ===========  =============  ==========================================
+func     free         0              Operation at 1111 ps and 3333 ps
+shift    1            1              Scan shift with both clocks at 10 ns
+=======  ===========  =============  ==========================================
+
+In func, ``scan_en`` is left free so that the shift paths keep their hold
+checks. While ``scan_mode`` is 1 the macro write enables are held off and the
+clock gates are open.
+
+
+9 Timing Budgets
+================
+
+The slow corner is SS, 0.63 V, 100 C with 5% OCV on cells and nets, early and
+late. Hold is also met at FF. The macros have a typical view only, so their
+arcs and checks carry 10% (clock to data 218 ps becomes 240 ps, address setup
+50 ps becomes 55 ps). Cells are LVT, and SLVT is allowed on at most 32% of
+them.
+
+The ports take the budgets below, counted from the mean clock arrival at the
+registers. The last column is the time left inside the block after the setup
+uncertainty.
+
+==========================  =========  ===============  ===========
+Ports                       Clock      Delay            Left inside
+==========================  =========  ===============  ===========
+Issue and wakeup, in        ``clk``    720 ps           358 ps
+``iss_ready``, grant, out   ``clk``    720 ps           358 ps
+Load return, in             ``clk``    560 ps           518 ps
+North outputs               ``clk``    500 ps           578 ps
+AHB-Lite, in and out        ``hclk``   1300 ps          2000 ps
+Resets and scan             own        half the period  about half
+==========================  =========  ===============  ===========
+
+Three paths set the design. Their budgets at SS are derived below in ps. The
+clock derate is 5% of the planned 300 ps insertion. Clock to output and capture
+setup of the kit flops are planned estimates.
+
+===============================  ===========  ============  ===============
+Item                             Select loop  Wakeup match  Accumulate loop
+===============================  ===========  ============  ===============
+Period                           1111         1111          1111
+Input delay                                   720
+Setup uncertainty                33           33            33
+Launch clock to output           40                         40
+Capture setup                    55           28            28
+Early capture clock derate       15           15            15
+Port register offset                          30
+Left for logic and wire          968          285           995
+===============================  ===========  ============  ===============
+
+The select loop runs from the ready flops through the match, the age matrix and
+the grant to the address pins of 16 macros, which are spread across the west
+110 um. The queue sits in the middle of the west band between the two rows, and
+the entry fields that drive each copy may be duplicated beside that copy.
+
+The wakeup match has about 285 ps once capture setup, clock derate and the
+30 ps offset allowed at port registers are taken from the 358 ps left by the
+input delay. The comparators and the ready flops they set sit at the west edge.
+If that does not close, ``wk_tag`` is registered at the port and the match is
+folded into the next cycle's eligibility, which keeps every grant in the same
+cycle.
+
+The accumulate loop has about 1000 ps for the column update. Products are
+registered in carry-save before the loop, so the loop is one 8:2 compression
+per column bit.
+
+Every restructuring of these loops must keep the port trace of the first
+verified RTL cycle for cycle, and no timing exception covers either loop.
+
+
+10 Scan
+=======
+
+Every flop is a scan flop, and the chains are stitched by location after
+placement. There are eight chains, assigned as below.
+
+======  ==========  ====================================================
+Chain   Clock       Content
+======  ==========  ====================================================
+0 to 6  ``clk``     Every ``clk`` flop, the seven chains of about equal
+                    length
+7       ``hclk``    Every ``hclk`` flop
+======  ==========  ====================================================
+
+No chain crosses between the clock domains, so no lockup latch is needed, and
+no chain ends on the first stage of a synchronizer. The kit's scan flop
+(SDFH) has only an inverted output, so data is inverted at every flop along a
+chain. A chain of odd length delivers at ``scan_out`` the inverse of what was
+shifted in.
+
+
+11 ECO Provisions
+=================
+
+After netlist freeze the spare rounding codes 5 and 6 become round away from
+zero and round half toward zero. Both revisions ship, and the change is made as
+an ECO on the routed base. Macros and clock tree stay frozen, at most 300
+instances may be added or moved, and at most four new flops may be added on
+existing clock leaves and scan chains. The base design is built so that the
+change needs no new flop, no macro move and no clock change.
+
+The effective 3-bit rounding code is formed at grant and carried unchanged to
+the round stage, where codes 5 and 6 are decoded as RNE. The round digit,
+sticky, least significant digit parity and sign are registers at that stage,
+and the increment decision is a small cone computed from those registers and
+the code alone. Spare gates are placed around the rounder after global
+placement. The ECO revision changes only that cone, to the conditions below.
+
+=====  ===============================  ===================================
+Code   Direction in the ECO revision    Increment when
+=====  ===============================  ===================================
+5      Away from zero                   r > 0 or s = 1
+6      Nearest, ties toward zero        r > 5, or r = 5 and s = 1
+=====  ===============================  ===================================
+
+The frozen RTL and scripts are kept as they are. The RTL change is a patch in
+``eco/`` that make applies to a copy, the ECO itself is a script on the routed
+database, and its result is proved equivalent to the patched RTL and signed off
+against the same targets with its own configuration.
+
+
+12 Verification
+===============
+
+The reference model is Python. It uses the decimal module at precision 34 with
+the Decimal128 exponent range and clamping, together with the project's own
+DPD encoder and decoder (``model/dpd.py``, ``model/dfu_model.py``). The vector
+generator ``tests/gen_vectors.py`` writes the sets below into ``tests/cases/``,
+one case per line as a 392-bit hex word {a, b, 0, rm, result, flags}, at most
+2000 cases per file.
+
+=====================  =========================================================
+File                   Cases
+=====================  =========================================================
+``mul_random.hex``     Random operands and codes
+``mul_special.hex``    Zeros, infinities, quiet and signaling NaNs
+``mul_round.hex``      Every code 0 to 7 with ties and near ties
+``mul_redundant.hex``  Each of the 24 redundant declets in both operands
+``mul_edge.hex``       Overflow, underflow, clamping, subnormals, extreme
+                       exponents
+=====================  =========================================================
+
+The same generator writes the set for the ECO revision into
+``tests/cases/eco/``.
+
+The self-checking testbench models the issue unit, the load-store unit and an
+AHB master. It checks every cycle relation of the Driftwood-DFU Interface,
+section 2 as an assertion and scores results by tag against the vectors. Its
+runs include the following.
+
+======================  ========================================================
+Run                     Purpose
+======================  ========================================================
+``+test=workload``      Sustained independent multiplies, with the activity for
+                        power. Prints the figures ``multiplier_groups``,
+                        ``cycles_per_multiply`` (steady interval between
+                        results) and ``grant_to_writeback_cycles`` (largest
+                        seen, counted from the grant cycle)
+``+test=random``        Random vectors with stores and loads, store timing
+``+test=special``       Special values and the redundant declets
+``+test=core_reset``    ``rst_n`` alone in mid-traffic and during AHB accesses
+``+test=fabric_reset``  ``hresetn`` alone in mid-traffic and during AHB accesses
+======================  ========================================================
+
+With ``+trace`` the testbench prints a line for every ``clk`` cycle after
+reset release, holding the word ``TRACE``, the cycle number and every output
+port as a hex field in port order. ``scripts/trace.py`` runs every run with ``+trace`` on two trees (RTL or
+netlist) and compares the traces. The first verified RTL is the reference.
+Every later RTL and netlist of the base revision is compared against it cycle
+for cycle, and the ECO netlist is compared against the patched RTL.
