@@ -1,0 +1,19 @@
+// ============================================================================
+// dfu_icg.sv  Integrated clock gate wrapper
+// ============================================================================
+
+module dfu_icg (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  ICGx2_ASAP7_75t_L icg (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gated_clk)
+  );
+
+endmodule
