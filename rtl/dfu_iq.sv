@@ -3,7 +3,7 @@
 // ============================================================================
 
 module dfu_iq #(
-  parameter int MUL_GROUPS = 3
+  parameter int MUL_GROUPS = 2
 ) (
   input  logic       clk,
   input  logic       rst_n,
