@@ -1,0 +1,163 @@
+# ==============================================================================
+# Makefile  Driftwood-DFU implementation flow and checks
+# ==============================================================================
+
+FLOW_HOME ?= /opt/orfs/flow
+BUILD     ?= build/flow
+NUM_CORES ?= 8
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DEFAULT_GOAL := place
+
+WORK    := $(CURDIR)/$(BUILD)
+RESULTS := $(WORK)/results/asap7/dfu/base
+REPORTS := $(WORK)/reports/asap7/dfu/base
+LOGS    := $(WORK)/logs/asap7/dfu/base
+STAMPS  := $(WORK)/stamps
+
+# The platform overwrites DONT_USE_CELLS, so the list is given on the command
+# line. DFFHQx4 has no scan twin, which leaves every flop a DFFHQN. The scan
+# flops stay free, so that repair can size them after the swap.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       FLOW_HOME=$(FLOW_HOME) \
+       DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+       WORK_HOME=$(WORK) \
+       NUM_CORES=$(NUM_CORES) \
+       DONT_USE_CELLS='$(DONT_USE)'
+
+# ------------------------------------------------------------------------------
+# Stage inputs
+# ------------------------------------------------------------------------------
+
+# Each stage is redone when the content of its inputs changes. Its stamp holds
+# a hash of the previous stage's stamp, of the values of the variables below
+# as ORFS sees them, and of every project file that those values name.
+SYNTH_VARIABLES := DESIGN_NAME PLATFORM VERILOG_FILES SDC_FILE \
+    SYNTH_HDL_FRONTEND SYNTH_ARGS SYNTH_HIERARCHICAL ABC_AREA \
+    ABC_CLOCK_PERIOD_IN_PS ADDER_MAP_FILE DONT_USE_CELLS ASAP7_USE_VT \
+    CORNER LIB_FILES ADDITIONAL_LEFS ADDITIONAL_LIBS GDS_ALLOW_EMPTY
+
+FLOORPLAN_VARIABLES := CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN FOOTPRINT_TCL \
+    MACRO_PLACEMENT_TCL POST_FLOORPLAN_TCL PDN_TCL MACRO_PLACE_HALO \
+    MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y CORNERS SLOW_LIB_FILES \
+    FAST_LIB_FILES LAYER_PARASITICS_FILE MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+
+PLACE_VARIABLES := PLACE_DENSITY POST_GLOBAL_PLACE_TCL
+
+CTS_VARIABLES := PRE_CTS_TCL POST_CTS_TCL SKIP_CTS_REPAIR_TIMING \
+    CTS_BUF_LIST HOLD_SLACK_MARGIN DFU_SDC_FILE
+
+STAGE_VARIABLES := $(SYNTH_VARIABLES) $(FLOORPLAN_VARIABLES) \
+    $(PLACE_VARIABLES) $(CTS_VARIABLES)
+
+# Every setting of flow/config.mk must belong to a stage
+CONFIG_VARIABLES := $(shell sed -n 's/^ *export \+\([A-Z0-9_]\+\).*/\1/p' flow/config.mk)
+UNSTAGED := $(filter-out $(STAGE_VARIABLES) DESIGN_NICKNAME, $(CONFIG_VARIABLES))
+ifneq ($(UNSTAGED),)
+  $(error flow/config.mk sets $(UNSTAGED) outside every stage list of the Makefile)
+endif
+
+empty :=
+space := $(empty) $(empty)
+
+# $(1) stamp, $(2) previous stamp or nothing, $(3) variables
+define write-stamp
+	@pattern='^($(subst $(space),|,$(strip $(3)))): '; \
+	{ $(if $(2),cat $(STAMPS)/$(2);) \
+	  grep -E "$$pattern" $(STAMPS)/variables.txt; \
+	  for path in $$(grep -E "$$pattern" $(STAMPS)/variables.txt | cut -d' ' -f2-); do \
+	    case $$path in $(CURDIR)/*) sha256sum $$path ;; esac; \
+	  done; } | sha256sum | cut -c1-64 > $(STAMPS)/$(1).new
+	@if cmp -s $(STAMPS)/$(1).new $(STAMPS)/$(1); then \
+	  rm $(STAMPS)/$(1).new; \
+	else \
+	  mv $(STAMPS)/$(1).new $(STAMPS)/$(1); echo "stamp $(1): inputs changed"; \
+	fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+$(STAMPS)/variables.txt: FORCE
+	@mkdir -p $(STAMPS)
+	@$(ORFS) $(addprefix print-,$(STAGE_VARIABLES)) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(STAMPS)/synth: $(STAMPS)/variables.txt FORCE
+	$(call write-stamp,synth,,$(SYNTH_VARIABLES))
+
+$(STAMPS)/floorplan: $(STAMPS)/synth FORCE
+	$(call write-stamp,floorplan,synth,$(FLOORPLAN_VARIABLES))
+
+$(STAMPS)/place: $(STAMPS)/floorplan FORCE
+	$(call write-stamp,place,floorplan,$(PLACE_VARIABLES))
+
+$(STAMPS)/cts: $(STAMPS)/place FORCE
+	$(call write-stamp,cts,place,$(CTS_VARIABLES))
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+
+.PHONY: synth floorplan global-place place cts
+
+synth: $(RESULTS)/1_synth.odb
+floorplan: $(RESULTS)/2_floorplan.odb
+global-place: $(RESULTS)/3_3_place_gp.odb
+place: $(RESULTS)/3_place.odb
+cts: $(RESULTS)/4_cts.odb
+
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan $(RESULTS)/1_synth.odb
+	$(ORFS) do-floorplan
+
+$(RESULTS)/3_3_place_gp.odb: $(STAMPS)/place $(RESULTS)/2_floorplan.odb
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts $(RESULTS)/3_place.odb
+	$(ORFS) do-4_1_cts do-4_cts
+
+# ------------------------------------------------------------------------------
+# Checks and reports
+# ------------------------------------------------------------------------------
+
+.PHONY: ci-flow check-floorplan timing-report congestion ir-report picture
+
+# Through global placement, then constraints, macros, supplies and the
+# floorplan and scan targets
+ci-flow: $(RESULTS)/3_3_place_gp.odb
+	DFU_ODB=$< DFU_SDC=$(CURDIR)/constraints/dfu_func.sdc \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks
+	openroad -no_splash -exit -python scripts/check_floorplan.py --global-placement \
+	  --odb $< --synth $(RESULTS)/1_synth.odb --variables $(STAMPS)/variables.txt
+
+check-floorplan: $(RESULTS)/3_place.odb
+	openroad -no_splash -exit -python scripts/check_floorplan.py \
+	  --odb $< --synth $(RESULTS)/1_synth.odb --variables $(STAMPS)/variables.txt
+
+timing-report: $(RESULTS)/3_place.odb
+	DFU_ODB=$< $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_groups.tcl RUN_LOG_NAME_STEM=path_groups
+
+congestion: $(RESULTS)/3_place.odb
+	DFU_ODB=$< $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/congestion.tcl RUN_LOG_NAME_STEM=congestion
+
+ir-report: $(RESULTS)/3_place.odb
+	DFU_ODB=$< $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ir_report.tcl RUN_LOG_NAME_STEM=ir_report
+
+picture: $(RESULTS)/3_place.odb
+	$(ORFS) 3_place.odb.def
+	lefs="$$($(ORFS) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | cut -d' ' -f2- | tr '\n' ' ')"; \
+	klayout -b -r flow/picture.py -rd placed_def=$(RESULTS)/3_place.odb.def \
+	  -rd image=$(WORK)/dfu_place.png -rd lefs="$$lefs"
+
+.PHONY: clean-flow
+clean-flow:
+	rm -rf $(WORK)

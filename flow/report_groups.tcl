@@ -1,0 +1,119 @@
+# ==============================================================================
+# report_groups.tcl  Setup slack by design path group
+# ==============================================================================
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(DFU_ODB)
+read_sdc $::env(DFU_SDC_FILE)
+source $::env(LAYER_PARASITICS_FILE)
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Groups
+# ------------------------------------------------------------------------------
+
+# Port paths go by port name, the rest by the first group whose start and
+# end patterns match the start and end instance names
+set port_groups {
+  wakeup       {wk_*}
+  scan         {scan_*}
+  issue_inputs {iss_* rst_n}
+  load_inputs  {ld_*}
+  ahb_inputs   {h*}
+}
+set groups {
+  select       {queue.*}    {queue.* *regfile/raddr_in* *regfile/ren_in}
+  read         {*regfile/*} {*}
+  write        {*}          {*regfile/w*}
+  unpack       {*}          {unpack_*}
+  accumulate   {array.*}    {array.*}
+  normalize    {*}          {normalize.*}
+  round        {*}          {round.*}
+  pack         {*}          {pack.*}
+  control      {*}          {bus.* registers.*}
+  other        {*}          {*}
+}
+
+proc dfu_matches {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc dfu_group {start end} {
+  global port_groups groups
+  if {[string first / $start] < 0} {
+    foreach {group patterns} $port_groups {
+      if {[dfu_matches $start $patterns]} {
+        return $group
+      }
+    }
+  }
+  if {[string first / $end] < 0} {
+    return outputs
+  }
+  foreach {group from to} $groups {
+    if {[dfu_matches $start $from] && [dfu_matches $end $to]} {
+      return $group
+    }
+  }
+}
+
+set names {wakeup scan issue_inputs load_inputs ahb_inputs outputs}
+foreach {group from to} $groups {
+  lappend names $group
+}
+
+# ------------------------------------------------------------------------------
+# Worst path of every endpoint
+# ------------------------------------------------------------------------------
+
+foreach group $names {
+  set count($group) 0
+  set failing($group) 0
+  set worst($group) ""
+  set total($group) 0.0
+  set example($group) ""
+}
+
+foreach path_end [find_timing_paths -path_delay max -group_path_count 1000000 \
+                    -endpoint_path_count 1] {
+  set start [get_full_name [get_property $path_end startpoint]]
+  set end   [get_full_name [get_property $path_end endpoint]]
+  set slack [get_property $path_end slack]
+  set group [dfu_group $start $end]
+  incr count($group)
+  if {$worst($group) eq "" || $slack < $worst($group)} {
+    set worst($group) $slack
+    set example($group) $path_end
+  }
+  if {$slack < 0} {
+    incr failing($group)
+    set total($group) [expr {$total($group) + $slack}]
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Table and worst paths
+# ------------------------------------------------------------------------------
+
+puts [format "%-13s %9s %9s %10s %12s" group endpoints failing "WNS (ps)" "TNS (ps)"]
+foreach group $names {
+  if {!$count($group)} {
+    continue
+  }
+  puts [format "%-13s %9d %9d %10.1f %12.1f" $group $count($group) $failing($group) \
+    $worst($group) $total($group)]
+}
+
+foreach group $names {
+  if {$example($group) ne "" && $worst($group) < 0} {
+    puts "\nWorst path of group $group"
+    sta::report_path_end $example($group)
+  }
+}
