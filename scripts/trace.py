@@ -90,7 +90,10 @@ def run_name(plusargs):
 # ----------------------------------------------------------------------------
 
 def sources(tree, design, bench_tree, bench, netlist, cells):
-    bench_files = expand(bench_tree, bench["files"])
+    # The macro and clock-gate models are the bench's, as sign-off takes
+    # them from its macro table and the kit.
+    models      = sorted((bench_tree / "tb" / "models").glob("*.sv"))
+    bench_files = models + expand(bench_tree, bench["files"])
     if netlist is None:
         return expand(tree, design["files"]) + bench_files
 

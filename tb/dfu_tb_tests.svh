@@ -1,0 +1,821 @@
+// ============================================================================
+// dfu_tb_tests.svh  Test programs of the dfu testbench
+// ============================================================================
+
+  // ==========================================================================
+  // Sequencer helpers
+  // ==========================================================================
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_fabric_cycles(input int count);
+    repeat (count) @(negedge hclk);
+  endtask
+
+  function automatic bit core_idle();
+    if (plan.size() > 0 || issue_stream.size() > 0 || load_stream.size() > 0
+        || queue_model.size() > 0)
+      return 0;
+    for (int slot = 0; slot < RING; slot++)
+      if (expect_result[slot].valid || expect_store[slot].valid || expect_grant[slot].valid)
+        return 0;
+    for (int tag = 0; tag < 256; tag++)
+      if (register_wake_due[tag] || register_open[tag])
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic wait_idle(input int limit);
+    int waited;
+    waited = 0;
+    while (!core_idle()) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("core work not finished after %0d cycles", limit));
+        describe_state();
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_plan(input int limit);
+    int waited;
+    waited = 0;
+    while (plan.size() > 0 && waited <= limit) begin
+      @(negedge clk);
+      waited++;
+    end
+  endtask
+
+  function automatic void default_knobs();
+    knob_issue_pct     = 100;
+    knob_load_pct      = 100;
+    knob_ready_pct     = 50;
+    knob_wake_delay    = 0;
+    knob_race_pct      = 0;
+    knob_dependent_pct = 0;
+    knob_store_pct     = 0;
+    knob_group_pct     = 0;
+    knob_fanout_pct    = 0;
+    knob_repeat        = 1;
+    knob_wait_written  = 0;
+    knob_rm_policy     = RM_DIRECT;
+  endfunction
+
+  function automatic int pick(input int first, input int second, input int third);
+    case ($urandom_range(2))
+      0:       return first;
+      1:       return second;
+      default: return third;
+    endcase
+  endfunction
+
+  function automatic void random_knobs();
+    knob_issue_pct     = pick(35, 75, 100);
+    knob_load_pct      = pick(35, 75, 100);
+    knob_ready_pct     = pick(0, 50, 100);
+    knob_wake_delay    = pick(0, 2, 6);
+    knob_race_pct      = pick(0, 20, 50);
+    knob_dependent_pct = pick(0, 30, 60);
+    knob_store_pct     = pick(0, 30, 60);
+    knob_group_pct     = pick(0, 20, 50);
+    knob_fanout_pct    = pick(0, 0, 10);
+    knob_repeat        = pick(1, 1, 2);
+    knob_wait_written  = chance(20);
+    knob_rm_policy     = RM_DIRECT;
+  endfunction
+
+  // Lines of one file, in order or shuffled; code 7 lines are left out
+  // when MODE will not hold 0.
+  function automatic void plan_file(input int file, input int limit, input bit shuffle,
+                                    input bit skip_dynamic);
+    int lines [$];
+    for (int line = 0; line < file_count[file]; line++)
+      if (!(skip_dynamic && vector_code(file * FILE_LINES + line) == 3'd7))
+        lines.push_back(file * FILE_LINES + line);
+    if (shuffle)
+      lines.shuffle();
+    for (int index = 0; index < lines.size() && index < limit; index++)
+      plan.push_back(lines[index]);
+  endfunction
+
+  function automatic void plan_mixed(input int count, input bit skip_dynamic);
+    int lines [$];
+    for (int file = 0; file < FILES; file++)
+      for (int line = 0; line < file_count[file]; line++)
+        if (!(skip_dynamic && vector_code(file * FILE_LINES + line) == 3'd7))
+          lines.push_back(file * FILE_LINES + line);
+    lines.shuffle();
+    for (int index = 0; index < lines.size() && index < count; index++)
+      plan.push_back(lines[index]);
+  endfunction
+
+  // Rounding lines whose operands also appear with each listed code.
+  function automatic void plan_siblings(input logic [2:0] code, input logic [2:0] other,
+                                        input int limit);
+    int lines [$];
+    for (int line = 0; line < file_count[FILE_ROUND]; line++) begin
+      int index;
+      index = FILE_ROUND * FILE_LINES + line;
+      if (same_rounding(vector_code(index), code) && vector_for_code(index, other) >= 0)
+        lines.push_back(index);
+    end
+    if (lines.size() < 4)
+      fail($sformatf("mul_round has %0d lines whose operands also appear with code %0d",
+                     lines.size(), other));
+    lines.shuffle();
+    for (int index = 0; index < lines.size() && index < limit; index++)
+      plan.push_back(lines[index]);
+  endfunction
+
+  function automatic string number_text(input real value);
+    if (value == $floor(value))
+      return $sformatf("%0d", int'(value));
+    return $sformatf("%0.3f", value);
+  endfunction
+
+  // ==========================================================================
+  // Power-up and calibration
+  // ==========================================================================
+
+  task automatic power_up();
+    wait (setup_done);
+    reset_register_model();
+    release_cycle = 4;
+    csr_reset_event(release_cycle - 1);
+    load_vectors();
+    wait (released);
+    wait_cycles(2);
+  endtask
+
+  // Two independent multiplies back to back give the pass count P from
+  // their grant spacing and the latency L from grant to write-back.
+  task automatic calibrate();
+    int vector;
+    int waited;
+    default_knobs();
+    knob_wait_written = 1;
+    knob_ready_pct    = 100;
+    knob_repeat       = 2;
+    one_register      = allocate_register();
+    register_fixed[one_register] = 1;
+    load_stream.push_back('{tag: one_register[7:0], data: DECIMAL_ONE, after: -1});
+    vector = FILE_RANDOM * FILE_LINES;
+    while (vector_code(vector) == 3'd7 && vector < FILE_RANDOM * FILE_LINES + file_count[FILE_RANDOM] - 1)
+      vector++;
+    plan.push_back(vector);
+
+    waited = 0;
+    while (calibration_results.size() < 2 && waited < 400) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (calibration_grants.size() != 2 || calibration_results.size() != 2) begin
+      fail($sformatf("calibration saw %0d grants and %0d results", calibration_grants.size(),
+                     calibration_results.size()));
+      finish_run();
+    end
+    passes  = calibration_grants[1] - calibration_grants[0];
+    latency = calibration_results[0] - calibration_grants[0];
+    if (passes != 3 && passes != 4 && passes != 6)
+      fail($sformatf("multiplies granted %0d cycles apart, expected 3, 4 or 6", passes));
+    if (latency != 13 + passes)
+      fail($sformatf("grant to write-back %0d cycles with %0d passes, expected %0d", latency,
+                     passes, 13 + passes));
+    if (calibration_results[1] - calibration_results[0] != passes)
+      fail("second calibration result not one pass interval after the first");
+    foreach (calibration_values[index])
+      if (calibration_values[index] != {vector_result(vector), vector_flags(vector)})
+        fail($sformatf("calibration result %h differs from line %0d of mul_random",
+                       calibration_values[index], vector - FILE_RANDOM * FILE_LINES));
+    if (error_count > 0)
+      finish_run();
+
+    wait_idle(30000);
+    last_multiply = calibration_grants[1];
+    model_on      = 1;
+    wait_cycles(2);
+    checks_on     = 1;
+    default_knobs();
+  endtask
+
+  // ==========================================================================
+  // Final register checks and verdict
+  // ==========================================================================
+
+  task automatic final_checks();
+    wait_idle(30000);
+    wait_cycles(4);
+    for (int word = REG_MODE; word <= REG_ID; word++)
+      csr_check(12'(word * 4));
+    csr_check(12'h020 + 12'($urandom_range(1000) * 4));
+  endtask
+
+  task automatic finish_run();
+    $display("FIGURE cycles %0d", cycle);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", error_count);
+    $finish;
+  endtask
+
+  initial begin : watchdog
+    wait (setup_done);
+    #(clock_period * 60000);
+    $display("BENCH FAIL watchdog: run %s did not finish", test_name);
+    $finish;
+  end
+
+  // ==========================================================================
+  // Workload: sustained independent multiplies
+  // ==========================================================================
+
+  task automatic test_workload();
+    int  count;
+    int  first;
+    int  last;
+    real interval;
+    knob_wait_written = 1;
+    knob_ready_pct    = 100;
+    knob_repeat       = 2;
+    plan_file(FILE_RANDOM, 260, 0, 0);
+    measuring = 1;
+    wait_idle(30000);
+    measuring = 0;
+
+    count = result_cycles.size();
+    if (count < 40) begin
+      fail($sformatf("workload gave only %0d results", count));
+      return;
+    end
+    first    = count / 10;
+    last     = count - 1 - count / 10;
+    interval = real'(result_cycles[last] - result_cycles[first]) / real'(last - first);
+    $display("FIGURE multiplier_groups %0d", 12 / passes);
+    $display("FIGURE cycles_per_multiply %s", number_text(interval));
+    $display("FIGURE grant_to_writeback_cycles %0d", longest_writeback);
+    if (interval > passes + 0.001)
+      fail($sformatf("sustained interval %s cycles, expected %0d", number_text(interval), passes));
+    if (longest_writeback != latency)
+      fail($sformatf("grant to write-back %0d, expected %0d", longest_writeback, latency));
+  endtask
+
+  // ==========================================================================
+  // Random: dependent traffic over every vector file
+  // ==========================================================================
+
+  task automatic test_random();
+    plan_mixed(360, 0);
+    while (plan.size() > 0) begin
+      random_knobs();
+      wait_cycles($urandom_range(150, 300));
+      case ($urandom_range(3))
+        0:       csr_write(12'h004, $urandom);
+        1:       csr_check(12'h008);
+        default: csr_check(12'(($urandom_range(REG_MUL_COUNT, REG_TRAP_COUNT)) * 4));
+      endcase
+    end
+    if (races_seen == 0)
+      fail("no wakeup arrived in the dispatch cycle of its dependent operation");
+  endtask
+
+  // ==========================================================================
+  // Special values, redundant declets and exponent edges
+  // ==========================================================================
+
+  task automatic test_special();
+    csr_write(12'h004, 32'h0000_000f);
+    knob_dependent_pct = 10;
+    knob_store_pct     = 10;
+    knob_ready_pct     = 100;
+    plan_file(FILE_SPECIAL, FILE_LINES, 1, 0);
+    plan_file(FILE_REDUNDANT, FILE_LINES, 1, 0);
+    plan_file(FILE_EDGE, FILE_LINES, 1, 0);
+    wait_idle(30000);
+    csr_check(12'h008);
+    csr_check(12'h018);
+    csr_write(12'h004, 32'h0000_0000);
+  endtask
+
+  // ==========================================================================
+  // Rounding: every code directly, through MODE and by override
+  // ==========================================================================
+
+  task automatic test_rounding();
+    int round_lines;
+
+    // direct codes, MODE holding 0
+    round_lines = file_count[FILE_ROUND];
+    knob_ready_pct = 80;
+    plan_file(FILE_ROUND, FILE_LINES, 1, 0);
+    wait_idle(30000);
+
+    // dynamic code 7 through MODE.rm
+    for (int code = 0; code < 8; code++) begin
+      csr_write(12'h000, 32'(code));
+      csr_check(12'h000);
+      knob_rm_policy = chance(50) ? RM_DYNAMIC : RM_MIXED;
+      for (int line = 0; line < round_lines; line++)
+        if (same_rounding(vector_code(FILE_ROUND * FILE_LINES + line), 3'(code)) && chance(15))
+          plan.push_back(FILE_ROUND * FILE_LINES + line);
+      wait_idle(30000);
+    end
+
+    // override
+    for (int code = 0; code < 8; code++) begin
+      csr_write(12'h000, 32'h0000_0100 | 32'(code));
+      knob_rm_policy = RM_OVERRIDE;
+      for (int line = 0; line < round_lines; line++)
+        if (same_rounding(vector_code(FILE_ROUND * FILE_LINES + line), 3'(code)) && chance(8))
+          plan.push_back(FILE_ROUND * FILE_LINES + line);
+      wait_idle(30000);
+    end
+
+    // MODE changed while multiplies are in flight
+    csr_write(12'h000, 32'h0000_0002);
+    knob_rm_policy = RM_DYNAMIC;
+    plan_siblings(3'd2, 3'd3, 60);
+    wait_cycles(30);
+    csr_write(12'h000, 32'h0000_0003);
+    wait_cycles(20);
+    csr_write(12'h000, 32'h0000_0002);
+    wait_idle(30000);
+    csr_write(12'h000, 32'h0000_0000);
+    knob_rm_policy = RM_DIRECT;
+    plan_siblings(3'd4, 3'd1, 60);
+    wait_cycles(30);
+    csr_write(12'h000, 32'h0000_0101);
+    wait_cycles(20);
+    csr_write(12'h000, 32'h0000_0000);
+    wait_idle(30000);
+  endtask
+
+  // ==========================================================================
+  // Back-pressure: write-port conflicts and a full queue
+  // ==========================================================================
+
+  task automatic test_backpressure();
+    int refused_before;
+    knob_dependent_pct = 40;
+    knob_store_pct     = 40;
+    knob_ready_pct     = 60;
+    plan_file(FILE_RANDOM, 220, 1, 0);
+    for (int burst = 0; burst < 12; burst++) begin
+      wait_cycles($urandom_range(60, 140));
+      void'(generate_fanout(FILE_RANDOM * FILE_LINES + $urandom_range(file_count[FILE_RANDOM] - 1),
+                            $urandom_range(9, 12)));
+    end
+    wait_idle(30000);
+    if (queue_full_seen == 0)
+      fail("queue never filled");
+    if (loads_refused == 0)
+      fail("no load met a result write");
+  endtask
+
+  // ==========================================================================
+  // Wakeup races
+  // ==========================================================================
+
+  task automatic test_wakeup();
+    plan_mixed(260, 0);
+    while (plan.size() > 0) begin
+      knob_issue_pct     = pick(60, 100, 100);
+      knob_load_pct      = pick(50, 80, 100);
+      knob_ready_pct     = pick(0, 30, 60);
+      knob_wake_delay    = pick(0, 0, 3);
+      knob_race_pct      = pick(30, 60, 90);
+      knob_dependent_pct = pick(30, 60, 80);
+      knob_store_pct     = pick(30, 50, 80);
+      knob_group_pct     = pick(20, 50, 80);
+      knob_fanout_pct    = pick(0, 10, 25);
+      wait_cycles($urandom_range(120, 240));
+    end
+    wait_idle(30000);
+    if (races_seen == 0)
+      fail("no wakeup arrived in the dispatch cycle of its dependent operation");
+    if (wake_in_write == 0)
+      fail("no wakeup arrived in its write cycle");
+    if (pair_grants == 0)
+      fail("a store and a multiply were never eligible together");
+  endtask
+
+  // ==========================================================================
+  // AHB-Lite registers
+  // ==========================================================================
+
+  task automatic test_ahb();
+    logic [31:0] data;
+    int          ids [$];
+    logic [11:0] unmapped [6];
+    unmapped = '{12'h020, 12'h024, 12'h100, 12'h400, 12'h800, 12'hffc};
+
+    // identity, masks and unmapped offsets
+    csr_check(12'h01c);
+    csr_write(12'h01c, 32'h1234_5678);
+    csr_check(12'h01c);
+    csr_write(12'h000, 32'hffff_ffff);
+    csr_check(12'h000);
+    csr_write(12'h004, 32'hffff_ffff);
+    csr_check(12'h004);
+    csr_write(12'h000, 32'h0000_0000);
+    csr_write(12'h004, 32'h0000_0000);
+    foreach (unmapped[index]) begin
+      csr_write(unmapped[index], 32'hffff_ffff);
+      csr_check(unmapped[index]);
+    end
+    for (int word = REG_MODE; word <= REG_ID; word++)
+      csr_check(12'(word * 4));
+
+    // byte lanes ignored
+    csr_write(12'h005, 32'h0000_0006);
+    csr_check(12'h006);
+    csr_check(12'h007);
+    csr_write(12'h003, 32'h0000_0104);
+    csr_check(12'h001);
+    csr_write(12'h000, 32'h0000_0000);
+
+    // sizes other than a word answer ERROR and change nothing
+    for (int size = 0; size < 8; size++) begin
+      transfer_t transfer;
+      int        id;
+      if (size == 2)
+        continue;
+      transfer      = word_transfer(chance(50), 12'(($urandom_range(7)) * 4), $urandom);
+      transfer.size = 3'(size);
+      id = ahb_start(transfer);
+      ahb_wait(id);
+      if (!ahb_error[id])
+        fail($sformatf("size %0d access answered OKAY", size));
+    end
+    for (int word = REG_MODE; word <= REG_ID; word++)
+      csr_check(12'(word * 4));
+
+    // back-to-back transfers, some to another slave, every one checked
+    for (int round = 0; round < 6; round++) begin
+      transfer_t transfers [$];
+      int        events    [$];
+      ids.delete();
+      for (int index = 0; index < 8; index++) begin
+        transfer_t transfer;
+        transfer     = word_transfer(chance(40), 12'(($urandom_range(9)) * 4), $urandom);
+        transfer.gap = '0;
+        if (chance(30))
+          transfer.kind = 2'(KIND_OTHER);
+        transfers.push_back(transfer);
+        events.push_back(transfer.write && transfer.kind == KIND_DUT
+                         ? csr_write_event(transfer.address, transfer.data) : -1);
+        ids.push_back(ahb_start(transfer));
+      end
+      foreach (ids[index]) begin
+        ahb_wait(ids[index]);
+        csr_settle(events[index], ids[index]);
+      end
+      foreach (ids[index]) begin
+        int first;
+        int last;
+        if (transfers[index].kind != KIND_DUT)
+          continue;
+        if (ahb_status[ids[index]] != AHB_DONE || ahb_error[ids[index]])
+          fail($sformatf("back-to-back access to %h: status %0d error %0d",
+                         transfers[index].address, ahb_status[ids[index]], ahb_error[ids[index]]));
+        else if (!transfers[index].write) begin
+          access_window(ids[index], first, last);
+          check_read(transfers[index].address, ahb_read[ids[index]], first, last);
+        end
+      end
+    end
+    csr_write(12'h000, 32'h0000_0000);
+    csr_write(12'h004, 32'h0000_0000);
+    if (other_transfers == 0)
+      fail("no transfer to another slave was made");
+
+    // counters, flags and traps under traffic
+    knob_dependent_pct = 30;
+    knob_store_pct     = 30;
+    plan_file(FILE_EDGE, 120, 1, 0);
+    plan_file(FILE_SPECIAL, 80, 1, 0);
+    plan_file(FILE_RANDOM, 80, 1, 0);
+    plan.shuffle();
+    csr_write(12'h00c, 32'hffff_fffa);
+    csr_write(12'h004, 32'h0000_0005);
+    for (int step = 0; step < 14; step++) begin
+      wait_cycles($urandom_range(20, 60));
+      case (step % 7)
+        0: csr_write(12'h004, $urandom);
+        1: csr_check(12'h008);
+        2: csr_write(12'h008, 32'($urandom_range(15)));
+        3: csr_check(12'h00c);
+        4: csr_write(12'(($urandom_range(REG_MUL_COUNT, REG_TRAP_COUNT)) * 4), $urandom);
+        5: csr_check(12'h018);
+        default: csr_check(12'(($urandom_range(REG_MUL_COUNT, REG_TRAP_COUNT)) * 4));
+      endcase
+    end
+    wait_idle(30000);
+    csr_check(12'h008);
+    csr_write(12'h008, 32'h0000_000f);
+    csr_check(12'h008);
+    for (int word = REG_MUL_COUNT; word <= REG_TRAP_COUNT; word++)
+      csr_check(12'(word * 4));
+
+    // MODE written while multiplies are in flight
+    knob_rm_policy = RM_DYNAMIC;
+    csr_write(12'h000, 32'h0000_0004);
+    plan_siblings(3'd4, 3'd3, 40);
+    wait_cycles(25);
+    csr_write(12'h000, 32'h0000_0003);
+    wait_cycles(15);
+    csr_write(12'h000, 32'h0000_0004);
+    wait_idle(30000);
+    knob_rm_policy = RM_DIRECT;
+    plan_file(FILE_RANDOM, 40, 1, 1);
+    wait_cycles(20);
+    csr_write(12'h000, 32'h0000_0006);
+    wait_cycles(20);
+    csr_write(12'h000, 32'h0000_0000);
+    wait_idle(30000);
+    csr_read(12'h000, data);
+  endtask
+
+  // ==========================================================================
+  // Core reset alone
+  // ==========================================================================
+
+  // A write pending while rst_n pulses may be performed before the reset
+  // (then cleared by it), after it, or refused with ERROR; never twice and
+  // never behind an ERROR.
+  task automatic pulse_during_write(input int length, input int delay, input int word);
+    logic [31:0] value;
+    logic [31:0] data;
+    int          id;
+    int          read_id;
+    int          first;
+    int          last;
+    real         reset_time;
+    bit          performed_before;
+    value = word == REG_STORE_COUNT ? 32'h0000_1234 + 32'(delay) : (word == REG_MODE ? 32'h0000_0105 : 32'h0000_000a);
+    id    = ahb_start(word_transfer(1, 12'(word * 4), value));
+    while (ahb_status[id] == AHB_QUEUED)
+      @(negedge clk);
+    wait_cycles(delay);
+    reset_request      = length;
+    reset_with_traffic = 0;
+    while (reset_request > 0)
+      @(negedge clk);
+    ahb_wait(id);
+    wait_cycles(length + 8);
+    reset_time = cycle_end_time[reset_start];
+
+    read_id = ahb_start(word_transfer(0, 12'(word * 4), '0));
+    ahb_wait(read_id);
+    data = ahb_read[read_id];
+    if (ahb_status[read_id] != AHB_DONE || ahb_error[read_id])
+      fail($sformatf("read after a %0d-cycle rst_n pulse failed", length));
+    if (ahb_status[id] != AHB_DONE)
+      fail($sformatf("write pending at a %0d-cycle rst_n pulse got no response", length));
+    performed_before = ahb_done_time[id] < reset_time
+                    || reset_time > ahb_accept_time[id] + 2.0 * fabric_period + 5.0 * clock_period;
+    if (data != 0 && data != csr_mask(word, value))
+      fail($sformatf("register %h holds %h after a pulse, expected 0 or %h", word * 4, data,
+                     csr_mask(word, value)));
+    else if (ahb_error[id] && data != 0)
+      fail($sformatf("write to %h took effect behind an ERROR (pulse %0d, delay %0d)", word * 4,
+                     length, delay));
+    else if (performed_before && data != 0)
+      fail($sformatf("write to %h performed again after a %0d-cycle pulse (delay %0d)", word * 4,
+                     length, delay));
+    access_window(read_id, first, last);
+    csr_resync(12'(word * 4), data, first, last);
+  endtask
+
+  // A write that starts while rst_n is low is refused with ERROR and has no
+  // effect, or is performed once the reset has ended.
+  task automatic write_during_reset(input int length, input int word);
+    logic [31:0] value;
+    logic [31:0] data;
+    int          id;
+    int          read_id;
+    int          first;
+    int          last;
+    value              = word == REG_MODE ? 32'h0000_0103 : 32'h0000_0006;
+    reset_with_traffic = 0;
+    reset_request      = length;
+    while (reset_request > 0)
+      @(negedge clk);
+    wait_cycles(1);
+    id = ahb_start(word_transfer(1, 12'(word * 4), value));
+    ahb_wait(id);
+    wait_cycles(length + 8);
+    read_id = ahb_start(word_transfer(0, 12'(word * 4), '0));
+    ahb_wait(read_id);
+    data = ahb_read[read_id];
+    if (ahb_status[id] != AHB_DONE || ahb_status[read_id] != AHB_DONE || ahb_error[read_id])
+      fail($sformatf("access during a %0d-cycle rst_n not answered", length));
+    else if (ahb_error[id] ? data != 0 : data != csr_mask(word, value))
+      fail($sformatf("write to %h during rst_n answered %s, register holds %h", word * 4,
+                     ahb_error[id] ? "ERROR" : "OKAY", data));
+    access_window(read_id, first, last);
+    csr_resync(12'(word * 4), data, first, last);
+  endtask
+
+  // The first operation after the reset is a multiply of ONE by ONE, whose
+  // sources are written, so it shows whether a multiply granted just before
+  // the reset still holds the multiplier.
+  task automatic reset_mid_traffic(input int length, input bit after_multiply);
+    int saved [$];
+    int waited;
+    reset_with_traffic   = !after_multiply;
+    reset_after_multiply = after_multiply;
+    reset_request        = length;
+    waited               = 0;
+    while (reset_request > 0 && waited < 2000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (reset_request > 0) begin
+      fail("no cycle found for a core reset with a load and an issue in its first cycle");
+      reset_request = 0;
+      return;
+    end
+    saved = plan;
+    plan.delete();
+    while (reset_hold > 0 || cycle < reset_end)
+      @(negedge clk);
+    reset_with_traffic   = 0;
+    reset_after_multiply = 0;
+    push_copy(one_register);
+    plan           = saved;
+    knob_load_pct  = 100;
+    knob_issue_pct = 100;
+    plan_file(FILE_RANDOM, 40, 1, 1);
+    wait_cycles(4);
+    if (!after_multiply && (!reset_issue_taken || !reset_load_taken))
+      fail($sformatf("issue %0d and load %0d not accepted in the first reset cycle",
+                     reset_issue_taken, reset_load_taken));
+    if (first_issue_after != reset_end + 1 || first_load_after != reset_end + 1)
+      fail($sformatf("first issue in %0d and load in %0d after the reset, expected %0d",
+                     first_issue_after, first_load_after, reset_end + 1));
+    wait_idle(30000);
+    if (reset_load_tag >= 0) begin
+      push_store(reset_load_tag);
+      wait_idle(30000);
+      register_fixed[reset_load_tag] = 0;
+      reset_load_tag = -1;
+    end
+  endtask
+
+  task automatic test_core_reset();
+    knob_dependent_pct = 30;
+    knob_store_pct     = 30;
+    csr_write(12'h000, 32'h0000_0005);
+    csr_write(12'h004, 32'h0000_0003);
+    csr_write(12'h014, 32'h0000_0100);
+
+    plan_file(FILE_RANDOM, 200, 1, 1);
+    plan_file(FILE_EDGE, 60, 1, 1);
+    plan.shuffle();
+    wait_cycles(300);
+    reset_mid_traffic(3, 0);
+    for (int word = REG_MODE; word <= REG_ID; word++)
+      csr_check(12'(word * 4));
+
+    knob_dependent_pct = 10;
+    knob_store_pct     = 20;
+    knob_load_pct      = 50;
+    plan_file(FILE_SPECIAL, 100, 1, 1);
+    wait_cycles(60);
+    reset_mid_traffic(1, 1);
+    knob_load_pct = 50;
+    plan_file(FILE_RANDOM, 100, 1, 1);
+    wait_cycles(60);
+    reset_mid_traffic(2, 1);
+    wait_idle(30000);
+    default_knobs();
+
+    write_during_reset(12, REG_MODE);
+    write_during_reset(30, REG_TRAP_EN);
+    for (int length = 1; length <= 4; length = length * 2)
+      for (int delay = 0; delay < 12; delay++)
+        pulse_during_write(length, delay, (delay % 3 == 0) ? REG_MODE
+                           : (delay % 3 == 1 ? REG_TRAP_EN : REG_STORE_COUNT));
+    csr_write(12'h000, 32'h0000_0000);
+  endtask
+
+  // ==========================================================================
+  // Fabric reset alone
+  // ==========================================================================
+
+  task automatic test_fabric_reset();
+    logic [31:0] old_enable;
+    int          cut_accesses;
+    int          answered_accesses;
+    cut_accesses      = 0;
+    answered_accesses = 0;
+    knob_dependent_pct = 30;
+    knob_store_pct     = 30;
+    csr_write(12'h000, 32'h0000_0002);
+    csr_write(12'h004, 32'h0000_0009);
+    plan_file(FILE_RANDOM, 300, 1, 1);
+    plan_file(FILE_EDGE, 60, 1, 1);
+    plan.shuffle();
+    wait_cycles(60);
+
+    for (int length = 1; length <= 3; length++)
+      for (int delay = 0; delay < 8; delay++) begin
+        int        id;
+        int        read_id;
+        int        enable_index;
+        logic [31:0] value;
+        value        = 32'($urandom_range(15));
+        enable_index = delay % 2 == 0 ? csr_write_event(12'h004, value) : -1;
+        id           = ahb_start(word_transfer(delay % 2 == 0, delay % 2 == 0 ? 12'h004 : 12'h01c,
+                                               value));
+        while (ahb_status[id] == AHB_QUEUED)
+          @(negedge hclk);
+        wait_fabric_cycles(delay);
+        fabric_reset_request = length;
+        read_id = ahb_start(word_transfer(0, 12'h000, '0));
+        ahb_queue[ahb_queue.size() - 1].gap = '0;
+        ahb_wait(id);
+        ahb_wait(read_id);
+        csr_settle(enable_index, id);
+        if (ahb_status[id] == AHB_DROPPED)
+          cut_accesses++;
+        else
+          answered_accesses++;
+        if (ahb_status[read_id] != AHB_DONE || ahb_error[read_id])
+          fail($sformatf("read after a %0d-cycle hresetn failed", length));
+        else begin
+          int first;
+          int last;
+          access_window(read_id, first, last);
+          check_read(12'h000, ahb_read[read_id], first, last);
+          if (ahb_accept_cycle[read_id] != fabric_reset_end)
+            fail($sformatf("read after hresetn accepted in hclk cycle %0d, expected %0d",
+                           ahb_accept_cycle[read_id], fabric_reset_end));
+        end
+        if (enable_index >= 0) begin
+          logic [31:0] data;
+          int          sync_id;
+          int          first;
+          int          last;
+          sync_id = ahb_start(word_transfer(0, 12'h004, '0));
+          ahb_wait(sync_id);
+          data = ahb_read[sync_id];
+          access_window(sync_id, first, last);
+          check_read(12'h004, data, first, last);
+          csr_resync(12'h004, data, first, last);
+        end
+      end
+
+    if (cut_accesses == 0 || answered_accesses == 0)
+      fail($sformatf("fabric resets cut %0d accesses and followed %0d answered ones",
+                     cut_accesses, answered_accesses));
+
+    // transfers offered during a long fabric reset are not accepted
+    csr_read(12'h004, old_enable);
+    begin
+      transfer_t transfer;
+      int        id;
+      transfer          = word_transfer(1, 12'h004, ~old_enable);
+      transfer.in_reset = 1;
+      transfer.gap      = '0;
+      fabric_reset_request = 4;
+      wait_fabric_cycles(1);
+      id = ahb_start(transfer);
+      ahb_wait(id);
+      if (ahb_status[id] != AHB_REFUSED)
+        fail("transfer offered in fabric reset was not refused");
+    end
+    wait_fabric_cycles(6);
+    for (int word = REG_MODE; word <= REG_ID; word++)
+      csr_check(12'(word * 4));
+    wait_idle(30000);
+    csr_write(12'h000, 32'h0000_0000);
+  endtask
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+
+  initial begin : sequencer
+    power_up();
+    calibrate();
+    case (test_name)
+      "workload":     test_workload();
+      "random":       test_random();
+      "special":      test_special();
+      "rounding":     test_rounding();
+      "backpressure": test_backpressure();
+      "wakeup":       test_wakeup();
+      "ahb":          test_ahb();
+      "core_reset":   test_core_reset();
+      "fabric_reset": test_fabric_reset();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+    final_checks();
+    finish_run();
+  end
