@@ -239,29 +239,31 @@ module dfu #(
   logic             b_is_snan;
 
   dfu_unpack unpack_a (
-    .clk      (clk),
-    .enable   (stage_valid[2]),
-    .operand  (operand_a),
-    .groups   (a_groups),
-    .exponent (a_exponent),
-    .sign     (a_sign),
-    .is_zero  (a_is_zero),
-    .is_inf   (a_is_inf),
-    .is_nan   (a_is_nan),
-    .is_snan  (a_is_snan)
+    .clk         (clk),
+    .test_enable (test_enable),
+    .enable      (stage_valid[2]),
+    .operand     (operand_a),
+    .groups      (a_groups),
+    .exponent    (a_exponent),
+    .sign        (a_sign),
+    .is_zero     (a_is_zero),
+    .is_inf      (a_is_inf),
+    .is_nan      (a_is_nan),
+    .is_snan     (a_is_snan)
   );
 
   dfu_unpack unpack_b (
-    .clk      (clk),
-    .enable   (stage_valid[2]),
-    .operand  (operand_b),
-    .groups   (b_groups),
-    .exponent (b_exponent),
-    .sign     (b_sign),
-    .is_zero  (b_is_zero),
-    .is_inf   (b_is_inf),
-    .is_nan   (b_is_nan),
-    .is_snan  (b_is_snan)
+    .clk         (clk),
+    .test_enable (test_enable),
+    .enable      (stage_valid[2]),
+    .operand     (operand_b),
+    .groups      (b_groups),
+    .exponent    (b_exponent),
+    .sign        (b_sign),
+    .is_zero     (b_is_zero),
+    .is_inf      (b_is_inf),
+    .is_nan      (b_is_nan),
+    .is_snan     (b_is_snan)
   );
 
   // --------------------------------------------------------------------------
@@ -278,29 +280,30 @@ module dfu #(
   dfu_array #(
     .MUL_GROUPS (MUL_GROUPS)
   ) array (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .start      (stage_valid[3]),
-    .a_groups   (a_groups),
-    .a_exponent (a_exponent),
-    .a_sign     (a_sign),
-    .a_is_zero  (a_is_zero),
-    .a_is_inf   (a_is_inf),
-    .a_is_nan   (a_is_nan),
-    .a_is_snan  (a_is_snan),
-    .b_groups   (b_groups),
-    .b_exponent (b_exponent),
-    .b_sign     (b_sign),
-    .b_is_zero  (b_is_zero),
-    .b_is_inf   (b_is_inf),
-    .b_is_nan   (b_is_nan),
-    .b_is_snan  (b_is_snan),
-    .col_sum    (col_sum),
-    .col_carry  (col_carry),
-    .sign       (array_sign),
-    .exp_sum    (array_exp_sum),
-    .cls        (array_cls),
-    .invalid    (array_invalid)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .start       (stage_valid[3]),
+    .a_groups    (a_groups),
+    .a_exponent  (a_exponent),
+    .a_sign      (a_sign),
+    .a_is_zero   (a_is_zero),
+    .a_is_inf    (a_is_inf),
+    .a_is_nan    (a_is_nan),
+    .a_is_snan   (a_is_snan),
+    .b_groups    (b_groups),
+    .b_exponent  (b_exponent),
+    .b_sign      (b_sign),
+    .b_is_zero   (b_is_zero),
+    .b_is_inf    (b_is_inf),
+    .b_is_nan    (b_is_nan),
+    .b_is_snan   (b_is_snan),
+    .col_sum     (col_sum),
+    .col_carry   (col_carry),
+    .sign        (array_sign),
+    .exp_sum     (array_exp_sum),
+    .cls         (array_cls),
+    .invalid     (array_invalid)
   );
 
   // --------------------------------------------------------------------------
@@ -318,6 +321,7 @@ module dfu #(
   dfu_norm normalize (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_enable (test_enable),
     .valid_in    (stage_valid[NORM_STAGE]),
     .col_sum     (col_sum),
     .col_carry   (col_carry),
@@ -348,6 +352,7 @@ module dfu #(
   dfu_round round (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_enable (test_enable),
     .valid_in    (norm_valid),
     .digits      (norm_digits),
     .digit_count (norm_digit_count),
@@ -369,20 +374,21 @@ module dfu #(
   // --------------------------------------------------------------------------
 
   dfu_pack pack (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .valid_in  (round_valid),
-    .coeff     (round_coeff),
-    .exponent  (round_exponent),
-    .sign      (round_sign),
-    .cls       (round_cls),
-    .flags     (round_flags),
-    .trap_en   (trap_enable),
-    .res_data  (res_data),
-    .res_flags (res_flags),
-    .res_trap  (res_trap),
-    .wr_data_a (wr_data_a),
-    .wr_data_b (wr_data_b)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .valid_in    (round_valid),
+    .coeff       (round_coeff),
+    .exponent    (round_exponent),
+    .sign        (round_sign),
+    .cls         (round_cls),
+    .flags       (round_flags),
+    .trap_en     (trap_enable),
+    .res_data    (res_data),
+    .res_flags   (res_flags),
+    .res_trap    (res_trap),
+    .wr_data_a   (wr_data_a),
+    .wr_data_b   (wr_data_b)
   );
 
   // --------------------------------------------------------------------------

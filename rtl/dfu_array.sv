@@ -7,6 +7,7 @@ module dfu_array #(
 ) (
     input  logic              clk,
     input  logic              rst_n,
+    input  logic              test_enable,
     input  logic              start,
 
     input  logic [11:0][9:0]  a_groups,
@@ -163,19 +164,19 @@ module dfu_array #(
   // Pass 0 takes its multiplier groups straight from the unpack registers,
   // later passes from a register loaded one pass ahead. This keeps a 2:1
   // select in the product path at every MUL_GROUPS.
-  logic [PASSES-2:0]          load_select;
-  logic [MUL_GROUPS-1:0][9:0] following_groups;
-  logic [MUL_GROUPS-1:0][9:0] later_groups;
-  logic [MUL_GROUPS-1:0][9:0] first_groups;
+  logic [PASSES-2:0]                      load_select;
+  logic [PASSES-2:0][MUL_GROUPS-1:0][9:0] pass_groups;
+  logic [MUL_GROUPS-1:0][9:0]             following_groups;
+  logic [MUL_GROUPS-1:0][9:0]             later_groups;
+  logic [MUL_GROUPS-1:0][9:0]             first_groups;
 
   assign load_select = {product_pass[PASSES-2:1], select_first};
+  assign pass_groups = b_groups[11:MUL_GROUPS];
 
   always_comb begin
     following_groups = '0;
     for (int pass = 0; pass < PASSES - 1; pass++) begin
-      if (load_select[pass]) begin
-        following_groups |= b_groups[(pass + 1) * MUL_GROUPS +: MUL_GROUPS];
-      end
+      following_groups |= {(10 * MUL_GROUPS){load_select[pass]}} & pass_groups[pass];
     end
   end
 
@@ -197,19 +198,25 @@ module dfu_array #(
 
   for (genvar group = 0; group < 12; group++) begin : product_row
     logic [11:0] triple;
+    logic        row_clk;
 
     assign triple = {1'b0, multiplicand[group], 1'b0} + 12'(multiplicand[group]);
+
+    dfu_icg row_gate (
+      .clk         (clk),
+      .enable      (product_enable),
+      .test_enable (test_enable),
+      .gated_clk   (row_clk)
+    );
 
     for (genvar lane = 0; lane < MUL_GROUPS; lane++) begin : product_lane
       logic [1:0][19:0] reduced;
 
       assign reduced = group_product(multiplicand[group], triple, multiplier[lane]);
 
-      always_ff @(posedge clk) begin
-        if (product_enable) begin
-          product_sum[group][lane]   <= reduced[0];
-          product_carry[group][lane] <= reduced[1];
-        end
+      always_ff @(posedge row_clk) begin
+        product_sum[group][lane]   <= reduced[0];
+        product_carry[group][lane] <= reduced[1];
       end
     end
   end
@@ -291,11 +298,20 @@ module dfu_array #(
     assign next_carry[column] = updated[1];
   end
 
-  always_ff @(posedge clk) begin
-    if (window_enable) begin
-      window_sum   <= next_sum;
-      window_carry <= next_carry;
-    end
+  // One gate for the whole window keeps both ends of the loop on the same
+  // gated clock branch.
+  logic window_clk;
+
+  dfu_icg window_gate (
+    .clk         (clk),
+    .enable      (window_enable),
+    .test_enable (test_enable),
+    .gated_clk   (window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
+    window_sum   <= next_sum;
+    window_carry <= next_carry;
   end
 
   // ==========================================================================
@@ -305,13 +321,26 @@ module dfu_array #(
   logic [RETIRED-1:0][23:0] retired_sum;
   logic [RETIRED-1:0][23:0] retired_carry;
 
-  for (genvar column = 0; column < RETIRED; column++) begin : retire
-    always_ff @(posedge clk) begin
-      if (accumulate_pass[column / MUL_GROUPS + 1]) begin
-        retired_sum[column]   <= window_sum[column % MUL_GROUPS];
-        retired_carry[column] <= window_carry[column % MUL_GROUPS];
-      end
+  // One gate per accumulate pass, for the columns that pass retires
+  for (genvar pass = 1; pass < PASSES; pass++) begin : retire
+    logic                        retire_clk;
+    logic [MUL_GROUPS-1:0][23:0] sum;
+    logic [MUL_GROUPS-1:0][23:0] carry;
+
+    dfu_icg retire_gate (
+      .clk         (clk),
+      .enable      (accumulate_pass[pass]),
+      .test_enable (test_enable),
+      .gated_clk   (retire_clk)
+    );
+
+    always_ff @(posedge retire_clk) begin
+      sum   <= window_sum[MUL_GROUPS-1:0];
+      carry <= window_carry[MUL_GROUPS-1:0];
     end
+
+    assign retired_sum[(pass - 1) * MUL_GROUPS +: MUL_GROUPS]   = sum;
+    assign retired_carry[(pass - 1) * MUL_GROUPS +: MUL_GROUPS] = carry;
   end
 
   assign col_sum   = {window_sum, retired_sum};

@@ -94,7 +94,7 @@ module dfu_csr (
   logic                         write_flags;
   logic [COUNTERS-1:0]          write_counter;
   logic [COUNTERS-1:0]          counter_event;
-  logic [COUNTERS-1:0][31:0]    counter;
+  logic [31:0]                  counter [COUNTERS];
   logic [3:0]                   flags;
   logic [3:0]                   flags_clear;
 

@@ -73,12 +73,43 @@ module dfu_iq #(
   // Allocation
   // --------------------------------------------------------------------------
 
-  logic                    accept;
-  logic [ENTRIES-1:0]      free_slot;
+  // The candidate slots are registers, so that iss_valid meets one AND gate
+  // per entry and no slot search. They hold the lowest and the highest entry
+  // that was free in the previous cycle, and the highest is used when the
+  // lowest went to the previous issue. iss_ready is high only if that cycle
+  // had room for two, so the highest is then another free entry. Which entry
+  // an issue takes is not seen at the ports, because the age matrix orders
+  // the entries.
+  logic [ENTRIES-1:0]      lowest_free;
+  logic [ENTRIES-1:0]      highest_free;
+  logic [ENTRIES-1:0]      low_slot;
+  logic [ENTRIES-1:0]      high_slot;
+  logic                    low_slot_taken;
+  logic [ENTRIES-1:0]      open_slot;
 
-  assign accept    = iss_valid & iss_ready;
-  assign free_slot = ~entry_valid & (entry_valid + 1'b1);
-  assign allocate  = free_slot & {ENTRIES{accept}};
+  always_comb begin
+    lowest_free  = '0;
+    highest_free = '0;
+    for (int entry = ENTRIES - 1; entry >= 0; entry--) begin
+      if (!entry_valid[entry]) begin
+        lowest_free = ENTRIES'(1) << entry;
+      end
+    end
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (!entry_valid[entry]) begin
+        highest_free = ENTRIES'(1) << entry;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    low_slot       <= lowest_free;
+    high_slot      <= highest_free;
+    low_slot_taken <= |(lowest_free & allocate);
+  end
+
+  assign open_slot = {ENTRIES{iss_ready}} & (low_slot_taken ? high_slot : low_slot);
+  assign allocate  = open_slot & {ENTRIES{iss_valid}};
 
   // Entry payload, written once at allocation
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : slot
@@ -168,7 +199,9 @@ module dfu_iq #(
   // --------------------------------------------------------------------------
 
   // One flop per pair i < j, set when i was accepted before j. A new entry
-  // is younger than every other, whether that one is valid or not.
+  // is younger than every other, whether that one is valid or not. The
+  // next value is formed from the open slot, so that iss_valid only
+  // enables the flop.
   logic [ENTRIES-1:0][ENTRIES-1:0] older;
 
   for (genvar i = 0; i < ENTRIES; i++) begin : age_row
@@ -178,10 +211,8 @@ module dfu_iq #(
       logic earlier;
 
       always_ff @(posedge clk) begin
-        if (allocate[i]) begin
-          earlier <= 1'b0;
-        end else if (allocate[j]) begin
-          earlier <= 1'b1;
+        if (iss_valid) begin
+          earlier <= ~open_slot[i] & (open_slot[j] | earlier);
         end
       end
 
@@ -291,17 +322,45 @@ module dfu_iq #(
   // Issue ready
   // --------------------------------------------------------------------------
 
-  logic [3:0] occupancy;
+  // The room flags are registers that hold whether one or two entries are
+  // free in this cycle, so iss_valid only selects between two register
+  // values on its way to iss_ready. Their next value takes out the entry
+  // granted in this cycle and adds the one accepted.
+  logic [3:0] valid_count;
+  logic [3:0] kept_count;
+  logic       accept;
+  logic       room_for_one;
+  logic       room_for_two;
 
   always_comb begin
-    occupancy = {3'b000, accept};
+    valid_count = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      occupancy = occupancy + {3'b000, entry_valid[entry]};
+      valid_count = valid_count + 4'(entry_valid[entry]);
+    end
+  end
+
+  assign kept_count = valid_count - 4'(|eligible);
+  assign accept     = iss_valid & iss_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      room_for_one <= 1'b1;
+      room_for_two <= 1'b1;
+    end else if (accept) begin
+      room_for_one <= kept_count <= 4'd6;
+      room_for_two <= kept_count <= 4'd5;
+    end else begin
+      room_for_one <= kept_count <= 4'd7;
+      room_for_two <= kept_count <= 4'd6;
     end
   end
 
   always_ff @(posedge clk) begin
-    iss_ready <= rst_n & (occupancy < 4'd8);
+    if (accept) begin
+      iss_ready <= rst_n & room_for_two;
+    end else begin
+      iss_ready <= rst_n & room_for_one;
+    end
   end
 
 endmodule

@@ -5,6 +5,7 @@
 module dfu_norm (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              test_enable,
   input  logic              valid_in,
   input  logic [22:0][23:0] col_sum,
   input  logic [22:0][23:0] col_carry,
@@ -169,6 +170,7 @@ module dfu_norm (
 
   // first resolve register
   logic                    resolve_valid;
+  logic                    resolve_clk;
   logic [GROUPS-1:0][15:0] partial_sum_q;
   logic [GROUPS-1:0][15:0] partial_carry_q;
   logic                    resolve_sign;
@@ -184,15 +186,20 @@ module dfu_norm (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (valid_in) begin
-      partial_sum_q   <= partial_sum;
-      partial_carry_q <= partial_carry;
-      resolve_sign    <= sign_in;
-      resolve_exp_sum <= exp_sum_in;
-      resolve_cls     <= cls_in;
-      resolve_invalid <= invalid_in;
-    end
+  dfu_icg resolve_gate (
+    .clk         (clk),
+    .enable      (valid_in),
+    .test_enable (test_enable),
+    .gated_clk   (resolve_clk)
+  );
+
+  always_ff @(posedge resolve_clk) begin
+    partial_sum_q   <= partial_sum;
+    partial_carry_q <= partial_carry;
+    resolve_sign    <= sign_in;
+    resolve_exp_sum <= exp_sum_in;
+    resolve_cls     <= cls_in;
+    resolve_invalid <= invalid_in;
   end
 
   // ==========================================================================
@@ -239,6 +246,7 @@ module dfu_norm (
 
   // second resolve register
   logic                    convert_valid;
+  logic                    convert_clk;
   logic [GROUPS-1:0][10:0] group_value_q;
   logic                    convert_sign;
   logic [14:0]             convert_exp_sum;
@@ -253,14 +261,19 @@ module dfu_norm (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (resolve_valid) begin
-      group_value_q   <= group_value;
-      convert_sign    <= resolve_sign;
-      convert_exp_sum <= resolve_exp_sum;
-      convert_cls     <= resolve_cls;
-      convert_invalid <= resolve_invalid;
-    end
+  dfu_icg convert_gate (
+    .clk         (clk),
+    .enable      (resolve_valid),
+    .test_enable (test_enable),
+    .gated_clk   (convert_clk)
+  );
+
+  always_ff @(posedge convert_clk) begin
+    group_value_q   <= group_value;
+    convert_sign    <= resolve_sign;
+    convert_exp_sum <= resolve_exp_sum;
+    convert_cls     <= resolve_cls;
+    convert_invalid <= resolve_invalid;
   end
 
   // ==========================================================================
@@ -411,6 +424,8 @@ module dfu_norm (
   // Output register
   // ==========================================================================
 
+  logic output_clk;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_out <= 1'b0;
@@ -419,15 +434,20 @@ module dfu_norm (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (convert_valid) begin
-      digits      <= converted[67:0];
-      digit_count <= count;
-      sign_out    <= convert_sign;
-      exp_sum_out <= convert_exp_sum;
-      cls_out     <= convert_cls;
-      invalid_out <= convert_invalid;
-    end
+  dfu_icg output_gate (
+    .clk         (clk),
+    .enable      (convert_valid),
+    .test_enable (test_enable),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    digits      <= converted[67:0];
+    digit_count <= count;
+    sign_out    <= convert_sign;
+    exp_sum_out <= convert_exp_sum;
+    cls_out     <= convert_cls;
+    invalid_out <= convert_invalid;
   end
 
 endmodule

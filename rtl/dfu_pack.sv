@@ -5,6 +5,7 @@
 module dfu_pack (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_enable,
   input  logic             valid_in,
   input  logic [33:0][3:0] coeff,
   input  logic [13:0]      exponent,
@@ -62,19 +63,16 @@ module dfu_pack (
 
   // combination field
   logic [3:0] leading;
+  logic [4:0] finite_combination;
   logic [4:0] combination;
 
-  assign leading = coeff[33];
+  assign leading            = coeff[33];
+  assign finite_combination = leading[3] ? {2'b11, exponent[13:12], leading[0]}
+                                         : {exponent[13:12], leading[2:0]};
 
   always_comb begin
     case (cls)
-      CLS_FINITE: begin
-        if (leading[3]) begin
-          combination = {2'b11, exponent[13:12], leading[0]};
-        end else begin
-          combination = {exponent[13:12], leading[2:0]};
-        end
-      end
+      CLS_FINITE:   combination = finite_combination;
       CLS_INFINITY: combination = COMBINATION_INFINITY;
       default:      combination = COMBINATION_NAN;
     endcase
@@ -92,6 +90,7 @@ module dfu_pack (
 
   // repack register
   logic         transport_valid;
+  logic         transport_clk;
   logic [127:0] transport_word;
   logic [3:0]   transport_flags;
 
@@ -103,11 +102,16 @@ module dfu_pack (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (valid_in) begin
-      transport_word  <= packed_word;
-      transport_flags <= flags;
-    end
+  dfu_icg transport_gate (
+    .clk         (clk),
+    .enable      (valid_in),
+    .test_enable (test_enable),
+    .gated_clk   (transport_clk)
+  );
+
+  always_ff @(posedge transport_clk) begin
+    transport_word  <= packed_word;
+    transport_flags <= flags;
   end
 
   // ==========================================================================
@@ -126,26 +130,46 @@ module dfu_pack (
   end
 
   // The three word copies are placed apart (north pins and both register
-  // file rows), so each block carries keep to stop synthesis merging them.
+  // file rows), so each has its own gate and each block carries keep to stop
+  // synthesis merging them.
+  logic result_clk;
+  logic write_a_clk;
+  logic write_b_clk;
+
+  dfu_icg result_gate (
+    .clk         (clk),
+    .enable      (transport_valid),
+    .test_enable (test_enable),
+    .gated_clk   (result_clk)
+  );
+
+  dfu_icg write_a_gate (
+    .clk         (clk),
+    .enable      (transport_valid),
+    .test_enable (test_enable),
+    .gated_clk   (write_a_clk)
+  );
+
+  dfu_icg write_b_gate (
+    .clk         (clk),
+    .enable      (transport_valid),
+    .test_enable (test_enable),
+    .gated_clk   (write_b_clk)
+  );
+
   (* keep *)
-  always_ff @(posedge clk) begin
-    if (transport_valid) begin
-      res_data <= transport_word;
-    end
+  always_ff @(posedge result_clk) begin
+    res_data <= transport_word;
   end
 
   (* keep *)
-  always_ff @(posedge clk) begin
-    if (transport_valid) begin
-      wr_data_a <= transport_word;
-    end
+  always_ff @(posedge write_a_clk) begin
+    wr_data_a <= transport_word;
   end
 
   (* keep *)
-  always_ff @(posedge clk) begin
-    if (transport_valid) begin
-      wr_data_b <= transport_word;
-    end
+  always_ff @(posedge write_b_clk) begin
+    wr_data_b <= transport_word;
   end
 
 endmodule

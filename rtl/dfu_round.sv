@@ -5,6 +5,7 @@
 module dfu_round (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_enable,
   input  logic             valid_in,
   input  logic [67:0][3:0] digits,
   input  logic [6:0]       digit_count,
@@ -106,6 +107,7 @@ module dfu_round (
 
   // align register
   logic             shift_valid;
+  logic             shift_clk;
   logic [67:0][3:0] shift_digits;
   logic [6:0]       shift_window;
   logic [13:0]      shift_exponent;
@@ -124,18 +126,23 @@ module dfu_round (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (valid_in) begin
-      shift_digits    <= digits;
-      shift_window    <= window;
-      shift_exponent  <= aligned_exponent;
-      shift_subnormal <= subnormal & nonzero & ~special;
-      shift_overflow  <= overflow_early & ~special;
-      shift_sign      <= sign_in;
-      shift_cls       <= cls_in;
-      shift_invalid   <= invalid;
-      shift_rm        <= rm;
-    end
+  dfu_icg shift_gate (
+    .clk         (clk),
+    .enable      (valid_in),
+    .test_enable (test_enable),
+    .gated_clk   (shift_clk)
+  );
+
+  always_ff @(posedge shift_clk) begin
+    shift_digits    <= digits;
+    shift_window    <= window;
+    shift_exponent  <= aligned_exponent;
+    shift_subnormal <= subnormal & nonzero & ~special;
+    shift_overflow  <= overflow_early & ~special;
+    shift_sign      <= sign_in;
+    shift_cls       <= cls_in;
+    shift_invalid   <= invalid;
+    shift_rm        <= rm;
   end
 
   // ==========================================================================
@@ -145,19 +152,19 @@ module dfu_round (
   // Extended digit i holds product digit i - 34, so window digit 0 is the
   // round digit and window digits 1..34 are the coefficient. The largest
   // step goes first, which keeps every later step narrow.
-  logic [PRECISION:0][3:0] window_digits;
+  logic [EXTENDED_DIGITS-1:0][3:0] shifted_digits;
+  logic [PRECISION:0][3:0]         window_digits;
 
   always_comb begin
-    logic [EXTENDED_DIGITS-1:0][3:0] level_digits;
-
-    level_digits = {shift_digits, (PRECISION * 4)'(0)};
+    shifted_digits = {shift_digits, (PRECISION * 4)'(0)};
     for (int level = 6; level >= 0; level--) begin
       if (shift_window[level]) begin
-        level_digits = level_digits >> (4 << level);
+        shifted_digits = shifted_digits >> (4 << level);
       end
     end
-    window_digits = level_digits[PRECISION:0];
   end
+
+  assign window_digits = shifted_digits[PRECISION:0];
 
   // sticky beside the shift
   logic [PRODUCT_DIGITS-1:0] digit_nonzero;
@@ -173,6 +180,7 @@ module dfu_round (
 
   // shift register
   logic                  round_valid;
+  logic                  round_clk;
   logic [33:0][3:0]      round_coefficient;
   logic [3:0]            round_digit;
   logic                  round_sticky;
@@ -192,19 +200,24 @@ module dfu_round (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (shift_valid) begin
-      round_coefficient <= window_digits[PRECISION:1];
-      round_digit       <= window_digits[0];
-      round_sticky      <= sticky;
-      round_sign        <= shift_sign;
-      round_rm          <= shift_rm;
-      round_exponent    <= shift_exponent;
-      round_subnormal   <= shift_subnormal;
-      round_overflow    <= shift_overflow;
-      round_cls         <= shift_cls;
-      round_invalid     <= shift_invalid;
-    end
+  dfu_icg round_gate (
+    .clk         (clk),
+    .enable      (shift_valid),
+    .test_enable (test_enable),
+    .gated_clk   (round_clk)
+  );
+
+  always_ff @(posedge round_clk) begin
+    round_coefficient <= window_digits[PRECISION:1];
+    round_digit       <= window_digits[0];
+    round_sticky      <= sticky;
+    round_sign        <= shift_sign;
+    round_rm          <= shift_rm;
+    round_exponent    <= shift_exponent;
+    round_subnormal   <= shift_subnormal;
+    round_overflow    <= shift_overflow;
+    round_cls         <= shift_cls;
+    round_invalid     <= shift_invalid;
   end
 
   // ==========================================================================
@@ -273,6 +286,7 @@ module dfu_round (
 
   // round register
   logic             finish_valid;
+  logic             finish_clk;
   logic [33:0][3:0] finish_coefficient;
   logic             finish_carry;
   logic             finish_inexact;
@@ -292,19 +306,24 @@ module dfu_round (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (round_valid) begin
-      finish_coefficient <= incremented;
-      finish_carry       <= carry_out;
-      finish_inexact     <= round_inexact;
-      finish_sign        <= round_sign;
-      finish_rm          <= round_rm;
-      finish_exponent    <= round_exponent;
-      finish_subnormal   <= round_subnormal;
-      finish_overflow    <= round_overflow;
-      finish_cls         <= round_cls;
-      finish_invalid     <= round_invalid;
-    end
+  dfu_icg finish_gate (
+    .clk         (clk),
+    .enable      (round_valid),
+    .test_enable (test_enable),
+    .gated_clk   (finish_clk)
+  );
+
+  always_ff @(posedge finish_clk) begin
+    finish_coefficient <= incremented;
+    finish_carry       <= carry_out;
+    finish_inexact     <= round_inexact;
+    finish_sign        <= round_sign;
+    finish_rm          <= round_rm;
+    finish_exponent    <= round_exponent;
+    finish_subnormal   <= round_subnormal;
+    finish_overflow    <= round_overflow;
+    finish_cls         <= round_cls;
+    finish_invalid     <= round_invalid;
   end
 
   // ==========================================================================
@@ -354,6 +373,8 @@ module dfu_round (
   end
 
   // output register
+  logic output_clk;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_out <= 1'b0;
@@ -362,14 +383,19 @@ module dfu_round (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (finish_valid) begin
-      coeff    <= result_coefficient;
-      exponent <= result_exponent;
-      sign_out <= finish_sign;
-      cls_out  <= result_cls;
-      flags    <= {finish_invalid, overflow, underflow, inexact};
-    end
+  dfu_icg output_gate (
+    .clk         (clk),
+    .enable      (finish_valid),
+    .test_enable (test_enable),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    coeff    <= result_coefficient;
+    exponent <= result_exponent;
+    sign_out <= finish_sign;
+    cls_out  <= result_cls;
+    flags    <= {finish_invalid, overflow, underflow, inexact};
   end
 
 endmodule

@@ -4,6 +4,7 @@
 
 module dfu_unpack (
     input  logic             clk,
+    input  logic             test_enable,
     input  logic             enable,
     input  logic [127:0]     operand,
     output logic [11:0][9:0] groups,
@@ -34,7 +35,7 @@ module dfu_unpack (
     units    = {1'b0, w, x, y};
 
     if (v) begin
-      case ({w, x, s, t}) inside
+      casez ({w, x, s, t})
         4'b00??: begin
           units    = {3'b100, y};
         end
@@ -76,6 +77,7 @@ module dfu_unpack (
   // ==========================================================================
 
   logic [4:0]  combination;
+  logic        large_digit;
   logic [1:0]  exponent_high;
   logic [3:0]  leading_digit;
   logic        special;
@@ -83,17 +85,10 @@ module dfu_unpack (
   logic        not_a_number;
   logic        coefficient_zero;
 
-  assign combination = operand[126:122];
-
-  always_comb begin
-    if (combination[4:3] == 2'b11) begin
-      exponent_high = combination[2:1];
-      leading_digit = {3'b100, combination[0]};
-    end else begin
-      exponent_high = combination[4:3];
-      leading_digit = {1'b0, combination[2:0]};
-    end
-  end
+  assign combination   = operand[126:122];
+  assign large_digit   = combination[4:3] == 2'b11;
+  assign exponent_high = large_digit ? combination[2:1] : combination[4:3];
+  assign leading_digit = large_digit ? {3'b100, combination[0]} : {1'b0, combination[2:0]};
 
   assign special          = combination[4:1] == 4'b1111;
   assign infinity         = special & ~combination[0];
@@ -104,21 +99,28 @@ module dfu_unpack (
   // Output registers
   // ==========================================================================
 
+  logic output_clk;
+
+  dfu_icg output_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (test_enable),
+    .gated_clk   (output_clk)
+  );
+
   // A NaN keeps its payload declets, and its leading group is cleared so that
   // the coefficient is exactly the payload.
-  always_ff @(posedge clk) begin
-    if (enable) begin
-      for (int index = 0; index < 11; index++) begin
-        groups[index] <= declet_value(operand[10 * index +: 10]);
-      end
-      groups[11] <= not_a_number ? 10'd0 : 10'(leading_digit);
-      exponent   <= {exponent_high, operand[121:110]};
-      sign       <= operand[127];
-      is_zero    <= coefficient_zero;
-      is_inf     <= infinity;
-      is_nan     <= not_a_number;
-      is_snan    <= not_a_number & operand[121];
+  always_ff @(posedge output_clk) begin
+    for (int index = 0; index < 11; index++) begin
+      groups[index] <= declet_value(operand[10 * index +: 10]);
     end
+    groups[11] <= not_a_number ? 10'd0 : 10'(leading_digit);
+    exponent   <= {exponent_high, operand[121:110]};
+    sign       <= operand[127];
+    is_zero    <= coefficient_zero;
+    is_inf     <= infinity;
+    is_nan     <= not_a_number;
+    is_snan    <= not_a_number & operand[121];
   end
 
 endmodule

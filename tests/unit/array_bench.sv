@@ -48,57 +48,60 @@ module array_bench #(
   logic                invalid;
 
   dfu_unpack unpack_a (
-      .clk      (clk),
-      .enable   (unpack_enable),
-      .operand  (operand_a),
-      .groups   (a_groups),
-      .exponent (a_exponent),
-      .sign     (a_sign),
-      .is_zero  (a_is_zero),
-      .is_inf   (a_is_inf),
-      .is_nan   (a_is_nan),
-      .is_snan  (a_is_snan)
+      .clk         (clk),
+      .test_enable (1'b0),
+      .enable      (unpack_enable),
+      .operand     (operand_a),
+      .groups      (a_groups),
+      .exponent    (a_exponent),
+      .sign        (a_sign),
+      .is_zero     (a_is_zero),
+      .is_inf      (a_is_inf),
+      .is_nan      (a_is_nan),
+      .is_snan     (a_is_snan)
   );
 
   dfu_unpack unpack_b (
-      .clk      (clk),
-      .enable   (unpack_enable),
-      .operand  (operand_b),
-      .groups   (b_groups),
-      .exponent (b_exponent),
-      .sign     (b_sign),
-      .is_zero  (b_is_zero),
-      .is_inf   (b_is_inf),
-      .is_nan   (b_is_nan),
-      .is_snan  (b_is_snan)
+      .clk         (clk),
+      .test_enable (1'b0),
+      .enable      (unpack_enable),
+      .operand     (operand_b),
+      .groups      (b_groups),
+      .exponent    (b_exponent),
+      .sign        (b_sign),
+      .is_zero     (b_is_zero),
+      .is_inf      (b_is_inf),
+      .is_nan      (b_is_nan),
+      .is_snan     (b_is_snan)
   );
 
   dfu_array #(
       .MUL_GROUPS (MUL_GROUPS)
   ) array (
-      .clk        (clk),
-      .rst_n      (rst_n),
-      .start      (start),
-      .a_groups   (a_groups),
-      .a_exponent (a_exponent),
-      .a_sign     (a_sign),
-      .a_is_zero  (a_is_zero),
-      .a_is_inf   (a_is_inf),
-      .a_is_nan   (a_is_nan),
-      .a_is_snan  (a_is_snan),
-      .b_groups   (b_groups),
-      .b_exponent (b_exponent),
-      .b_sign     (b_sign),
-      .b_is_zero  (b_is_zero),
-      .b_is_inf   (b_is_inf),
-      .b_is_nan   (b_is_nan),
-      .b_is_snan  (b_is_snan),
-      .col_sum    (col_sum),
-      .col_carry  (col_carry),
-      .sign       (sign),
-      .exp_sum    (exp_sum),
-      .cls        (cls),
-      .invalid    (invalid)
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .test_enable (1'b0),
+      .start       (start),
+      .a_groups    (a_groups),
+      .a_exponent  (a_exponent),
+      .a_sign      (a_sign),
+      .a_is_zero   (a_is_zero),
+      .a_is_inf    (a_is_inf),
+      .a_is_nan    (a_is_nan),
+      .a_is_snan   (a_is_snan),
+      .b_groups    (b_groups),
+      .b_exponent  (b_exponent),
+      .b_sign      (b_sign),
+      .b_is_zero   (b_is_zero),
+      .b_is_inf    (b_is_inf),
+      .b_is_nan    (b_is_nan),
+      .b_is_snan   (b_is_snan),
+      .col_sum     (col_sum),
+      .col_carry   (col_carry),
+      .sign        (sign),
+      .exp_sum     (exp_sum),
+      .cls         (cls),
+      .invalid     (invalid)
   );
 
   // ==========================================================================

@@ -76,6 +76,7 @@ module backend_tb;
   dfu_norm norm (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_enable (1'b0),
     .valid_in    (valid_in),
     .col_sum     (col_sum),
     .col_carry   (col_carry),
@@ -95,6 +96,7 @@ module backend_tb;
   dfu_round round (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_enable (1'b0),
     .valid_in    (norm_valid),
     .digits      (norm_digits),
     .digit_count (norm_digit_count),
@@ -112,20 +114,21 @@ module backend_tb;
   );
 
   dfu_pack pack (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .valid_in  (round_valid),
-    .coeff     (round_coeff),
-    .exponent  (round_exponent),
-    .sign      (round_sign),
-    .cls       (round_cls),
-    .flags     (round_flags),
-    .trap_en   (trap_en),
-    .res_data  (res_data),
-    .res_flags (res_flags),
-    .res_trap  (res_trap),
-    .wr_data_a (wr_data_a),
-    .wr_data_b (wr_data_b)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (1'b0),
+    .valid_in    (round_valid),
+    .coeff       (round_coeff),
+    .exponent    (round_exponent),
+    .sign        (round_sign),
+    .cls         (round_cls),
+    .flags       (round_flags),
+    .trap_en     (trap_en),
+    .res_data    (res_data),
+    .res_flags   (res_flags),
+    .res_trap    (res_trap),
+    .wr_data_a   (wr_data_a),
+    .wr_data_b   (wr_data_b)
   );
 
   // ==========================================================================

@@ -27,6 +27,8 @@ python3 "$root/tests/unit/backend_vectors.py" "$build/backend_$revision.hex" \
 # build
 verilator --binary --timing -Wno-fatal -j 4 --top-module backend_tb \
   -Mdir "$build/backend_obj" \
+  "$root/tb/models/ICGx2_ASAP7_75t_L.sv" \
+  "$root/rtl/dfu_icg.sv" \
   "$root/rtl/dfu_norm.sv" \
   "$root/rtl/dfu_round.sv" \
   "$root/rtl/dfu_pack.sv" \

@@ -18,6 +18,8 @@ for groups in 2 3 4; do
         --top-module array_bench \
         -Mdir "$work/array_g$groups" -o array_bench \
         "$root/tests/unit/array_bench.sv" \
+        "$root/tb/models/ICGx2_ASAP7_75t_L.sv" \
+        "$root/rtl/dfu_icg.sv" \
         "$root/rtl/dfu_unpack.sv" \
         "$root/rtl/dfu_array.sv" > "$work/array_g$groups.build.log" 2>&1 ||
         { cat "$work/array_g$groups.build.log"; exit 1; }
