@@ -12,8 +12,6 @@ SHELL       := /bin/bash
 
 WORK    := $(CURDIR)/$(BUILD)
 RESULTS := $(WORK)/results/asap7/dfu/base
-REPORTS := $(WORK)/reports/asap7/dfu/base
-LOGS    := $(WORK)/logs/asap7/dfu/base
 STAMPS  := $(WORK)/stamps
 
 # The platform overwrites DONT_USE_CELLS, so the list is given on the command
@@ -129,7 +127,7 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts $(RESULTS)/3_place.odb
 # Checks and reports
 # ------------------------------------------------------------------------------
 
-.PHONY: ci-flow check-floorplan timing-report congestion ir-report picture
+.PHONY: ci-flow check-floorplan timing-report timing-report-cts congestion ir-report picture
 
 # Through global placement, then constraints, macros, supplies and the
 # floorplan and scan targets
@@ -146,6 +144,10 @@ check-floorplan: $(RESULTS)/3_place.odb
 timing-report: $(RESULTS)/3_place.odb
 	DFU_ODB=$< $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_groups.tcl RUN_LOG_NAME_STEM=path_groups
 
+timing-report-cts: $(RESULTS)/4_cts.odb
+	DFU_ODB=$< DFU_CLOCK_TREE=1 \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_groups.tcl RUN_LOG_NAME_STEM=path_groups_cts
+
 congestion: $(RESULTS)/3_place.odb
 	DFU_ODB=$< $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/congestion.tcl RUN_LOG_NAME_STEM=congestion
 
@@ -161,3 +163,31 @@ picture: $(RESULTS)/3_place.odb
 .PHONY: clean-flow
 clean-flow:
 	rm -rf $(WORK)
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+CI_STEPS := ci-model ci-function ci-flow ci-early
+
+.PHONY: ci ci-model ci-function ci-early
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "CI $$step: PASS"; \
+	  else \
+	    failed=$$((failed + 1)); echo "CI $$step: FAIL"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-model:
+	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
+
+ci-function:
+	signoff run signoff/dfu.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out build/signoff/ci-function
+
+ci-early: $(RESULTS)/3_3_place_gp.odb
+	signoff run signoff/dfu.toml --early $< -j $(NUM_CORES) --out build/signoff/ci-early

@@ -23,11 +23,12 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The register file macro has a typical view only, so its arcs and checks
-# carry twice the derate of the kit cells.
+# The register file macro has a typical view only, so its arcs carry twice
+# the derate of the kit cells. Its setup and hold checks are both scaled up,
+# because a smaller hold requirement would help the early paths.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
-set_timing_derate -early 0.90 -cell_check [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late  1.10 -cell_check [get_lib_cells */fakeregfile_64x64]
 
 # ------------------------------------------------------------------------------
@@ -135,9 +136,16 @@ set_output_delay {*}$fabric -min 0            [get_ports scan_out[7]]
 # acknowledge handshake holds stable, or is the scan enable (timed against
 # clk) reaching the hclk flops, which is static in functional operation.
 # Each is bounded to one core period without clock latency, so that held
-# data settles before the synchronized handshake is seen, and has no hold
-# check.
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks hclk]
+# data settles before the synchronized handshake is seen.
+
+# Acknowledge, read data, error bit and scan enable into the hclk side
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+
+# Request, address, write flag and write data into the clk side
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk]  -to [get_clocks hclk]
+
+# No hold check between asynchronous clocks, clk to hclk
+set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+
+# No hold check between asynchronous clocks, hclk to clk
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]

@@ -22,11 +22,12 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The register file macro has a typical view only, so its arcs and checks
-# carry twice the derate of the kit cells.
+# The register file macro has a typical view only, so its arcs carry twice
+# the derate of the kit cells. Its setup and hold checks are both scaled up,
+# because a smaller hold requirement would help the early paths.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
-set_timing_derate -early 0.90 -cell_check [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late  1.10 -cell_check [get_lib_cells */fakeregfile_64x64]
 
 # ------------------------------------------------------------------------------
@@ -94,8 +95,16 @@ set_output_delay {*}$fabric -min 0           $fabric_outputs
 
 # The clocks stay asynchronous in shift, and no chain crosses between them.
 # The functional crossings, synchronizers and handshake-held data, are
-# bounded to one shift period without clock latency and have no hold check.
-set_max_delay $shift_period -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks hclk]
+# bounded to one shift period without clock latency.
+
+# Acknowledge, read data and error bit into the hclk side
+set_max_delay $shift_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+
+# Request, address, write flag and write data into the clk side
 set_max_delay $shift_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk]  -to [get_clocks hclk]
+
+# No hold check between asynchronous clocks, clk to hclk
+set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+
+# No hold check between asynchronous clocks, hclk to clk
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
