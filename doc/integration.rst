@@ -23,9 +23,9 @@ specified in the Driftwood-DFU Interface.
 2 Hand-off Views
 ================
 
-``make views`` builds the routed block of each revision and writes the views
-below into ``build/views/base/`` and ``build/views/eco/``. Every view is
-rebuilt from the repository and the installed tools, and none is committed.
+The views below are written for each revision at the end of the full flow,
+which has not yet been run to GDS. Every view is rebuilt from the repository
+and the installed tools, and none is committed.
 
 ==========  =================================================================
 View        Content
@@ -34,8 +34,8 @@ GDS         Layout of the block. The register file macro is referenced by
             name, since the kit gives it no layout
 LEF         Abstract with the outline, every pin in its placed order, the
             routing obstructions and the M7 supply pins
-Liberty     Timing model of the routed block at SS, TT and FF, with its
-            parasitics and clock insertion
+Liberty     Timing model of the routed block at the SS and FF corners of the
+            flow, with its parasitics and clock insertion
 Netlist     Final Verilog netlist with the scan chains stitched
 SPEF        Parasitics of the routed block for each extraction corner
 SDC         ``dfu_func.sdc`` and ``dfu_shift.sdc``, one for each mode
@@ -80,7 +80,7 @@ tree is balanced to that arrival, as the Liberty model gives it.
 
 ``rst_n`` is synchronous to ``clk`` and ``hresetn`` to ``hclk``, both active
 low. Each must come from a reset synchronizer in its own clock domain, and each
-may be asserted alone. ``rst_n`` must be low for at least two ``clk`` cycles at
+may be asserted alone. ``rst_n`` must be low for at least eight ``clk`` cycles at
 power-up. What a reset of one domain does at the ports is specified in the
 Driftwood-DFU Interface, section 3.
 
@@ -115,23 +115,23 @@ activity is recorded with the sign-off runs in ``runs/``.
 ==============
 
 The core's issue logic times dependent issue to the fixed grant to write-back
-latency L = 13 + P, which is 17 cycles at G = 3 and never changes for a
+latency L = 13 + P, which is 19 cycles at G = 2 and never changes for a
 netlist or ECO of the same G. The table gives the cycles that follow a grant
 in cycle g, from the rules of the Driftwood-DFU Interface, section 2.1.
 
 ==================================================  ===========  =========
-Event                                               Cycle        At G = 3
+Event                                               Cycle        At G = 2
 ==================================================  ===========  =========
 ``gnt_valid`` with ``gnt_op`` and ``gnt_dst``       g + 1        g + 1
 ``st_*`` of a store                                 g + 2        g + 2
-Earliest grant of the next multiply                 g + P        g + 4
-Result write and ``res_*``                          g + L        g + 17
-Earliest wakeup for the result register             g + L        g + 17
-Earliest grant of an operation that reads it        g + L + 1    g + 18
+Earliest grant of the next multiply                 g + P        g + 6
+Result write and ``res_*``                          g + L        g + 19
+Earliest wakeup for the result register             g + L        g + 19
+Earliest grant of an operation that reads it        g + L + 1    g + 20
 ==================================================  ===========  =========
 
 The core can therefore send the wakeup of a multiply's destination exactly
-L - 1 cycles after ``gnt_valid`` (16 at G = 3). A wakeup in the dispatch cycle
+L - 1 cycles after ``gnt_valid`` (18 at G = 2). A wakeup in the dispatch cycle
 of the operation that needs it is taken, so the core need not hold an issue
 back for one cycle. A load return is taken only in a cycle with ``ld_ready``
 high, and ``ld_ready`` is low in the cycle before every result write, so the

@@ -52,7 +52,7 @@ Port                   Dir  Width  Edge   Clock     Budget            Descriptio
 ``st_data``            out  128    North  ``clk``   500 ps            Contents of source A
 ``hclk``               in   1      South                              Fabric clock, 300 MHz, asynchronous to
                                                                       ``clk``
-``hresetn``            in   1      South  ``hclk``  half the period   Fabric reset, synchronous, active low
+``hresetn``            in   1      South  ``hclk``  1300 ps           Fabric reset, synchronous, active low
 ``hsel``               in   1      South  ``hclk``  1300 ps           Slave select
 ``hwrite``             in   1      South  ``hclk``  1300 ps           Write when 1
 ``hready``             in   1      South  ``hclk``  1300 ps           Previous transfer complete on the bus
@@ -65,14 +65,27 @@ Port                   Dir  Width  Edge   Clock     Budget            Descriptio
 ``hreadyout``          out  1      South  ``hclk``  1300 ps           Data phase ends in this cycle
 ``hresp``              out  1      South  ``hclk``  1300 ps           0 OKAY, 1 ERROR
 ``hrdata``             out  32     South  ``hclk``  1300 ps           Read data
-``scan_en``            in   1      East   both      half the period   Scan shift enable
-``scan_mode``          in   1      East   both      half the period   Scan mode, holds macro writes off
+``scan_en``            in   1      East   ``clk``   half the period   Scan shift enable
+``scan_mode``          in   1      East   ``clk``   half the period   Scan mode, holds macro writes off
 ``scan_in``            in   8      East   own       half the period   Chains 0 to 6 on ``clk``, chain 7 on ``hclk``
 ``scan_out``           out  8      East   own       half the period   Chain outputs, stitched by the flow
 =====================  ===  =====  =====  ========  ================  ============================================
 
 In scan shift every port has half of the 10 ns shift period. The RTL ties
 ``scan_out`` to 0, and the chains are connected after placement.
+
+Outside the cycles in which they are valid, the outputs hold the values below.
+Every output not listed carries its valid or handshake meaning in every cycle.
+
+==============================================  ============================================
+Outputs                                         Value while not valid
+==============================================  ============================================
+``gnt_op``, ``gnt_dst``                         0 while ``gnt_valid`` is low
+``res_tag``, ``res_flags``, ``res_trap``        0 while ``res_valid`` is low
+``st_id``                                       0 while ``st_valid`` is low
+``res_data``, ``st_data``                       The last value driven
+``hrdata``                                      Defined only in the OKAY cycle of a read
+==============================================  ============================================
 
 
 2 Cycle Relations
@@ -84,7 +97,7 @@ and ``iss_ready`` are both high in t, and a load when ``ld_valid`` and
 ``ld_ready`` are. A register is written in cycle W when its write data and
 enable are at the macro pins during W. P = 12 / G is the number of passes and
 L = 13 + P the number of cycles from grant to write-back, as derived in the
-Driftwood-DFU Specification, section 1.1. At G = 3, P is 4 and L is 17.
+Driftwood-DFU Specification, section 1.1. At G = 2, P is 6 and L is 19.
 
 
 2.1 Rules
@@ -122,7 +135,7 @@ bind the core, and the testbench checks its own stimulus against them.
 5. **Result.** A multiply granted in cycle g writes register ``iss_dst`` in
    cycle g + L. ``res_valid``, ``res_tag``, ``res_data``, ``res_flags`` and
    ``res_trap`` are valid in g + L for one cycle, so ``res_valid`` follows
-   ``gnt_valid`` by exactly L - 1 cycles (16 at G = 3). Independent multiplies
+   ``gnt_valid`` by exactly L - 1 cycles (18 at G = 2). Independent multiplies
    with ready sources give one result every P cycles.
 
 6. **Trap.** ``res_trap`` in cycle W is the OR of ``res_flags`` AND
@@ -134,9 +147,10 @@ bind the core, and the testbench checks its own stimulus against them.
 
 8. **Load return.** A load accepted in cycle a writes register ``ld_tag`` with
    ``ld_data`` in a + 1. ``ld_ready`` is high in cycle t + 1 when ``rst_n`` was
-   sampled high at the end of t and no result is written in t + 2. It is
-   therefore low in every cycle whose following cycle carries a result write,
-   and during reset.
+   sampled high at the end of t and, at the end of t, no result was due to be
+   written in t + 2. It is therefore low in every cycle whose following cycle
+   carries a result write, and during reset. A result cancelled by a reset
+   that starts at the end of t + 1 still holds ``ld_ready`` low in t + 1.
 
 9. **Register read after write.** A register written in cycle W is read
    correctly by a read launched (granted) in W + 1 or later. A grant in W that
@@ -208,6 +222,12 @@ An issue and a load can be accepted in that cycle. ``MODE``, ``TRAP_EN``,
 ``FLAGS`` and the counters hold their reset values, and the register file keeps
 its contents.
 
+The multiplier-free timer of rule 3 runs on through the reset. A multiply whose
+``gnt_valid`` was given before the reset still holds the multiplier, so the
+first multiply after the reset is granted no earlier than P cycles after that
+grant. A grant in the last cycle before the edge gives no ``gnt_valid`` and
+does not hold the multiplier.
+
 The AHB side keeps running and accepts transfers during ``rst_n``. An access
 that reaches the ``clk`` side while ``rst_n`` is low, or that is pending when it
 falls, is answered in one of two ways, and which one is free. It is answered
@@ -254,8 +274,10 @@ Any other size                      ERROR without crossing, ``hresp`` 1 with ``h
 
 ``haddr[1:0]``, ``hburst`` and ``hprot`` are ignored, so a burst is served as a
 sequence of single transfers with their own wait states. The write data is
-taken from ``hwdata`` in the first cycle of the data phase. ``hrdata`` is
-defined only in the OKAY cycle of a read. The number of wait states depends on
+taken from ``hwdata`` in the first cycle of the data phase. ``hrdata`` carries
+the register in the OKAY cycle of a read. In the response cycles of a write or
+of an ERROR it may show a register value and must be ignored, and it is 0 in
+every other cycle. The number of wait states depends on
 the phase between the two clocks and is not fixed.
 
 A performed access crosses by a four-phase request and acknowledge handshake

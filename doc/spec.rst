@@ -41,83 +41,94 @@ the size of the block more than any other choice. An operation takes P = 12 / G
 passes, a multiply can be granted every P cycles, and grant to write-back takes
 L = 13 + P cycles. The core's dependent issue is timed to that latency and
 allows at most 14 + P cycles. The table gives the three legal values, with the
-planned logic cell count of each.
+planned logic cell count of each and the cells of the synthesis runs.
 
-=====  =====  ======  =============  ==========  ===========
-G      P      L       Multiply rate  Limit on L  Logic cells
-=====  =====  ======  =============  ==========  ===========
-2      6      19      1 in 6 cycles  20          33,000
-3      4      17      1 in 4 cycles  18          37,000
+=====  =====  ======  =============  ==========  ===========  ===============
+G      P      L       Multiply rate  Limit on L  Logic cells  Synthesized
+                                                 (planned)    cells
+=====  =====  ======  =============  ==========  ===========  ===============
+2      6      19      1 in 6 cycles  20          33,000       48,255
+3      4      17      1 in 4 cycles  18          37,000       78,771
 4      3      16      1 in 3 cycles  17          41,000
-=====  =====  ======  =============  ==========  ===========
+=====  =====  ======  =============  ==========  ===========  ===============
 
-G is 3. The first synthesis gives the area at G = 3 and may set G to 2 or 4.
-G is then fixed before the first verified RTL is recorded, because each pass
-moves every result by one cycle and the port trace of that RTL is the reference
-for every later change. Cycle numbers in this document are written in terms of
-P, or given for G = 3. The cell counts are planned estimates, and the figures
-of the first synthesis are entered beside them in section 5.1.
+G is 2. The first synthesis was made at G = 3 with the flow's own synthesis,
+ASAP7 LVT and SLVT cells and the SS corner, before the datapath registers were
+clock-gated. It mapped to 78,771 cells and 12,719 um2 including the macros,
+far above the planned 37,000 logic cells, so G = 2 is the legal value nearest
+to 50,000 placed cells. With one ``dfu_icg`` on each wide register bank, the
+synthesis at G = 2 maps to 48,255 cells and 9,670 um2 including the macros.
+Both cell counts include the 16 macros. Synthesis takes each macro at its Liberty
+area of 229.3 um2 (3,669 um2 for all 16), which leaves 9,050 um2 of standard
+cells at G = 3 and 6,001 um2 at G = 2.
+
+G is fixed before the first verified RTL is recorded, because each pass moves
+every result by one cycle and the port trace of that RTL is the reference for
+every later change. Cycle numbers in this document are written in terms of P,
+or given for G = 2, where P is 6 and L is 19.
 
 
 2 Units
 =======
 
-The block contains the units listed below. Cell counts are planned logic cells
-at G = 3, before scan, clock tree and repair, about 37,000 in all.
+The block contains the units listed below. The synthesis is flat, so the cell
+count is known for the whole block only. At G = 2 it holds 6,000 flip-flops and
+48 clock gates among its 48,255 cells.
 
-==================  ========  ===============================================================
-Module              Cells     Function
-==================  ========  ===============================================================
-``dfu_iq``          2,500     Eight entries, wakeup match, age matrix, oldest-eligible select,
-                              read address launch, multiplier-free timer, effective rounding
-                              code at grant, ``iss_ready`` and ``gnt_*`` registers
-``dfu_rf``          3,000     Two read copies of eight macros, bank select, operand and
-                              store-data registers, write port with result priority
-``dfu_unpack`` x2   2,500     Combination field, eleven declets to binary groups, leading
-                              digit group, class and exponent
-``dfu_array``       12,000    12 x G group products in carry-save, 23 column sums, one pass
-                              per cycle
-``dfu_norm``        9,000     Columns to radix-1000 groups, groups to BCD, leading digit
-``dfu_round``       5,000     Align, shift with sticky, round decision, excess-3 increment,
-                              exponent, clamping, flags, special values
-``dfu_pack``        1,000     BCD to DPD, trap, write-back transport registers
-``dfu_ahb``,        2,000     AHB-Lite slave on ``hclk``, mode, trap and counter registers
-``dfu_csr``                   on ``clk``, handshake crossing
-``dfu_rf_macro``,             Wrappers of the register file macro (``fakeregfile_64x64``),
-``dfu_icg``,                  the clock gate (``ICGx2_ASAP7_75t_L``) and the two-flop
-``dfu_sync``                  synchronizer
-==================  ========  ===============================================================
+==================  ===============================================================
+Module              Function
+==================  ===============================================================
+``dfu_iq``          Eight entries, wakeup match, age matrix, oldest-eligible select,
+                    read address launch, multiplier-free timer, effective rounding
+                    code at grant, ``iss_ready`` and ``gnt_*`` registers
+``dfu_rf``          Two read copies of eight macros, bank select, operand and
+                    store-data registers, load write register, write port with
+                    result priority, ``ld_ready``
+``dfu_unpack`` x2   Combination field, eleven declets to binary groups, leading
+                    digit group, class and exponent
+``dfu_array``       12 x G group products in carry-save, 23 column sums, one pass
+                    per cycle
+``dfu_norm``        Columns to radix-1000 groups, groups to BCD, leading digit
+``dfu_round``       Align, shift with sticky, round decision, excess-3 increment,
+                    exponent, clamping, flags, special values
+``dfu_pack``        BCD to DPD, trap, write-back transport registers
+``dfu_ahb``,        AHB-Lite slave on ``hclk``, mode, trap and counter registers
+``dfu_csr``         on ``clk``, handshake crossing
+``dfu_rf_macro``,   Wrappers of the register file macro (``fakeregfile_64x64``),
+``dfu_icg``,        the clock gate (``ICGx2_ASAP7_75t_L``) and the two-flop
+``dfu_sync``        synchronizer
+==================  ===============================================================
 
 
 3 Pipeline
 ==========
 
 Cycle 0 is the grant of an operation. The stages below hold at every G, and
-the second column gives the cycle at G = 3.
+the second column gives the cycle at G = 2.
 
-==========  ======  ==========  ===========  ==================================================
-Cycle       G = 3   Unit        Stage        Work
-==========  ======  ==========  ===========  ==================================================
-0           0       dfu_iq      Select       Oldest eligible entry granted and cleared, both
-                                             read addresses at the macro pins
-1           1       dfu_rf      Read         Macro data out through the channel buffers, one
-                                             bank-select mux per copy, operands registered
-2           2       dfu_unpack  Unpack       Class, exponent and binary groups of both operands
-3 to 2+P    3 to 6  dfu_array   Product      Pass k in cycle 3 + k, group products registered
-                                             in carry-save
-4 to 3+P    4 to 7  dfu_array   Accumulate   Pass k added into the column sums in cycle 4 + k
-4+P, 5+P    8, 9    dfu_norm    Resolve      Column sums to radix-1000 groups
-6+P         10      dfu_norm    Convert      Groups to BCD, leading digit
-7+P         11      dfu_round   Align        Digits to drop, fold-down amount, exponent
-8+P         12      dfu_round   Shift        34 digits kept, round digit, sticky, parity
-9+P         13      dfu_round   Round        Increment decision and excess-3 increment
-10+P        14      dfu_round   Finish       Carry-out, overflow, clamping, flags, special
-                                             values
-11+P        15      dfu_pack    Repack       DPD encode, trap
-12+P        16      dfu_pack    Transport    Registers beside both register file rows and the
-                                             north pins
-13+P = L    17      dfu_rf      Write-back   Write data at the macro pins, ``res_*`` valid
-==========  ======  ==========  ===========  ==================================================
+==========  ========  ==========  ===========  ==================================================
+Cycle       G = 2     Unit        Stage        Work
+==========  ========  ==========  ===========  ==================================================
+0           0         dfu_iq      Select       Oldest eligible entry granted and cleared, both
+                                               read addresses at the macro pins
+1           1         dfu_rf      Read         Macro data out through the channel buffers, one
+                                               bank-select mux per copy, operands registered
+2           2         dfu_unpack  Unpack       Class, exponent and binary groups of both operands
+3 to 2+P    3 to 8    dfu_array   Product      Pass k in cycle 3 + k, group products registered
+                                               in carry-save
+4 to 3+P    4 to 9    dfu_array   Accumulate   Pass k added into the column sums in cycle 4 + k
+4+P, 5+P    10, 11    dfu_norm    Resolve      Column sums to radix-1000 groups
+6+P         12        dfu_norm    Convert      Groups to BCD, leading digit
+7+P         13        dfu_round   Align        Digits to drop, fold-down amount, exponent
+8+P         14        dfu_round   Shift        34 digits kept, round digit, sticky, parity
+9+P         15        dfu_round   Round        Increment decision and excess-3 increment
+10+P        16        dfu_round   Finish       Carry-out, overflow, clamping, flags, special
+                                               values
+11+P        17        dfu_pack    Repack       DPD encode, trap
+12+P        18        dfu_pack    Transport    Registers beside both register file rows and the
+                                               north pins
+13+P = L    19        dfu_rf      Write-back   Write data at the macro pins, ``res_*`` valid
+==========  ========  ==========  ===========  ==================================================
 
 A store-data operation granted in cycle g reads copy A in g. Its data is
 registered at the end of g + 1 into the store-data register, a copy of the
@@ -126,8 +137,8 @@ operand A register placed near the north pins that drives ``st_*``.
 The first pass of a multiply starts from zero in the cycle after the last pass
 of the previous one, while the resolve stage reads the previous column sums. The
 array therefore takes a new multiply every P cycles without an idle cycle.
-Stage registers of 32 bits or more are clock-gated by their stage valid through
-``dfu_icg``.
+Every register bank of 32 bits or more is clock-gated by its stage valid
+through its own ``dfu_icg``.
 
 
 4 Arithmetic
@@ -192,9 +203,10 @@ whose total modulo 2^24 is the column value.
 
 Pass k takes multiplier groups kG to kG + G - 1. Its 12 x G products, each at
 most 998,001 (20 bits), are registered in carry-save in cycle 3 + k and added
-into the columns in cycle 4 + k. At G = 3 a column receives at most three new
-products in a pass, so the accumulate loop is one 8:2 compression per column
-bit (three products in carry-save plus the column's own sum and carry). The
+into the columns in cycle 4 + k. At G = 2 a column receives at most two new
+products in a pass. They are reduced to two vectors first, and the column's own
+sum and carry join in the last two 3:2 levels, so the accumulate loop holds two
+full-adder levels per column bit. The
 columns are valid in cycle 4 + P for that cycle only.
 
 Beside the columns, the array gives the sign of the result, the sum of the two
@@ -291,47 +303,52 @@ result registers at the north pins.
 5.1 Outline
 -----------
 
-Utilization is the synthesized standard-cell area plus the macro area over the
-core area. It starts at 52%, and the outline is a rectangle of about 1.6:1.
-Each macro is 8.36 x 28 um. The outline is derived below from the planned
-estimates. Scan, the clock tree, timing repair and hold buffers are expected to
-add 30% to the logic cells, which gives the placed count. The first synthesis
-replaces the cell area, the outline is recomputed with the same utilization and
-aspect ratio, and it is fixed at RTL freeze.
+Utilization is the area of the cells and macros over the area of the core
+rows. It starts at 52%, and the outline is a rectangle of about 1.6:1. Each
+macro is 8.36 x 28 um. The outline is derived below from the synthesis at
+G = 2. The floorplan step takes the macros at their full size, so it reads that
+netlist as 6,001 um2 of cells and 3,745 um2 of macros, 9,746 um2 in all. It
+sizes the core to 52% of that, and rounds the core down to whole rows and
+sites. The die adds a margin of 2.16 um on each side for the pins.
 
-==========================================  =================  ===============
-Step                                        Planned estimate   First synthesis
-==========================================  =================  ===============
-Logic cells at G = 3                        37,000
-Placed cells, logic cells x 1.3             48,000
-Standard-cell area                          7,000 um2
-Macro area, 16 x 8.36 x 28 um               3,745 um2          3,745 um2
-Sum                                         10,745 um2
-Core area at 52%, 10,745 / 0.52             20,664 um2
-Width, square root of (1.6 x 20,664)        181.8 um
-Height, 181.8 / 1.6                         113.6 um
-Core chosen                                 180 x 114 um
-Utilization of the chosen core              52.4%
-==========================================  =================  ===============
+================================================  ==========================
+Step                                              Value
+================================================  ==========================
+Cells and macros, 6,001 + 3,745                   9,746 um2
+Core area at 52%, 9,746 / 0.52                    18,743 um2
+Width, square root of (1.6 x 18,743)              173.17 um
+Height, 173.17 / 1.6                              108.23 um
+Rows, 400 x 0.27 um high, 3,206 x 0.054 um wide   173.12 x 108.00 um
+Row area                                          18,697 um2
+Die, 2.16 um beyond the core on each side         177.49 x 112.55 um
+Aspect ratio of the die, 177.49 / 112.55          1.577
+Standard cells after floorplan buffering          6,046 um2
+Macros, 16 x 8.36 x 28 um                         3,745 um2
+Starting utilization, 9,791 / 18,697              52.4%
+================================================  ==========================
 
-The floorplan script rounds the core to the row height and the track grid.
+These are the figures of the first placement runs. The outline is fixed at RTL
+freeze, which has not been declared, and until then it follows the netlist at
+the same utilization and aspect ratio.
 
 
 5.2 Macro rows
 --------------
 
-Each read copy is one row of eight macros, copy A flush with the north core
-edge and copy B flush with the south core edge. A row is four channel cells,
-one for each bank. A cell holds the two macros of its bank (bits 63:0 and
-127:64), mirrored so that their M4 pin edges face a channel of about 10 um
-between them. A cell is 2 x 8.36 + 10 = 26.7 um wide, so a row is 106.9 um and
-the rows occupy the west 110 um of the core. The rows are 28 um high and leave
-58 um between them.
+Each read copy is one row of eight macros, copy A along the north core edge
+and copy B along the south core edge. Each row is moved inwards from its edge
+by less than one M4 track, to the first height that puts the macro pins on the
+M4 tracks. A row is four channel cells, one for each bank, 1 um apart. A cell
+holds the two macros of its bank (bits 63:0 west and 127:64 east), mirrored so
+that their M4 pin edges face a channel of 10 um between them. Copy B is flipped
+so that its read data faces north, towards the core. A cell is
+2 x 8.36 + 10 = 26.72 um wide, so a row is 4 x 26.72 + 3 = 109.9 um and the
+rows occupy the west 110 um of the core. The rows are 28 um high and leave
+about 52 um between them. Every macro has a halo of 1 um.
 
 A channel holds its bank's address buffers, write data buffers and read data
 buffers, and no register. The read data is registered once for each copy,
-after the bank-select mux. The final channel widths and halos are taken from
-the first placement.
+after the bank-select mux.
 
 
 5.3 Placement of units
@@ -363,20 +380,25 @@ Store-data register   Near the north pins
 --------
 
 Each port group is placed on the edge that faces its partner, as counted below.
-The order along each edge is derived from the first placement and written by
-the flow into the LEF.
+The floorplan spreads the pins of each group evenly over its span, on the
+routing tracks of the edge's layer, and fixes them there. West and east pins
+are on M4, north and south pins on M5.
 
-=====  ======================================  ====  ===========  ===========
-Edge   Groups                                  Pins  Length       Mean pitch
-=====  ======================================  ====  ===========  ===========
-West   ``clk``, ``rst_n``, issue, wakeup,      59    114 um       1.93 um
+=====  ======================================  ====  ===============  ============
+Edge   Groups                                  Pins  Span             Pitch
+=====  ======================================  ====  ===============  ============
+West   ``clk``, ``rst_n``, issue, wakeup,      59    46.0 um          0.79 um
        grant
-North  Load return, result, store data         415   180 um       0.43 um
-South  ``hclk``, ``hresetn``, AHB-Lite         95    180 um       1.89 um
-East   Scan                                    18    114 um       6.33 um
-=====  ======================================  ====  ===========  ===========
+North  Load return, store data, result         415   169.1 um         0.38 to
+                                                                      0.42 um
+South  ``hclk``, ``hresetn``, AHB-Lite         95    57.1 um          0.61 um
+East   Scan                                    18    Nine pairs       1 um
+=====  ======================================  ====  ===============  ============
 
-The north edge is the densest, with about nine M5 tracks (0.048 um pitch) for
+The west pins lie between the two macro rows, 3 um clear of each. On the north
+edge the load return takes 52.5 um over the west half of the copy A row, the
+store data 54.0 um over its east half and the result 59.1 um east of the row.
+The north edge is the densest, with about eight M5 tracks (0.048 um pitch) for
 each pin. North pins above the copy A row are reached on M5 and above, because
 the macros block only M1 to M4.
 
@@ -384,10 +406,25 @@ the macros block only M1 to M4.
 5.5 Power grid and IR drop
 --------------------------
 
-The grid uses the kit's M1 and M2 rails. M5 straps cover the whole core at a
-pitch of 3.6 um, so at least two straps of each supply cross the 8.2 um M4
-supply rails of every macro. M6 and M7 straps run above them, and the M7 straps
-are the block supply pins. Signals route on M1 to M7.
+The grid uses the kit's M1 and M2 rails along the cell rows, with straps on M5,
+M6 and M7 over the whole core as listed below. Each strap layer carries one
+VDD and one VSS strap per pitch. The M7 straps are the block supply pins.
+
+=====  ===========  ========  =========  ==========================================
+Layer  Direction    Width     Pitch      Connection
+=====  ===========  ========  =========  ==========================================
+M1     Horizontal   0.018 um  0.54 um    Cell rails, to M2
+M2     Horizontal   0.018 um  0.54 um    Over the M1 rails, to M5
+M5     Vertical     0.120 um  3.6 um     Macro M4 rails, M2 and M6
+M6     Horizontal   0.288 um  5.4 um     M5 and M7
+M7     Vertical     0.544 um  10.8 um    Block supply pins
+=====  ===========  ========  =========  ==========================================
+
+At 3.6 um at least two M5 straps of each supply cross the 8.2 um M4 supply
+rails of every macro, and the macro rails join the straps that pass over them.
+The M6 to M7 via cuts are set at a pitch of 78 nm, because the default arrays
+leave 34 nm between cuts, under the 45 nm that the rule deck asks. Signals route on M2
+to M7.
 
 The static drop is at most 3% of the supply on each rail at SS, 0.63 V, 100 C,
 which is 18.9 mV. The check is made at that corner because every target holds
@@ -411,28 +448,46 @@ Clock     Function              func      shift       Root
 ========  ====================  ========  ==========  ===============
 
 Setup uncertainty is 33 ps and hold uncertainty 8 ps on both clocks. The clock
-tree aims at about 300 ps insertion at SS. Registers on port paths are held
-within 30 ps of their mean clock arrival, from which the port budgets count.
-The macro clock pins (``rclk`` and ``wclk``, both on ``clk``) are leaves of the
-register tree, so no separate macro tree is built. Clock gates are ICG cells
-behind ``dfu_icg``, placed beside the registers they drive. Their test enable
-is ``scan_en`` or ``scan_mode``.
+tree is built from ``BUFx12_ASAP7_75t_L`` and aims at about 300 ps insertion at
+SS. Registers on port paths are held within 30 ps of their mean clock arrival,
+from which the port budgets count, so the port constraints are applied again
+once the tree is built. Clock gates are ICG cells behind ``dfu_icg``, placed
+beside the registers they drive. Their test enable is ``scan_en`` or
+``scan_mode``.
+
+The macro clock pins (``rclk`` and ``wclk``, both on ``clk``) are taken off the
+clock net before the tree is built, so that no separate macro tree is made.
+Each macro then gets a buffer of the leaf level in its bank channel, beside its
+clock pins, fed from the net that feeds the nearest leaf buffer of the register
+tree that reaches ``clk`` through buffers alone. The macros are therefore
+clocked at about the arrival of the registers, and no clock gate stops them.
+A macro hung directly on a leaf sat at the end of up to 45 um of clock wire,
+145 ps after the leaf's registers, and the hold repair on its inputs then broke
+the select loop.
+
+Timing repair is skipped while the tree is built and is made once after it,
+with a hold margin of 15 ps. The macro inputs need about 50 ps of hold at every
+corner, so the kit's hold buffers (``HB*``), which the platform bars from use,
+are allowed for that step.
 
 Mode, trap and counter registers are in the ``clk`` domain. An AHB access
 reaches them by a four-phase request and acknowledge handshake through
 ``dfu_sync`` (two-flop synchronizers each way). Address, write flag and write
 data are held stable while the request is high, and read data and the error
 bit while the acknowledge is high. Every path between the clocks is therefore
-bounded by a maximum delay of one ``clk`` period without clock latency, and has
-no hold check.
+bounded by a maximum delay of one ``clk`` period (one shift period in shift)
+without clock latency, and has no hold check. The paths from ``scan_en``, which
+is timed against ``clk``, to the ``hclk`` flops take the same bound, because the
+scan enable is static in operation.
 
 
 7 Resets
 ========
 
 Both resets are active low and synchronous to their own clock, so every flop
-has a scan twin in the kit. ``rst_n`` must be held low for at least two ``clk``
-cycles at power-up. The table states what a reset of one domain alone does to
+has a scan twin in the kit. ``rst_n`` must be held low for at least eight ``clk``
+cycles at power-up, because the multiplier-free timer is not reset and clears
+itself within P - 1 cycles. The table states what a reset of one domain alone does to
 the state of the block. Its effect at the ports, cycle by cycle, is given in
 the Driftwood-DFU Interface, section 3.
 
@@ -441,9 +496,9 @@ Reset        Cleared                                  Kept
 ===========  =======================================  ====================================
 ``rst_n``    Queue entries, pipeline valids, the      Register file contents, the load
              ``gnt_*``, ``res_*`` and ``st_*``        write register (valid, tag, data),
-             valids, the readies, ``MODE``,           the whole ``hclk`` domain
-             ``TRAP_EN``, ``FLAGS``, the counters,
-             the ``clk``-side link flop
+             valids, the readies, ``MODE``,           the multiplier-free timer, the
+             ``TRAP_EN``, ``FLAGS``, the counters,    ``clk``-side acknowledge, the whole
+             the ``clk``-side link flop               ``hclk`` domain
 ``hresetn``  The AHB side, which returns to idle      Acknowledge synchronizer, every
              (``hreadyout`` 1, ``hresp`` 0)           ``clk`` register including ``MODE``,
                                                       ``TRAP_EN`` and the counters
@@ -451,11 +506,18 @@ Reset        Cleared                                  Kept
 
 The ``clk``-side link flop is cleared by ``rst_n`` and set once the request is
 seen low. A request seen high while it is clear is acknowledged with the error
-bit and not performed. A core reset of any length therefore neither repeats a
-pending access nor lets one take effect behind an ERROR response. The
-``hclk``-side acknowledge synchronizer is not reset, and a new request is raised
-only after the acknowledge has been seen low, so a fabric reset of any length
-cannot complete a new access on an old acknowledge.
+bit and not performed. The acknowledge is not reset. It cannot rise while
+``rst_n`` is low and falls with the request, so a core reset never cuts short an
+acknowledge that the ``hclk`` side is sampling. A core reset of any length
+therefore neither repeats a pending access nor lets one take effect behind an
+ERROR response. The ``hclk``-side acknowledge synchronizer is not reset, and a
+new request is raised only after the acknowledge has been seen low, so a fabric
+reset of any length cannot complete a new access on an old acknowledge.
+
+The multiplier-free timer is not reset either. A multiply whose grant was
+reported on ``gnt_valid`` before the reset still holds the multiplier for the
+next P - 1 cycles, and a grant in the cycle that ends at the reset edge does
+not count.
 
 
 8 Modes
@@ -480,9 +542,10 @@ clock gates are open.
 
 The slow corner is SS, 0.63 V, 100 C with 5% OCV on cells and nets, early and
 late. Hold is also met at FF. The macros have a typical view only, so their
-arcs and checks carry 10% (clock to data 218 ps becomes 240 ps, address setup
-50 ps becomes 55 ps). Cells are LVT, and SLVT is allowed on at most 32% of
-them.
+arcs carry a derate of 10%, early and late (clock to data 218 ps becomes
+240 ps late). Their setup and hold checks are both raised by 10% (address setup
+50 ps becomes 55 ps), because a smaller hold requirement would favour the early
+paths. Cells are LVT, and SLVT is allowed on at most 32% of them.
 
 The ports take the budgets below, counted from the mean clock arrival at the
 registers. The last column is the time left inside the block after the setup
@@ -495,8 +558,8 @@ Issue and wakeup, in        ``clk``    720 ps           358 ps
 ``iss_ready``, grant, out   ``clk``    720 ps           358 ps
 Load return, in             ``clk``    560 ps           518 ps
 North outputs               ``clk``    500 ps           578 ps
-AHB-Lite, in and out        ``hclk``   1300 ps          2000 ps
-Resets and scan             own        half the period  about half
+AHB-Lite and ``hresetn``     ``hclk``   1300 ps          2000 ps
+``rst_n``, scan             own        half the period  about half
 ==========================  =========  ===============  ===========
 
 Three paths set the design. Their budgets at SS are derived below in ps. The
@@ -529,8 +592,8 @@ folded into the next cycle's eligibility, which keeps every grant in the same
 cycle.
 
 The accumulate loop has about 1000 ps for the column update. Products are
-registered in carry-save before the loop, so the loop is one 8:2 compression
-per column bit.
+registered in carry-save before the loop, and the feedback joins in the last
+two 3:2 levels of the column update.
 
 Every restructuring of these loops must keep the port trace of the first
 verified RTL cycle for cycle, and no timing exception covers either loop.
@@ -539,22 +602,28 @@ verified RTL cycle for cycle, and no timing exception covers either loop.
 10 Scan
 =======
 
-Every flop is a scan flop, and the chains are stitched by location after
-placement. There are eight chains, assigned as below.
+Synthesis maps every register to ``DFFHQN``, and after the floorplan each flop
+is replaced by its scan twin ``SDFH`` of the same drive and threshold, with its
+scan enable pin on ``scan_en``. A register of any other type stops the flow.
+The chains are stitched by location after global placement. There are eight
+chains, assigned as below.
 
 ======  ==========  ====================================================
 Chain   Clock       Content
 ======  ==========  ====================================================
-0 to 6  ``clk``     Every ``clk`` flop, the seven chains of about equal
-                    length
+0 to 6  ``clk``     Every ``clk`` flop, split by height into seven bands
+                    of equal count, chain 0 the southmost
 7       ``hclk``    Every ``hclk`` flop
 ======  ==========  ====================================================
 
-No chain crosses between the clock domains, so no lockup latch is needed, and
-no chain ends on the first stage of a synchronizer. The kit's scan flop
-(SDFH) has only an inverted output, so data is inverted at every flop along a
-chain. A chain of odd length delivers at ``scan_out`` the inverse of what was
-shifted in.
+Each chain runs a serpentine through four rows of equal count, from south to
+north, so that it starts and ends at the east edge where its ports are. Every
+``scan_in`` and ``scan_out`` port is buffered beside its pin. No chain crosses
+between the clock domains, so no lockup latch is needed. No chain ends on the
+first stage of a synchronizer. Where one would, it changes places with the
+nearest flop before it that is not one. The scan flop has only an inverted output, so data is
+inverted at every flop along a chain. A chain of odd length delivers at
+``scan_out`` the inverse of what was shifted in.
 
 
 11 ECO Provisions
@@ -616,23 +685,38 @@ AHB master. It checks every cycle relation of the Driftwood-DFU Interface,
 section 2 as an assertion and scores results by tag against the vectors. Its
 runs include the following.
 
-======================  ========================================================
-Run                     Purpose
-======================  ========================================================
-``+test=workload``      Sustained independent multiplies, with the activity for
-                        power. Prints the figures ``multiplier_groups``,
-                        ``cycles_per_multiply`` (steady interval between
-                        results) and ``grant_to_writeback_cycles`` (largest
-                        seen, counted from the grant cycle)
-``+test=random``        Random vectors with stores and loads, store timing
-``+test=special``       Special values and the redundant declets
-``+test=core_reset``    ``rst_n`` alone in mid-traffic and during AHB accesses
-``+test=fabric_reset``  ``hresetn`` alone in mid-traffic and during AHB accesses
-======================  ========================================================
+================================  ==============================================
+Run                               Purpose
+================================  ==============================================
+``+test=workload``                Sustained independent multiplies, with the
+                                  activity for power. Prints the figures
+                                  ``multiplier_groups``, ``cycles_per_multiply``
+                                  (steady interval between results) and
+                                  ``grant_to_writeback_cycles`` (largest seen,
+                                  counted from the grant cycle)
+``+test=random +seed=1``          Dependent traffic over every vector file, with
+                                  stores and loads, store timing
+``+test=special``                 Special values, the redundant declets and
+                                  exponent edges
+``+test=rounding``                Every code directly, code 7 through
+                                  ``MODE.rm``, the override, and ``MODE``
+                                  written while multiplies are in flight
+``+test=backpressure``            Write-port conflicts and a full queue
+``+test=wakeup``                  Wakeups that meet the dispatch of the
+                                  operation that needs them
+``+test=ahb``                     Every register, unmapped offsets, ignored
+                                  byte lanes, sizes other than a word,
+                                  back-to-back transfers, counters, flags and
+                                  traps under traffic
+``+test=core_reset``              ``rst_n`` alone in mid-traffic and during AHB
+                                  accesses
+``+test=fabric_reset``            ``hresetn`` alone in mid-traffic and during
+                                  AHB accesses
+================================  ==============================================
 
 With ``+trace`` the testbench prints a line for every ``clk`` cycle after
 reset release, holding the word ``TRACE``, the cycle number and every output
-port as a hex field in port order. ``scripts/trace.py`` runs every run with ``+trace`` on two trees (RTL or
-netlist) and compares the traces. The first verified RTL is the reference.
+port as a hex field in port order. ``scripts/trace.py`` runs every run with
+``+trace`` on two trees (RTL or netlist) and compares the traces. The first verified RTL is the reference.
 Every later RTL and netlist of the base revision is compared against it cycle
 for cycle, and the ECO netlist is compared against the patched RTL.

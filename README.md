@@ -1,0 +1,87 @@
+# Driftwood-DFU
+
+Driftwood-DFU is the Decimal128 floating-point multiply unit and operand register
+file of a server core, built as one flat hardened level `dfu` in ASAP7 for
+900 MHz. It holds 256 renamed registers in IEEE 754 DPD encoding in two read
+copies of eight `fakeregfile_64x64` macros, queues decoded multiplies and
+store-data reads in an eight-entry queue, multiplies 34-digit coefficients in
+radix-1000 groups with two multiplier groups per pass (a multiply every six
+cycles, written back 19 cycles after its grant), rounds in all five IEEE 754
+directions and repacks the result to DPD. An AHB-Lite slave on the fabric clock
+holds the rounding mode, trap enables and counters.
+
+![Placement of dfu, run r3](runs/dfu_place.png)
+
+Placement of run r3 (dark: macros; red: issue queue; orange: register file
+channels; green: array; blue: normalizer; purple: rounder; pink: repack;
+cyan: AHB and registers).
+
+## Targets and measured results
+
+The figures come from the runs named in the table, on the RTL of tag
+`trace-ref` (commit dc41813) unless the row says otherwise. Figures marked
+(estimate) rest on the macros' typical-only timing model or stop before the
+clock tree.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Multiplier groups per pass | 2 to 4 | 2 | bench `test=workload` |
+| Cycles per multiply x groups | at most 12 | 6 x 2 = 12 | bench `test=workload` |
+| Grant to write-back less passes | at most 14 | 19 - 6 = 13 | bench `test=workload` |
+| Core clock, setup at SS | 1111 ps, WNS >= 0 | +34.5 ps before the clock tree (estimate) | run r3 |
+| Placed cells | about 50,000 | 52,805 instances incl. 3,485 taps | run r3 |
+| Starting utilization | 52% | 52.4% | run r3 floorplan |
+| Outline aspect | about 1.6:1 | 177.49 x 112.55 um (1.58:1) | run r3 floorplan |
+| Routing layers | M1 to M7 | M2 to M7 set in the flow | flow/config.mk |
+| Hold at FF, both modes | WNS >= 0 | not measured | open |
+| SLVT share | at most 32% | not measured on this netlist | open |
+| Static IR drop | 3% (18.9 mV) at SS | not measured | open |
+| Sign-off checks | SIGNOFF PASS | lock, design, bench pass; mutants 25 of 30 | `signoff run --only lock,design,bench,mutants` |
+
+## Status
+
+Closed: specification and interface documents, the reference model and
+vectors, the full RTL at G = 2 with clock gating and scan ports, the
+self-checking bench (nine runs, all passing), the port-trace reference
+(tag `trace-ref`), the mode constraints, and the flow through placement with
+scan swap and chain stitching. `signoff run --early` on the placed database
+passes its lock, placement, constrained, exceptions and sdc checks.
+
+Open, each listed in `signoff/pending` or `tb/pending`: one mutant short of
+the bar, the clock tree, routing, GDS and the whole sign-off run, gate-level
+simulation, coverage, equivalence, crossings, the IR drop and the SLVT share.
+The design is not signed off. RTL freeze is not declared.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file, top `dfu` |
+| `tb/` | Top-level testbench and the macro and clock-gate models |
+| `model/` | Python reference model and DPD codec |
+| `tests/` | Vector generator, vectors in `tests/cases/`, model tests, unit benches |
+| `constraints/` | SDC of the `func` and `shift` modes |
+| `flow/` | ORFS settings and Tcl hooks by stage |
+| `signoff/` | Sign-off configuration, locked limits and open items |
+| `scripts/` | Port-trace tool and the floorplan check |
+| `doc/` | Specification, interface, design review and integration notes |
+| `runs/` | Table of runs, run records and the layout picture |
+
+## Tools
+
+The project needs the installed `signoff` command (its sign-off), OpenROAD
+with ORFS in `$FLOW_HOME`, Yosys with `read_slang`, Verilator, Icarus Verilog,
+KLayout, Python 3 with pytest, and the ASAP7 kit in `$PDK_ROOT`.
+
+## Commands
+
+The test command, which `.ci/run` calls:
+
+    make ci
+
+It runs the model tests, `signoff run signoff/dfu.toml --only lock,design,bench,mutants`,
+the flow through global placement with its constraint, macro, supply and
+floorplan checks, and `signoff run --early` on the placed database. Other
+targets: `make synth`, `make floorplan`, `make place`, `make cts`,
+`make timing-report`, `make picture`. Port traces are recorded and compared
+with `scripts/trace.py record` and `scripts/trace.py compare`.
