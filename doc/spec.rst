@@ -671,10 +671,12 @@ File                   Cases
 =====================  =========================================================
 ``mul_random.hex``     Random operands and codes
 ``mul_special.hex``    Zeros, infinities, quiet and signaling NaNs
-``mul_round.hex``      Every code 0 to 7 with ties and near ties
+``mul_round.hex``      Every code 0 to 7 with ties, near ties and carry chains
 ``mul_redundant.hex``  Each of the 24 redundant declets in both operands
 ``mul_edge.hex``       Overflow, underflow, clamping, subnormals, extreme
                        exponents
+``mul_length.hex``     Products of every length from 1 to 68 digits at the
+                       exponent boundaries, and single discarded digits
 =====================  =========================================================
 
 The same generator writes the set for the ECO revision into

@@ -314,6 +314,10 @@
     plan_file(FILE_ROUND, FILE_LINES, 1, 0);
     wait_idle(30000);
 
+    // every product length and lone sticky digits
+    plan_file(FILE_LENGTH, FILE_LINES, 1, 0);
+    wait_idle(30000);
+
     // dynamic code 7 through MODE.rm
     for (int code = 0; code < 8; code++) begin
       csr_write(12'h000, 32'(code));
@@ -411,7 +415,9 @@
     logic [31:0] data;
     int          ids [$];
     logic [11:0] unmapped [6];
-    unmapped = '{12'h020, 12'h024, 12'h100, 12'h400, 12'h800, 12'hffc};
+    logic [31:0] counter_seeds [4];
+    unmapped      = '{12'h020, 12'h024, 12'h100, 12'h400, 12'h800, 12'hffc};
+    counter_seeds = '{32'h1357_9bdf, 32'h2468_ace0, 32'h0f1e_2d3c, 32'h7654_3210};
 
     // identity, masks and unmapped offsets
     csr_check(12'h01c);
@@ -520,6 +526,22 @@
     csr_check(12'h008);
     for (int word = REG_MUL_COUNT; word <= REG_TRAP_COUNT; word++)
       csr_check(12'(word * 4));
+
+    // every counter written while idle, then counting on
+    csr_write(12'h004, 32'h0000_000f);
+    for (int word = REG_MUL_COUNT; word <= REG_TRAP_COUNT; word++) begin
+      csr_write(12'(word * 4), counter_seeds[word - REG_MUL_COUNT]);
+      csr_check(12'(word * 4));
+    end
+    knob_store_pct = 40;
+    plan_file(FILE_RANDOM, 30, 1, 0);
+    wait_idle(30000);
+    for (int word = REG_MUL_COUNT; word <= REG_TRAP_COUNT; word++) begin
+      csr_read(12'(word * 4), data);
+      if (data == counter_seeds[word - REG_MUL_COUNT])
+        fail($sformatf("counter at %h still holds its written value after traffic", word * 4));
+    end
+    csr_write(12'h004, 32'h0000_0000);
 
     // MODE written while multiplies are in flight
     knob_rm_policy = RM_DYNAMIC;

@@ -20,6 +20,8 @@ MAX_LINES   = 2000
 CODES       = range(8)
 Q_MIN       = -dpd.BIAS
 Q_MAX       = dpd.EXPONENT_MAX - dpd.BIAS
+E_MAX       = 6144
+E_MIN       = -6143
 TIE         = "tie"
 BELOW_TIE   = "below"
 ABOVE_TIE   = "above"
@@ -280,7 +282,18 @@ def round_cases(rng):
         pairs.append(signed_pair(rng, sign, 2 * 10 ** 33 + 3, 5, 0))
         pairs.append(signed_pair(rng, sign, dpd.COEFFICIENT_MAX, dpd.COEFFICIENT_MAX, 0))
 
-    return every_code(pairs)
+    cases = every_code(pairs)
+
+    # increment carried through each count of trailing nines into each digit
+    for nines in range(33):
+        for digit in range(9):
+            kept = digit * 10 ** nines + 10 ** nines - 1
+            a, b = tail_product(rng, nines + 2, kept * 10 + 6, 0, 33 - nines)
+            sign = rng.getrandbits(1)
+            pair = signed_pair(rng, sign, a, b, rng.randint(-40, 20))
+            cases.append(Case(*pair, rng.choice((0, 1, 3 + sign))))
+
+    return cases
 
 
 # ----------------------------------------------------------------------------
@@ -413,6 +426,88 @@ def edge_cases(rng):
 
 
 # ----------------------------------------------------------------------------
+# Product lengths and lone sticky digits
+# ----------------------------------------------------------------------------
+
+def length_pair(rng, width):
+    """Coefficients of 1 to 34 digits whose product has exactly width digits."""
+    while True:
+        digits_a = rng.randint(max(1, width - 34), min(34, width))
+        digits_b = width - digits_a + rng.randint(0, 1)
+        if not 1 <= digits_b <= 34:
+            continue
+        a = random_coefficient(rng, digits_a)
+        b = random_coefficient(rng, digits_b)
+        if len(str(a * b)) == width:
+            return a, b
+
+
+def leading_pair(rng, width, prefix):
+    """Coefficients whose product has width digits and starts with prefix."""
+    prefix = prefix[:width]
+    low    = int(prefix) * 10 ** (width - len(prefix))
+    high   = low + 10 ** (width - len(prefix)) - 1
+    while True:
+        a      = random_coefficient(rng, rng.randint(max(1, width - 34), min(34, width)))
+        b_low  = max(1, -(-low // a))
+        b_high = min(dpd.COEFFICIENT_MAX, high // a)
+        if b_low <= b_high:
+            return a, rng.randint(b_low, b_high)
+
+
+def length_exponents(rng, width):
+    """Exponent sums placing a product of width digits at each range limit."""
+    return [
+        rng.randint(-40, 20),
+        E_MAX + 1 - width,
+        E_MAX + 2 - width,
+        E_MIN + 1 - width,
+        E_MIN - width,
+        Q_MIN - rng.randint(1, width),
+    ]
+
+
+def length_cases(rng):
+    cases = []
+
+    # every product length at the normal, overflow and subnormal limits
+    for width in range(1, 69):
+        for q_sum in length_exponents(rng, width):
+            a, b = length_pair(rng, width)
+            pair = signed_pair(rng, rng.getrandbits(1), a, b, q_sum)
+            for rm in rng.sample(CODES, 3):
+                cases.append(Case(*pair, rm))
+
+    # leading 10 and 100 at the largest exponents
+    for width in range(1, 69):
+        for prefix in ("10", "100"):
+            for q_sum in (E_MAX + 1 - width, E_MAX + 2 - width):
+                a, b = leading_pair(rng, width, prefix)
+                pair = signed_pair(rng, rng.getrandbits(1), a, b, q_sum)
+                cases.append(Case(*pair, rng.choice(CODES)))
+
+    # one nonzero discarded digit in a product of 68 digits
+    sticky_codes = (0, 2, 3, 4)
+    for position in range(34):
+        tail = rng.randint(1, 9) * 10 ** position
+        for sign in (0, 1):
+            a, b = tail_product(rng, 34, tail, rng.getrandbits(1))
+            pair = signed_pair(rng, sign, a, b, rng.randint(-40, 20))
+            cases += [Case(*pair, rm) for rm in sticky_codes]
+
+    # the same in shorter products
+    for width in range(35, 68):
+        dropped = width - 34
+        for position in (rng.randrange(dropped),):
+            tail = rng.randint(1, 9) * 10 ** position
+            a, b = tail_product(rng, dropped, tail, rng.getrandbits(1))
+            pair = signed_pair(rng, rng.getrandbits(1), a, b, rng.randint(-40, 20))
+            cases += [Case(*pair, rm) for rm in sticky_codes]
+
+    return cases
+
+
+# ----------------------------------------------------------------------------
 # Files
 # ----------------------------------------------------------------------------
 
@@ -422,6 +517,7 @@ FILES = (
     ("mul_round.hex",     1103, round_cases,     "ties and near ties under every code"),
     ("mul_redundant.hex", 1104, redundant_cases, "redundant declets in operands and payloads"),
     ("mul_edge.hex",      1105, edge_cases,      "overflow, underflow, clamping and zeros"),
+    ("mul_length.hex",    1106, length_cases,    "every product length and lone sticky digits"),
 )
 
 

@@ -18,7 +18,8 @@ sys.path.insert(0, str(ROOT / "model"))
 import dfu_model
 import dpd
 
-VECTOR_FILES = ("mul_random.hex", "mul_special.hex", "mul_round.hex", "mul_redundant.hex", "mul_edge.hex")
+VECTOR_FILES = ("mul_random.hex", "mul_special.hex", "mul_round.hex", "mul_redundant.hex", "mul_edge.hex",
+                "mul_length.hex")
 
 # ----------------------------------------------------------------------------
 # Declets
