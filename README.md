@@ -36,7 +36,7 @@ clock tree.
 | Hold at FF, both modes | WNS >= 0 | not measured | open |
 | SLVT share | at most 32% | not measured on this netlist | open |
 | Static IR drop | 3% (18.9 mV) at SS | not measured | open |
-| Sign-off checks | SIGNOFF PASS | lock, design, bench pass; mutants 25 of 30 | `signoff run --only lock,design,bench,mutants` |
+| Sign-off checks | SIGNOFF PASS | lock, design, bench and mutants (29 of 30) pass; early run passes | `signoff run --only lock,design,bench,mutants`, `--early` |
 
 ## Status
 
@@ -47,10 +47,25 @@ self-checking bench (nine runs, all passing), the port-trace reference
 scan swap and chain stitching. `signoff run --early` on the placed database
 passes its lock, placement, constrained, exceptions and sdc checks.
 
-Open, each listed in `signoff/pending` or `tb/pending`: one mutant short of
-the bar, the clock tree, routing, GDS and the whole sign-off run, gate-level
-simulation, coverage, equivalence, crossings, the IR drop and the SLVT share.
-The design is not signed off. RTL freeze is not declared.
+Open: the clock tree, routing, GDS and the whole sign-off run, and with them
+gate-level simulation, coverage, equivalence, crossings, the IR drop, the SLVT
+share and hold at the fast corner. No whole `signoff run` has been made yet,
+so `signoff/pending` does not exist and `tb/pending` is empty. The design is
+not signed off, and RTL freeze is not declared.
+
+Known weaknesses:
+
+- The mutation check catches 29 of 30 mutants of the default draw. The
+  survivor holds one clock gate's test enable at 0, which has no specified
+  port behaviour. Another draw (`--seed 2`) left four survivors: two digit
+  counts of one radix-1000 group under an incoming carry, the round stage's
+  valid stuck high (it only keeps clock gates open), and the AHB link flop
+  set while a request is still high, which the bench cannot tell from an
+  access that legally reached the `clk` side after a core reset ended.
+- Slack figures before the clock tree use ideal clocks, and every macro arc
+  rests on the typical-only model with a 10% derate, so they are estimates.
+- The select-loop and wakeup margins after the clock tree have not been
+  judged by sign-off timing.
 
 ## Layout of the repository
 
