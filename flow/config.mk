@@ -63,6 +63,7 @@ export CORE_UTILIZATION  = 52
 export CORE_ASPECT_RATIO = 0.625
 export CORE_MARGIN       = 2.16
 
+# The pins are placed with the outline, through the footprint hook
 export FOOTPRINT_TCL       = $(FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
@@ -88,7 +89,9 @@ export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 export HOLD_SLACK_MARGIN      = 15
-export DFU_SDC_FILE           = $(SDC_FILE)
+
+# ORFS unsets SDC_FILE after synthesis, and cts_post.tcl reads it again
+export DFU_SDC_FILE = $(SDC_FILE)
 
 # ------------------------------------------------------------------------------
 # Routing

@@ -8,8 +8,8 @@ global dfu_macro_clock_pins
 # Macro clock pins on the register tree
 # ------------------------------------------------------------------------------
 
-# Leaves are nets driven by a tree buffer that clock scan flops and reach clk
-# through buffers alone, so that no clock gate stops the macros
+# Leaves are tree buffers that clock scan flops and reach clk through buffers
+# alone, so that no clock gate stops the macros
 set block  [ord::get_db_block]
 set leaves {}
 foreach net [$block getNets] {
@@ -38,8 +38,7 @@ foreach net [$block getNets] {
     if {![string match BUF* $master]} {
       break
     }
-    set input [$upstream findITerm A]
-    set source [$input getNet]
+    set source [[$upstream findITerm A] getNet]
     if {[llength [$source getBTerms]]} {
       set root [[lindex [$source getBTerms] 0] getName]
       break
@@ -52,35 +51,62 @@ foreach net [$block getNets] {
     }
   }
   if {$root eq "clk"} {
-    set box [[$driver getInst] getBBox]
-    lappend leaves [list $net [expr {([$box xMin] + [$box xMax]) / 2}] \
-      [expr {([$box yMin] + [$box yMax]) / 2}]]
+    lappend leaves [$driver getInst]
   }
 }
 if {![llength $leaves]} {
   utl::error FLW 932 "cts_post.tcl: no ungated leaf of the clk tree"
 }
 
+# Each macro gets a buffer of the leaf level beside its clock pins, fed from
+# the net that feeds the nearest leaf. Hung on a leaf itself, the pins sat at
+# the end of up to 45 um of clock wire, 145 ps after the leaf's registers,
+# and hold repair on the macro inputs then broke the select loop.
+set macros {}
 foreach entry $dfu_macro_clock_pins {
   lassign $entry inst pin
-  set iterm [$inst findITerm $pin]
-  set pin_box [$iterm getBBox]
+  dict lappend macros $inst $pin
+}
+
+set core  [$block getCoreArea]
+set count 0
+dict for {inst pins} $macros {
+  set pin_box [[$inst findITerm [lindex $pins 0]] getBBox]
   set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set best ""
-  set best_distance 0
+
+  set nearest ""
+  set nearest_distance 0
   foreach leaf $leaves {
-    lassign $leaf net leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
+    set box [$leaf getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $leaf
+      set nearest_distance $distance
     }
   }
-  $iterm connect $best
-  utl::info FLW 933 [format "cts_post.tcl: %s/%s on %s, %.1f um away" [$inst getName] $pin \
-    [$best getName] [ord::dbu_to_microns $best_distance]]
+
+  # The pin edge faces the bank channel, so the buffer goes into it
+  set master [$nearest getMaster]
+  set step   [expr {[$pin_box xMin] > ([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2 ? 1 : -1}]
+  set buffer [odb::dbInst_create $block $master "macro_clock_buffer_$count"]
+  set buffer_x [expr {$x + $step * 2 * [$master getWidth] - ($step < 0 ? [$master getWidth] : 0)}]
+  set buffer_y [expr {min(max($y - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $buffer_x $buffer_y
+  $buffer setPlacementStatus PLACED
+
+  set net [odb::dbNet_create $block "macro_clock_$count"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  foreach pin $pins {
+    [$inst findITerm $pin] connect $net
+  }
+  utl::info FLW 933 [format "cts_post.tcl: %s clocked by %s beside it, fed as %s" \
+    [$inst getName] [$buffer getName] [$nearest getName]]
+  incr count
 }
+global_connect
 
 # ------------------------------------------------------------------------------
 # Constraints against the built tree
@@ -95,6 +121,11 @@ estimate_parasitics -placement
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
+
+# The macro inputs need about 50 ps of hold at every corner. The platform bars
+# the delay cells with its *xp* pattern, which leaves hold repair chains of
+# buffers there, so they are freed for this step.
+unset_dont_use [get_lib_cells */HB*_ASAP7_75t_*]
 
 repair_timing_helper
 detailed_placement

@@ -6,6 +6,11 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(DFU_ODB)
+
+# Port budgets count from the built tree's mean arrival, where there is one
+if {[env_var_equals DFU_CLOCK_TREE 1]} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(DFU_SDC_FILE)
 source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
@@ -90,7 +95,7 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 1000000 \
   incr count($group)
   if {$worst($group) eq "" || $slack < $worst($group)} {
     set worst($group) $slack
-    set example($group) $path_end
+    set example($group) [list [get_property $path_end startpoint] [get_property $path_end endpoint]]
   }
   if {$slack < 0} {
     incr failing($group)
@@ -111,9 +116,15 @@ foreach group $names {
     $worst($group) $total($group)]
 }
 
+puts ""
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
 foreach group $names {
   if {$example($group) ne "" && $worst($group) < 0} {
     puts "\nWorst path of group $group"
-    sta::report_path_end $example($group)
+    lassign $example($group) start end
+    report_checks -from $start -to $end -path_delay max -format full_clock_expanded
   }
 }

@@ -2,9 +2,9 @@
 .. index.rst  Table of flow runs of the dfu level
 .. ============================================================================
 
-==============
+=================
 Runs of ``dfu``
-==============
+=================
 
 Every run is at the slow corner (SS, 0.63 V, 100 C) with 33 ps setup
 uncertainty and 5% derates, unless its record says otherwise. Slack before the
@@ -15,9 +15,10 @@ each run that decided something.
 =====  ==========================  =============  =========  ========  =========  ========  =====  ==============  ===========================================
 Run    Stage reached               RTL            WNS (ps)   TNS (ps)  Hold (ps)  Overflow  DRC    Area (um2)      Record
 =====  ==========================  =============  =========  ========  =========  ========  =====  ==============  ===========================================
-r1     Synthesis, G = 3            3acd4d6+       n/a        n/a       n/a        n/a       n/a    12,719          :doc:`r1-first-synthesis`
-r2     Detailed placement, G = 3   3acd4d6+       -41.3      -41.3     n/a        n/a       n/a    13,460 (58%)    :doc:`r2-placement-g3`
-r3     Detailed placement, G = 2   dc41813        +34.5      0         -0.12      n/a       n/a    10,371 (55%)    :doc:`r3-placement-g2`
+r1     Synthesis, G = 3            pre-5ea0cf2      n/a        n/a       n/a        n/a       n/a    12,719          r1-first-synthesis.rst
+r2     Detailed placement, G = 3   pre-5ea0cf2      -41.3      -41.3     n/a        n/a       n/a    13,460 (58%)    r2-placement-g3.rst
+r3     Detailed placement, G = 2   dc41813        +34.5      0         -5.89      0         n/a    10,371 (55%)    r3-placement-g2.rst
+r4     Clock tree, G = 2           dc41813        +8.5       0         +6.15      n/a       n/a    10,966 (59%)    r4-clock-tree.rst
 =====  ==========================  =============  =========  ========  =========  ========  =====  ==============  ===========================================
 
 Area is the standard-cell and macro area, with the utilization of the core in

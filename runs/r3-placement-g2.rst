@@ -12,28 +12,33 @@ placed on a die of 177.49 x 112.55 um, whose core of 18,697 um2 starts at
 52.4% utilization ((6,046 um2 of cells + 3,745 um2 of macros) / 18,697 um2).
 Scan flops were swapped in after the floorplan and the chains stitched after
 global placement. Detailed placement ended at 10,371 um2 (55%), with 52,805
-instances including 3,485 taps, and every group closed ahead of the clock
-tree:
+instances including 3,485 taps. The SLVT share was 3.6% of the cells.
+Global routing of the placed design had no overflow on any layer (23.2% of
+the resources used, M2 the busiest at 40.8%). Every group closed ahead of the
+clock tree, with a worst hold slack of -5.9 ps that the tree step repairs:
 
 .. code-block:: text
 
    group         endpoints   failing   WNS (ps)     TNS (ps)
-   wakeup               15         0       49.4          0.0
-   issue_inputs        516         0       39.5          0.0
-   select              485         0      219.3          0.0
-   accumulate         1707         0      803.7          0.0
-   normalize          2439         0       83.8          0.0
-   round              1567         0      133.1          0.0
+   wakeup               16         0       34.5          0.0
+   scan               6056         0       81.4          0.0
+   issue_inputs        517         0       71.7          0.0
+   load_inputs         138         0      356.2          0.0
+   outputs             331         0      172.6          0.0
+   select              499         0      226.5          0.0
+   accumulate         2263         0      204.2          0.0
+   normalize          2443         0       82.4          0.0
+   round              1568         0      128.0          0.0
 
 The table compares the worst setup slack of the groups that r2 had at risk.
 
 =================  ===========  ===========
 Group              r2, G = 3    r3, G = 2
 =================  ===========  ===========
-issue_inputs       -41.3        +39.5
-wakeup             +33.0        +49.4
-select             +196.2       +219.3
-normalize          +172.2       +83.8
+issue_inputs       -41.3        +71.7
+wakeup             +33.0        +34.5
+select             +196.2       +226.5
+normalize          +172.2       +82.4
 =================  ===========  ===========
 
 The normalizer has the least margin of the datapath groups. Its paths were

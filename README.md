@@ -19,7 +19,8 @@ cyan: AHB and registers).
 ## Targets and measured results
 
 The figures come from the runs named in the table, on the RTL of tag
-`trace-ref` (commit dc41813) unless the row says otherwise. Figures marked
+`trace-ref` (commit dc41813) unless the row says otherwise. The flow figures
+come from `make place` and `make cts` at the commit that added run r4. Figures marked
 (estimate) rest on the macros' typical-only timing model or stop before the
 clock tree.
 
@@ -28,14 +29,15 @@ clock tree.
 | Multiplier groups per pass | 2 to 4 | 2 | bench `test=workload` |
 | Cycles per multiply x groups | at most 12 | 6 x 2 = 12 | bench `test=workload` |
 | Grant to write-back less passes | at most 14 | 19 - 6 = 13 | bench `test=workload` |
-| Core clock, setup at SS | 1111 ps, WNS >= 0 | +34.5 ps before the clock tree (estimate) | run r3 |
-| Placed cells | about 50,000 | 52,805 instances incl. 3,485 taps | run r3 |
+| Core clock, setup at SS | 1111 ps, WNS >= 0 | +8.5 ps after the clock tree, +34.5 ps before it (flow estimates) | runs r4, r3 |
+| Hold at SS and FF after the tree | WNS >= 0 | +6.15 ps (flow estimate, 3,362 hold buffers) | run r4 |
+| Placed cells | about 50,000 | 52,805 instances incl. 3,485 taps; 57,559 after the tree | runs r3, r4 |
 | Starting utilization | 52% | 52.4% | run r3 floorplan |
 | Outline aspect | about 1.6:1 | 177.49 x 112.55 um (1.58:1) | run r3 floorplan |
 | Routing layers | M1 to M7 | M2 to M7 set in the flow | flow/config.mk |
-| Hold at FF, both modes | WNS >= 0 | not measured | open |
-| SLVT share | at most 32% | not measured on this netlist | open |
-| Static IR drop | 3% (18.9 mV) at SS | not measured | open |
+| Hold at FF, both modes, sign-off | WNS >= 0 | not measured by sign-off | open |
+| SLVT share | at most 32% | 3.8% of the cells after the tree | run r4 |
+| Static IR drop | 3% (18.9 mV) at SS | 13.4 mV on VDD, 12.5 mV on VSS, default activity, no tree (estimate) | run r3, `make ir-report` |
 | Sign-off checks | SIGNOFF PASS | lock, design, bench and mutants (29 of 30) pass; early run passes | `signoff run --only lock,design,bench,mutants`, `--early` |
 
 ## Status
