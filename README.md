@@ -64,6 +64,17 @@ Known weaknesses:
   valid stuck high (it only keeps clock gates open), and the AHB link flop
   set while a request is still high, which the bench cannot tell from an
   access that legally reached the `clk` side after a core reset ended.
+- DR-4 holds only at the nominal clock ratio. With hclk at 2.6 ns or less, a
+  one-cycle `hresetn` that cuts a pending access lets the `clk` side still
+  perform it, because its request synchronizer shows the request for up to
+  two more `clk` cycles. The first read after the reset then completes on that
+  access's acknowledge and returns its data. At 3.33 ns the margin in
+  zero-delay simulation is under one `clk` period. A fixed wait after
+  `hresetn` or a sequence bit on request and acknowledge would close it. No
+  run in the bench list covers a fast `hclk` yet.
+- The bench cannot see the cycle in which an AHB access takes effect, so a
+  FLAGS clear against a same-cycle set, and a counter write against a
+  same-cycle increment, are checked only as ranges.
 - Slack figures before the clock tree use ideal clocks, and every macro arc
   rests on the typical-only model with a 10% derate, so they are estimates.
 - The select-loop and wakeup margins after the clock tree have not been
