@@ -69,4 +69,14 @@ DR-9    Setting G after the first verified   Minor     G is fixed from the first
         RTL is recorded moves every result             before the first verified RTL and    later RTL and netlist against
         by a cycle per pass, so no later               its traces are recorded              that reference
         trace can match it
+DR-10   A wakeup sent while the issue that   Serious   The block keeps a wakeup that        ``+test=wakeup``, with the
+        needs it waits for ``iss_ready`` is            matches a waiting issue's sources    only wakeup sent while the
+        lost when the core holds its ready             and applies it on acceptance. The    issue waits with its ready
+        bits, and the operation never                  core holds the payload while it      bits held low, on either
+        becomes eligible                               waits                                source
+DR-11   After a one-cycle ``hresetn``, an    Serious   No request for eight ``hclk``        ``+test=fabric_reset`` at
+        acknowledge still in the                       cycles after the reset, and no       3.33 ns and at 2.3 ns, with
+        synchronizer completes the next                address taken during it. ``hclk``    the cut read's acknowledge in
+        read with the old read's data                  is at least twice as slow as         flight at the reset
+                                                       ``clk``
 ======  ===================================  ========  ===================================  ==============================

@@ -119,7 +119,12 @@ bind the core, and the testbench checks its own stimulus against them.
    every source of a valid entry that names ``wk_tag``, and also the matching
    sources of an operation dispatched in t. The source is ready from t + 1.
    ``iss_src_a_ready`` or ``iss_src_b_ready`` may be 1 in the dispatch cycle t
-   only if that register was written in a cycle no later than t.
+   only if that register was written in a cycle no later than t. The core holds
+   ``iss_valid`` and the payload stable from the cycle ``iss_valid`` rises until
+   the operation is accepted, and the two ready bits may only rise in that
+   time. A wakeup in any cycle of the wait is kept by the block and marks the
+   matching sources ready when the operation is accepted, so the core need not
+   fold it into the ready bits.
 
 3. **Select.** An entry is eligible in cycle t when it is valid, its sources
    are ready and, for a multiply, no multiply was granted in cycles t - P + 1
@@ -173,6 +178,8 @@ Result and load on the write port                Cannot happen. ``ld_ready`` is 
 Two writes of one register in different cycles   Taken in cycle order, the later one holds
 Wakeup in the cycle of the dispatch that needs   The source is marked ready, as for an entry
 it                                               already in the queue
+Wakeup while the operation that needs it waits   Kept, and the source is marked ready when the
+for ``iss_ready``                                operation is accepted
 Wakeup for a source that is already ready        No effect
 Two wakeups in one cycle                         Impossible, there is one wakeup port
 Store and multiply eligible in one cycle         The older is granted and the other waits. A
@@ -251,7 +258,19 @@ their values.
 A transfer whose address phase is in the first cycle after the reset ends is
 accepted. Its data phase holds ``hreadyout`` low until the handshake of any
 access cut by the reset has finished and its own has completed, and it always
-gets its own response.
+gets its own response. The AHB side raises no request for eight ``hclk``
+cycles from the edge that sampled ``hresetn`` low, and takes no address while
+``hresetn`` is low.
+
+The acknowledge of a cut access has fallen at the ``clk`` side four ``clk``
+periods after that edge at the latest, and is seen low one ``hclk`` edge after
+the third synchronizer edge, so a new request needs 4 ``clk`` + 4 ``hclk``
+periods of wait. This holds with eight ``hclk`` cycles as long as ``hclk`` is
+no faster than ``clk``. The cut access itself can still be performed at the
+``clk`` side, at most three ``clk`` periods after its request rose, while the
+address of the next transfer is taken one ``hclk`` period after the reset edge
+at the earliest. The ``hclk`` period must therefore be at least twice the
+``clk`` period (2.22 ns), against 3.33 ns nominal.
 
 
 4 AHB-Lite Slave

@@ -438,7 +438,9 @@ to every cell and macro pin.
 ==========
 
 The block has two clocks, which are asynchronous to each other. Their
-periods per mode are given below.
+periods per mode are given below. The ``hclk`` period must be at least twice
+the ``clk`` period, because the handshake after a fabric reset relies on it
+(Driftwood-DFU Interface, section 3.2).
 
 ========  ====================  ========  ==========  ===============
 Clock     Function              func      shift       Root
@@ -500,8 +502,9 @@ Reset        Cleared                                  Kept
              ``TRAP_EN``, ``FLAGS``, the counters,    ``clk``-side acknowledge, the whole
              the ``clk``-side link flop               ``hclk`` domain
 ``hresetn``  The AHB side, which returns to idle      Acknowledge synchronizer, every
-             (``hreadyout`` 1, ``hresp`` 0)           ``clk`` register including ``MODE``,
-                                                      ``TRAP_EN`` and the counters
+             (``hreadyout`` 1, ``hresp`` 0), and the  ``clk`` register including ``MODE``,
+             request hold-off of eight ``hclk``       ``TRAP_EN`` and the counters
+             cycles
 ===========  =======================================  ====================================
 
 The ``clk``-side link flop is cleared by ``rst_n`` and set once the request is

@@ -66,6 +66,30 @@ module dfu_ahb (
   );
 
   // --------------------------------------------------------------------------
+  // Hold-off after hresetn
+  // --------------------------------------------------------------------------
+
+  // An acknowledge of the access that hresetn cut may still be on its way,
+  // unseen by the synchronizer. Its request fell at the edge T0 that sampled
+  // hresetn low, so that acknowledge has fallen at the clk side by T0 plus
+  // four clk periods, and the FSM sees it low from one hclk edge after the
+  // synchronizer's third. A request is raised no earlier than T0 plus
+  // HOLD_OFF hclk periods, which must reach T0 + 4 clk + 4 hclk: six at the
+  // slowest permitted ratio (hclk at half the clk rate), and eight leaves
+  // margin down to equal clocks.
+  localparam int HOLD_OFF = 8;
+
+  logic [2:0] hold_off;
+
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      hold_off <= 3'(HOLD_OFF - 1);
+    end else if (hold_off != '0) begin
+      hold_off <= hold_off - 3'd1;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Transfer state
   // --------------------------------------------------------------------------
 
@@ -88,7 +112,7 @@ module dfu_ahb (
 
       FIRST,
       HOLD: begin
-        if (acknowledge_seen) begin
+        if (acknowledge_seen || hold_off != '0) begin
           state_next = HOLD;
         end else begin
           state_next = WAIT;
@@ -130,8 +154,10 @@ module dfu_ahb (
 
   logic write_data_clk;
 
+  // The clk side may still perform the cut access after hresetn, so the
+  // address is not taken while hresetn is low
   always_ff @(posedge hclk) begin
-    if (state_next == FIRST) begin
+    if (hresetn && state_next == FIRST) begin
       address <= haddr_word;
       write   <= hwrite;
     end

@@ -173,11 +173,27 @@ module dfu_iq #(
   assign issue_wake_a = wk_valid & (wk_tag == iss_src_a);
   assign issue_wake_b = wk_valid & (wk_tag == iss_src_b);
 
+  // An issue that waits for iss_ready keeps its payload, so a wakeup of one
+  // of its sources in any cycle of the wait is kept here and applies when it
+  // is accepted. The core need not fold such a wakeup into its ready bits.
+  logic held_wake_a;
+  logic held_wake_b;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !iss_valid || iss_ready) begin
+      held_wake_a <= 1'b0;
+      held_wake_b <= 1'b0;
+    end else begin
+      held_wake_a <= held_wake_a | issue_wake_a;
+      held_wake_b <= held_wake_b | issue_wake_b;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
       if (allocate[entry]) begin
-        entry_a_ready[entry] <= iss_src_a_ready | issue_wake_a;
-        entry_b_ready[entry] <= iss_src_b_ready | issue_wake_b;
+        entry_a_ready[entry] <= iss_src_a_ready | issue_wake_a | held_wake_a;
+        entry_b_ready[entry] <= iss_src_b_ready | issue_wake_b | held_wake_b;
       end else begin
         entry_a_ready[entry] <= entry_a_ready[entry] | wake_a[entry];
         entry_b_ready[entry] <= entry_b_ready[entry] | wake_b[entry];
