@@ -48,8 +48,13 @@ PLACE_VARIABLES := PLACE_DENSITY POST_GLOBAL_PLACE_TCL
 CTS_VARIABLES := PRE_CTS_TCL POST_CTS_TCL SKIP_CTS_REPAIR_TIMING \
     CTS_BUF_LIST HOLD_SLACK_MARGIN DFU_SDC_FILE
 
+ROUTE_VARIABLES := PRE_GLOBAL_ROUTE_TCL MAX_REPAIR_ANTENNAS_ITER_GRT \
+    MAX_REPAIR_ANTENNAS_ITER_DRT DETAILED_ROUTE_END_ITERATION
+
+FINAL_VARIABLES := PRE_FINAL_REPORT_TCL FILL_CONFIG
+
 STAGE_VARIABLES := $(SYNTH_VARIABLES) $(FLOORPLAN_VARIABLES) \
-    $(PLACE_VARIABLES) $(CTS_VARIABLES)
+    $(PLACE_VARIABLES) $(CTS_VARIABLES) $(ROUTE_VARIABLES) $(FINAL_VARIABLES)
 
 # Every setting of flow/config.mk must belong to a stage
 CONFIG_VARIABLES := $(shell sed -n 's/^ *export \+\([A-Z0-9_]\+\).*/\1/p' flow/config.mk)
@@ -96,17 +101,27 @@ $(STAMPS)/place: $(STAMPS)/floorplan FORCE
 $(STAMPS)/cts: $(STAMPS)/place FORCE
 	$(call write-stamp,cts,place,$(CTS_VARIABLES))
 
+$(STAMPS)/route: $(STAMPS)/cts FORCE
+	$(call write-stamp,route,cts,$(ROUTE_VARIABLES))
+
+$(STAMPS)/final: $(STAMPS)/route FORCE
+	$(call write-stamp,final,route,$(FINAL_VARIABLES))
+
 # ------------------------------------------------------------------------------
 # Stages
 # ------------------------------------------------------------------------------
 
-.PHONY: synth floorplan global-place place cts
+.PHONY: synth floorplan global-place place cts global-route route final gds
 
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 global-place: $(RESULTS)/3_3_place_gp.odb
 place: $(RESULTS)/3_place.odb
 cts: $(RESULTS)/4_cts.odb
+global-route: $(RESULTS)/5_1_grt.odb
+route: $(RESULTS)/5_route.odb
+final: $(RESULTS)/6_final.odb
+gds: $(RESULTS)/6_final.gds
 
 $(RESULTS)/1_synth.odb: $(STAMPS)/synth
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
@@ -122,6 +137,21 @@ $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts $(RESULTS)/3_place.odb
 	$(ORFS) do-4_1_cts do-4_cts
+
+# Global route, with repair on its parasitics and antenna repair
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/route $(RESULTS)/4_cts.odb
+	$(ORFS) do-5_1_grt
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Metal fill, extraction, the final database, netlist and reports
+$(RESULTS)/6_final.odb: $(STAMPS)/final $(RESULTS)/5_route.odb
+	$(ORFS) do-finish
+
+# The register file macros have no layout in the kit: their cells stay empty
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
+	$(ORFS) do-gds
 
 # ------------------------------------------------------------------------------
 # Checks and reports
@@ -145,6 +175,10 @@ timing-report: $(RESULTS)/3_place.odb
 	DFU_ODB=$< $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_groups.tcl RUN_LOG_NAME_STEM=path_groups
 
 timing-report-cts: $(RESULTS)/4_cts.odb
+global-route: $(RESULTS)/5_1_grt.odb
+route: $(RESULTS)/5_route.odb
+final: $(RESULTS)/6_final.odb
+gds: $(RESULTS)/6_final.gds
 	DFU_ODB=$< DFU_CLOCK_TREE=1 \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_groups.tcl RUN_LOG_NAME_STEM=path_groups_cts
 
@@ -163,6 +197,33 @@ picture: $(RESULTS)/3_place.odb
 .PHONY: clean-flow
 clean-flow:
 	rm -rf $(WORK)
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+# The machine's signoff command judges the layout; the project's own scripts
+# measure what it does not. Each step runs even when an earlier one failed.
+SIGNOFF_OUT := build/signoff/dfu
+OWN_CHECKS  := check-scan check-xprop check-layout
+
+.PHONY: signoff signoff-run own-checks $(OWN_CHECKS)
+
+signoff: $(RESULTS)/6_final.gds
+	@failed=0; \
+	for step in signoff-run $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    echo "SIGNOFF STEP $$step: PASS"; \
+	  else \
+	    failed=$$((failed + 1)); echo "SIGNOFF STEP $$step: FAIL"; \
+	  fi; \
+	done; \
+	test $$failed -eq 0
+
+signoff-run:
+	signoff run signoff/dfu.toml -D flow=$(BUILD) -j $(NUM_CORES) --out $(SIGNOFF_OUT)
+
+own-checks: $(OWN_CHECKS)
 
 # ------------------------------------------------------------------------------
 # Continuous integration

@@ -6,14 +6,18 @@ include = "signoff/dfu.limits.toml"
 design  = "design.json"
 patience = 4
 
+# The flow's work folder: -D flow=build/NAME judges another run
+[vars]
+flow = "build/flow"
+
 # ------------------------------------------------------------------------------
 # Files from the flow
 # ------------------------------------------------------------------------------
 
 [files]
-synth = "build/flow/results/asap7/dfu/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/dfu/base/6_final.odb"
-gds   = "build/flow/results/asap7/dfu/base/6_final.gds"
+synth = "$flow/results/asap7/dfu/base/1_2_yosys.v"
+odb   = "$flow/results/asap7/dfu/base/6_final.odb"
+gds   = "$flow/results/asap7/dfu/base/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # Register file macro
@@ -45,3 +49,32 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched by location after placement"
+
+# ------------------------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["bus.request"]
+reason = "AHB request into the clk side, two flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["registers.acknowledge"]
+reason = "acknowledge back to the hclk side, two flops"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["bus.address", "bus.write", "bus.write_data"]
+reason = "held while the request is high, taken only behind the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["registers.read_data", "registers.error"]
+reason = "held while the acknowledge is high, taken only behind the synchronized acknowledge"
+
+[[crossing]]
+scheme = "static"
+from   = ["scan_en"]
+reason = "scan enable, low in functional operation and changed only with the clocks stopped"
