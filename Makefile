@@ -157,7 +157,8 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 # Checks and reports
 # ------------------------------------------------------------------------------
 
-.PHONY: ci-flow check-floorplan timing-report timing-report-cts congestion ir-report picture
+.PHONY: ci-flow check-floorplan timing-report timing-report-cts timing-report-final clock-report \
+    clock-report-final congestion ir-report picture
 
 # Through global placement, then constraints, macros, supplies and the
 # floorplan and scan targets
@@ -173,6 +174,22 @@ check-floorplan: $(RESULTS)/3_place.odb
 
 timing-report: $(RESULTS)/3_place.odb
 	DFU_ODB=$< $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_groups.tcl RUN_LOG_NAME_STEM=path_groups
+
+# With the parasitics that the sign-off run extracted, one file a corner
+SPEF_SLOW ?= $(SIGNOFF_OUT)/parasitics/SS.spef
+SPEF_FAST ?= $(SIGNOFF_OUT)/parasitics/FF.spef
+
+timing-report-final: $(RESULTS)/6_final.odb
+	DFU_ODB=$< DFU_CLOCK_TREE=1 DFU_SPEF_SLOW=$(abspath $(SPEF_SLOW)) DFU_SPEF_FAST=$(abspath $(SPEF_FAST)) \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_groups.tcl RUN_LOG_NAME_STEM=path_groups_final
+
+# Clock arrival at the port registers, SS
+clock-report: $(RESULTS)/4_cts.odb
+	DFU_ODB=$< $(ORFS) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl RUN_LOG_NAME_STEM=clock_report
+
+clock-report-final: $(RESULTS)/6_final.odb
+	DFU_ODB=$< DFU_SPEF=$(abspath $(SPEF_SLOW)) \
+	  $(ORFS) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_final
 
 timing-report-cts: $(RESULTS)/4_cts.odb
 global-route: $(RESULTS)/5_1_grt.odb

@@ -1,5 +1,5 @@
 # ==============================================================================
-# report_groups.tcl  Setup slack by design path group
+# report_groups.tcl  Setup and hold slack by path group
 # ==============================================================================
 
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -13,7 +13,15 @@ if {[env_var_equals DFU_CLOCK_TREE 1]} {
 }
 read_sdc $::env(DFU_SDC_FILE)
 source $::env(LAYER_PARASITICS_FILE)
-estimate_parasitics -placement
+
+# Extracted parasitics, one file a corner, where the layout is routed
+if {[env_var_exists_and_non_empty DFU_SPEF_SLOW]} {
+  set_propagated_clock [all_clocks]
+  read_spef -corner slow $::env(DFU_SPEF_SLOW)
+  read_spef -corner fast $::env(DFU_SPEF_FAST)
+} else {
+  estimate_parasitics -placement
+}
 
 # ------------------------------------------------------------------------------
 # Groups
@@ -75,56 +83,64 @@ foreach {group from to} $groups {
 }
 
 # ------------------------------------------------------------------------------
-# Worst path of every endpoint
+# Worst path of every endpoint, by group
 # ------------------------------------------------------------------------------
 
-foreach group $names {
-  set count($group) 0
-  set failing($group) 0
-  set worst($group) ""
-  set total($group) 0.0
-  set example($group) ""
+proc dfu_report {delay corner} {
+  global names
+
+  foreach group $names {
+    set count($group) 0
+    set failing($group) 0
+    set worst($group) ""
+    set total($group) 0.0
+    set example($group) ""
+  }
+
+  foreach path_end [find_timing_paths -path_delay $delay -corner $corner \
+                      -group_path_count 1000000 -endpoint_path_count 1] {
+    set start [get_full_name [get_property $path_end startpoint]]
+    set end   [get_full_name [get_property $path_end endpoint]]
+    set slack [get_property $path_end slack]
+    set group [dfu_group $start $end]
+    incr count($group)
+    if {$worst($group) eq "" || $slack < $worst($group)} {
+      set worst($group) $slack
+      set example($group) [list [get_property $path_end startpoint] [get_property $path_end endpoint]]
+    }
+    if {$slack < 0} {
+      incr failing($group)
+      set total($group) [expr {$total($group) + $slack}]
+    }
+  }
+
+  set check [expr {$delay eq "max" ? "setup" : "hold"}]
+  puts "\n[string toupper $check] at corner $corner"
+  puts [format "%-13s %9s %9s %10s %12s" group endpoints failing "WNS (ps)" "TNS (ps)"]
+  foreach group $names {
+    if {!$count($group)} {
+      continue
+    }
+    puts [format "%-13s %9d %9d %10.1f %12.1f" $group $count($group) $failing($group) \
+      $worst($group) $total($group)]
+  }
+
+  foreach group $names {
+    if {$example($group) ne "" && $worst($group) < 0} {
+      puts "\nWorst $check path of group $group at corner $corner"
+      lassign $example($group) start end
+      report_checks -from $start -to $end -path_delay $delay -corner $corner \
+        -format full_clock_expanded
+    }
+  }
 }
 
-foreach path_end [find_timing_paths -path_delay max -group_path_count 1000000 \
-                    -endpoint_path_count 1] {
-  set start [get_full_name [get_property $path_end startpoint]]
-  set end   [get_full_name [get_property $path_end endpoint]]
-  set slack [get_property $path_end slack]
-  set group [dfu_group $start $end]
-  incr count($group)
-  if {$worst($group) eq "" || $slack < $worst($group)} {
-    set worst($group) $slack
-    set example($group) [list [get_property $path_end startpoint] [get_property $path_end endpoint]]
-  }
-  if {$slack < 0} {
-    incr failing($group)
-    set total($group) [expr {$total($group) + $slack}]
-  }
-}
-
-# ------------------------------------------------------------------------------
-# Table and worst paths
-# ------------------------------------------------------------------------------
-
-puts [format "%-13s %9s %9s %10s %12s" group endpoints failing "WNS (ps)" "TNS (ps)"]
-foreach group $names {
-  if {!$count($group)} {
-    continue
-  }
-  puts [format "%-13s %9d %9d %10.1f %12.1f" $group $count($group) $failing($group) \
-    $worst($group) $total($group)]
-}
+# Setup at the slow corner, hold at both
+dfu_report max slow
+dfu_report min slow
+dfu_report min fast
 
 puts ""
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-
-foreach group $names {
-  if {$example($group) ne "" && $worst($group) < 0} {
-    puts "\nWorst path of group $group"
-    lassign $example($group) start end
-    report_checks -from $start -to $end -path_delay max -format full_clock_expanded
-  }
-}
