@@ -457,6 +457,13 @@ once the tree is built. Clock gates are ICG cells behind ``dfu_icg``, placed
 beside the registers they drive. Their test enable is ``scan_en`` or
 ``scan_mode``.
 
+The tree builder delays the branch of the ungated registers by a chain of
+buffers to match the gated branches, and overshoots by about one buffer. The
+port registers sit on that branch, so buffers are taken off the chain, one at
+a time, while the branch is later than the mean of all registers by more than
+half a buffer delay. Left in, the late capture registers drew hold buffers of
+60 to 90 ps onto the wakeup and issue input paths.
+
 The macro clock pins (``rclk`` and ``wclk``, both on ``clk``) are taken off the
 clock net before the tree is built, so that no separate macro tree is made.
 Each macro then gets a buffer of the leaf level in its bank channel, beside its

@@ -99,3 +99,5 @@ export DFU_SDC_FILE = $(SDC_FILE)
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
