@@ -38,7 +38,10 @@
       "+test=wakeup",
       "+test=ahb",
       "+test=core_reset",
-      "+test=fabric_reset"
+      "+test=fabric_reset",
+      "+test=fabric_reset +seed=2 +fabric_ns=2.3",
+      "+test=ahb +seed=3 +fabric_ns=2.3",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/spec.rst",

@@ -74,9 +74,9 @@ DR-10   A wakeup sent while the issue that   Serious   The block keeps a wakeup 
         lost when the core holds its ready             and applies it on acceptance. The    issue waits with its ready
         bits, and the operation never                  core holds the payload while it      bits held low, on either
         becomes eligible                               waits                                source
-DR-11   After a one-cycle ``hresetn``, an    Serious   No request for eight ``hclk``        ``+test=fabric_reset`` at
-        acknowledge still in the                       cycles after the reset, and no       3.33 ns and at 2.3 ns, with
-        synchronizer completes the next                address taken during it. ``hclk``    the cut read's acknowledge in
-        read with the old read's data                  is at least twice as slow as         flight at the reset
-                                                       ``clk``
+DR-11   After a one-cycle ``hresetn``, an    Serious   No request for eight ``hclk``        ``+test=fabric_reset`` with
+        acknowledge still in the                       cycles after the reset, and no       ``hclk`` at 2.3 ns, where cut
+        synchronizer completes the next                address taken during it. ``hclk``    reads leave their acknowledge
+        read with the old read's data                  is at least twice as slow as         in flight. At 3.33 ns no
+                                                       ``clk``                              one-cycle reset can do so
 ======  ===================================  ========  ===================================  ==============================

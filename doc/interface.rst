@@ -83,7 +83,9 @@ Outputs                                         Value while not valid
 ``gnt_op``, ``gnt_dst``                         0 while ``gnt_valid`` is low
 ``res_tag``, ``res_flags``, ``res_trap``        0 while ``res_valid`` is low
 ``st_id``                                       0 while ``st_valid`` is low
-``res_data``, ``st_data``                       The last value driven
+``res_data``, ``st_data``                       The last value driven. In the cycle after
+                                                an ``rst_n`` edge that cancels a result or
+                                                a store, the cancelled data
 ``hrdata``                                      Defined only in the OKAY cycle of a read
 ==============================================  ============================================
 

@@ -697,34 +697,42 @@ AHB master. It checks every cycle relation of the Driftwood-DFU Interface,
 section 2 as an assertion and scores results by tag against the vectors. Its
 runs include the following.
 
-================================  ==============================================
-Run                               Purpose
-================================  ==============================================
-``+test=workload``                Sustained independent multiplies, with the
-                                  activity for power. Prints the figures
-                                  ``multiplier_groups``, ``cycles_per_multiply``
-                                  (steady interval between results) and
-                                  ``grant_to_writeback_cycles`` (largest seen,
-                                  counted from the grant cycle)
-``+test=random +seed=1``          Dependent traffic over every vector file, with
-                                  stores and loads, store timing
-``+test=special``                 Special values, the redundant declets and
-                                  exponent edges
-``+test=rounding``                Every code directly, code 7 through
-                                  ``MODE.rm``, the override, and ``MODE``
-                                  written while multiplies are in flight
-``+test=backpressure``            Write-port conflicts and a full queue
-``+test=wakeup``                  Wakeups that meet the dispatch of the
-                                  operation that needs them
-``+test=ahb``                     Every register, unmapped offsets, ignored
-                                  byte lanes, sizes other than a word,
-                                  back-to-back transfers, counters, flags and
-                                  traps under traffic
-``+test=core_reset``              ``rst_n`` alone in mid-traffic and during AHB
-                                  accesses
-``+test=fabric_reset``            ``hresetn`` alone in mid-traffic and during
-                                  AHB accesses
-================================  ==============================================
+==============================================  ==============================================
+Run                                             Purpose
+==============================================  ==============================================
+``+test=workload``                              Sustained independent multiplies, with the
+                                                activity for power. Prints the figures
+                                                ``multiplier_groups``, ``cycles_per_multiply``
+                                                (steady interval between results) and
+                                                ``grant_to_writeback_cycles`` (largest seen,
+                                                counted from the grant cycle)
+``+test=random +seed=1``                        Dependent traffic over every vector file, with
+                                                stores and loads, store timing
+``+test=special``                               Special values, the redundant declets and
+                                                exponent edges
+``+test=rounding``                              Every code directly, code 7 through
+                                                ``MODE.rm``, the override, and ``MODE``
+                                                written while multiplies are in flight
+``+test=backpressure``                          Write-port conflicts and a full queue
+``+test=wakeup``                                Wakeups that meet the dispatch of the
+                                                operation that needs them, and wakeups sent
+                                                while an issue waits for ``iss_ready`` with
+                                                its ready bits held
+``+test=ahb``                                   Every register, unmapped offsets, ignored
+                                                byte lanes, sizes other than a word,
+                                                back-to-back transfers, counters, flags and
+                                                traps under traffic
+``+test=core_reset``                            ``rst_n`` alone in mid-traffic and during AHB
+                                                accesses
+``+test=fabric_reset``                          ``hresetn`` alone in mid-traffic and during
+                                                AHB accesses, cutting reads and writes at
+                                                every delay
+``+test=fabric_reset +seed=2 +fabric_ns=2.3``   The same with ``hclk`` at 2.3 ns, where a
+                                                one-cycle reset can leave a cut read's
+                                                acknowledge in flight
+``+test=ahb +seed=3 +fabric_ns=2.3``            The AHB test with ``hclk`` at 2.3 ns
+``+test=random +seed=2``                        A second draw of the random traffic
+==============================================  ==============================================
 
 With ``+trace`` the testbench prints a line for every ``clk`` cycle after
 reset release, holding the word ``TRACE``, the cycle number and every output

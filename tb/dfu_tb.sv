@@ -13,7 +13,7 @@ module dfu_tb;
   localparam int           RING          = 64;
   localparam int           MAX_CYCLES    = 65536;
   localparam int           FILE_LINES    = 2000;
-  localparam int           FILES         = 6;
+  localparam int           FILES         = 7;
   localparam int           NO_CYCLE      = -1000000;
   localparam int           FAR_CYCLE     = 1000000000;
   localparam int           QUEUE_DEPTH   = 8;
@@ -26,6 +26,7 @@ module dfu_tb;
   localparam int           FILE_REDUNDANT = 3;
   localparam int           FILE_EDGE      = 4;
   localparam int           FILE_LENGTH    = 5;
+  localparam int           FILE_CARRY     = 6;
 
   localparam int           REG_MODE        = 0;
   localparam int           REG_TRAP_EN     = 1;
@@ -55,6 +56,7 @@ module dfu_tb;
     void'($value$plusargs("seed=%d", seed));
     trace_on      = $test$plusargs("trace");
     fabric_period = 3.0 * clock_period * 1.0041421356;
+    void'($value$plusargs("fabric_ns=%f", fabric_period));
     void'($urandom(seed));
     setup_done    = 1;
   end
@@ -231,7 +233,8 @@ module dfu_tb;
   logic [391:0] vectors     [FILES * FILE_LINES];
   int           file_count  [FILES];
   string        file_names  [FILES] = '{"mul_random", "mul_special", "mul_round",
-                                        "mul_redundant", "mul_edge", "mul_length"};
+                                        "mul_redundant", "mul_edge", "mul_length",
+                                        "mul_carry"};
 
   function automatic logic [127:0] vector_a(input int index);
     return vectors[index][391:264];

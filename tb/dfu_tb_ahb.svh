@@ -208,7 +208,12 @@
   int           fabric_reset_hold    = 3;
   int           fabric_reset_request = 0;
   bit           fabric_checks_on     = 0;
+  int           fabric_reset_start   = NO_CYCLE;
   int           fabric_reset_end     = NO_CYCLE;
+  real          fabric_edge_time     [MAX_CYCLES];
+  real          last_crossing_end    = -1.0e9;
+  real          last_fabric_reset    = -1.0e9;
+  bit           reset_edge_before    = 0;
   int           other_transfers      = 0;
 
   logic         bus_dut_data   = 1'b0;
@@ -217,10 +222,39 @@
 
   assign hready = bus_other_data ? other_ready : (bus_dut_data ? hreadyout : 1'b1);
 
+  // The request rises one hclk cycle into the data phase, once the last
+  // acknowledge has been seen low and the hold-off after hresetn has run
+  // out. Each direction takes three clk or three hclk edges, and the
+  // response needs one hclk cycle more. A longer data phase means the
+  // slave waited for nothing.
+  function automatic real crossing_limit(input real accept_time);
+    real request_time;
+    real ready_time;
+    request_time = accept_time + fabric_period;
+    ready_time   = last_crossing_end + 3.0 * clock_period + 2.0 * fabric_period;
+    if (request_time < ready_time)
+      request_time = ready_time;
+    if (request_time < last_fabric_reset + 8.0 * fabric_period)
+      request_time = last_fabric_reset + 8.0 * fabric_period;
+    return request_time + 3.0 * clock_period + 4.0 * fabric_period;
+  endfunction
+
   always @(posedge hclk) begin : fabric_cycle
     int h;
     bit next_reset;
     h = hcycle;
+    if (h >= MAX_CYCLES - 1) begin
+      fail("run exceeds the fabric cycle limit");
+      $finish;
+    end
+    fabric_edge_time[h] = $realtime;
+
+    // hrdata outside the response cycles. A response due at the edge that
+    // samples hresetn low still shows its data in the next cycle.
+    if (fabric_checks_on && hrdata !== 32'd0 && !reset_edge_before
+        && !(data_valid && data_phase.kind == KIND_DUT && (hreadyout || hresp)))
+      fail($sformatf("hrdata %h outside a response", hrdata));
+    reset_edge_before = !hresetn;
 
     // response in cycle h
     if (data_valid && data_phase.kind == KIND_OTHER) begin
@@ -253,6 +287,18 @@
         if (data_phase.size != 3'b010 && !(hresp && data_cycles == 1))
           fail($sformatf("size %0d access at %h: expected the immediate two-cycle ERROR",
                          data_phase.size, data_phase.address));
+
+        // handshake time, unless rst_n held the clk side
+        if (data_phase.size == 3'b010) begin
+          real limit;
+          limit = crossing_limit(ahb_accept_time[data_phase.id]);
+          if (last_core_reset < ahb_accept_time[data_phase.id] - 10.0 * fabric_period) begin
+            if ($realtime > limit + 0.05)
+              fail($sformatf("access at %h answered after %0d hclk cycles, %0.3f ns later than the handshake needs",
+                             data_phase.address, data_cycles + 1, $realtime - limit));
+          end
+          last_crossing_end = $realtime;
+        end
         ahb_error[data_phase.id]       = hresp;
         ahb_read[data_phase.id]        = hrdata;
         ahb_done_time[data_phase.id]   = $realtime;
@@ -264,6 +310,7 @@
 
     // reset or acceptance in cycle h
     if (!hresetn) begin
+      last_fabric_reset = $realtime;
       if (data_valid) begin
         ahb_status[data_phase.id] = AHB_DROPPED;
         data_valid = 0;
@@ -289,6 +336,7 @@
     if (fabric_reset_request > 0) begin
       fabric_reset_hold    = fabric_reset_request;
       fabric_reset_request = 0;
+      fabric_reset_start   = h + 1;
     end
     next_reset = fabric_reset_hold > 0;
     if (next_reset) begin

@@ -23,6 +23,7 @@
     logic [7:0]  src_b;
     logic [5:0]  store_id;
     logic [1:0]  expect_kind;
+    logic        woken_waiting;
     int          vector;
     int          serial;
   } operation_t;
@@ -43,6 +44,7 @@
     logic         valid;
     logic         store;
     logic [7:0]   dst;
+    logic         woken_waiting;
   } grant_t;
 
   typedef struct packed {
@@ -100,6 +102,8 @@
   load_t        offered_load;
   bit           offered_load_valid = 0;
   int           last_dispatched    = -1;
+  bit           kept_wake_a        = 0;
+  bit           kept_wake_b        = 0;
   int           serial_next        = 0;
   int           load_write_cycle   = NO_CYCLE;
   logic [7:0]   load_write_tag;
@@ -133,6 +137,7 @@
   int           knob_group_pct     = 0;
   int           knob_fanout_pct    = 0;
   int           knob_repeat        = 1;
+  int           knob_fold_pct      = 50;
   bit           knob_wait_written  = 0;
   int           knob_rm_policy     = RM_DIRECT;
   int           plan [$];
@@ -144,11 +149,35 @@
   int           reset_hold           = 3;
   int           reset_start          = NO_CYCLE;
   int           reset_end            = NO_CYCLE;
+  real          last_core_reset      = -1.0e9;
   int           reset_load_tag       = -1;
   int           first_issue_after    = NO_CYCLE;
   int           first_load_after     = NO_CYCLE;
   bit           reset_issue_taken    = 0;
   bit           reset_load_taken     = 0;
+
+  // directed wakeups of one waiting issue
+  localparam int WAKE_FIRST  = 0;
+  localparam int WAKE_MIDDLE = 1;
+  localparam int WAKE_LAST   = 2;
+
+  bit           wake_blocked  [256];
+  int           directed_serial      = -1;
+  bit           directed_ready [2];
+  int           directed_tag   [2]   = '{-1, -1};
+  int           directed_when  [2];
+  int           directed_waited      = 0;
+  int           directed_wake_cycle  [2];
+  int           directed_accept      = NO_CYCLE;
+
+  // issue payload and outputs of the previous cycle
+  bit           issue_waited         = 0;
+  bit           outputs_known        = 0;
+  bit           core_edge_before     = 0;
+  logic [127:0] previous_res_data;
+  logic [127:0] previous_st_data;
+  logic [33:0]  issue_payload;
+  logic [1:0]   issue_ready_bits;
 
   // calibration, workload figures and case counts
   int           calibration_grants  [$];
@@ -159,6 +188,7 @@
   int           longest_writeback   = 0;
   int           last_progress       = 0;
   int           races_seen          = 0;
+  int           waiting_wakes_seen  = 0;
   int           wake_in_write       = 0;
   int           queue_full_seen     = 0;
   int           pair_grants         = 0;
@@ -271,6 +301,7 @@
       register_wake_due[tag] = 0;
       register_wake_at[tag]  = NO_CYCLE;
       register_readers[tag]  = 0;
+      wake_blocked[tag]      = 0;
     end
     for (int id = 0; id < 64; id++)
       store_id_busy[id] = 0;
@@ -396,7 +427,9 @@
           push_copy(products[0]);
       end
 
-    gate = grouped && serial_next > first_serial ? serial_next - 1 : -1;
+    // A grouped job's loads wait for its first operation only, because a job
+    // can hold more operations than the queue has entries.
+    gate = grouped && serial_next > first_serial ? first_serial : -1;
     load_stream.push_back('{tag: a_register[7:0], data: vector_a(vector), after: gate});
     if (b_register != a_register)
       load_stream.push_back('{tag: b_register[7:0], data: vector_b(vector), after: gate});
@@ -501,8 +534,27 @@
       fail($sformatf("ld_ready %0d, expected %0d (result write in cycle %0d: %0d)", ld_ready,
                      expect_load_ready[slot], t + 1, expect_result[(t + 1) % RING].valid));
 
+    // Outputs between valid cycles. A result or store cancelled at the edge
+    // that samples rst_n low still reaches res_data or st_data.
+    if (!gnt_valid && (gnt_op !== 1'b0 || gnt_dst !== 8'd0))
+      fail($sformatf("gnt_op %0d gnt_dst %0d without gnt_valid", gnt_op, gnt_dst));
+    if (!res_valid && (res_tag !== 8'd0 || res_flags !== 4'd0 || res_trap !== 1'b0))
+      fail($sformatf("res_tag %0d res_flags %b res_trap %0d without res_valid", res_tag, res_flags,
+                     res_trap));
+    if (!st_valid && st_id !== 6'd0)
+      fail($sformatf("st_id %0d without st_valid", st_id));
+    if (outputs_known && !res_valid && res_data !== previous_res_data && !core_edge_before)
+      fail("res_data changed without res_valid");
+    if (outputs_known && !st_valid && st_data !== previous_st_data && !core_edge_before)
+      fail("st_data changed without st_valid");
+    previous_res_data = res_data;
+    previous_st_data  = st_data;
+    outputs_known     = 1;
+    core_edge_before  = !rst_n;
+
     if (gnt_valid !== grant.valid)
-      fail($sformatf("gnt_valid %0d, expected %0d (oldest eligible entry)", gnt_valid, grant.valid));
+      fail($sformatf("gnt_valid %0d, expected %0d (oldest eligible entry%s)", gnt_valid, grant.valid,
+                     grant.woken_waiting ? ", a source woken while its issue waited" : ""));
     else if (grant.valid && (gnt_op !== grant.store || gnt_dst !== grant.dst))
       fail($sformatf("grant op %0d dst %0d, expected op %0d dst %0d", gnt_op, gnt_dst,
                      grant.store, grant.dst));
@@ -556,6 +608,29 @@
   // Queue, pipeline and register model, cycle t
   // ==========================================================================
 
+  // The fields that the operation uses, ready bits apart
+  function automatic logic [33:0] issue_fields();
+    return {iss_op, iss_op ? 3'd0 : iss_rm, iss_dst, iss_src_a, iss_op ? 8'd0 : iss_src_b,
+            iss_op ? iss_store_id : 6'd0};
+  endfunction
+
+  // A waiting issue keeps iss_valid and its payload, and its ready bits
+  // may only rise. A core reset ends the wait.
+  function automatic void check_issue_hold();
+    logic [1:0] ready_bits;
+    ready_bits = {iss_op ? 1'b0 : iss_src_b_ready, iss_src_a_ready};
+    if (issue_waited && rst_n) begin
+      if (!iss_valid)
+        fail("bench withdrew iss_valid while its issue waited");
+      else if (issue_fields() != issue_payload || (issue_ready_bits & ~ready_bits) != 0)
+        fail($sformatf("bench changed a waiting issue: fields %h ready %b, then %h ready %b",
+                       issue_payload, issue_ready_bits, issue_fields(), ready_bits));
+    end
+    issue_waited     = rst_n && iss_valid && !iss_ready;
+    issue_payload    = issue_fields();
+    issue_ready_bits = ready_bits;
+  endfunction
+
   function automatic bit eligible(input entry_t entry, input int t);
     if (!entry.ready_a)
       return 0;
@@ -573,7 +648,8 @@
 
   function automatic void grant_entry(input operation_t operation, input int grant);
     if (model_on)
-      expect_grant[(grant + 1) % RING] = '{valid: 1, store: operation.store, dst: operation.dst};
+      expect_grant[(grant + 1) % RING] = '{valid: 1, store: operation.store, dst: operation.dst,
+                                           woken_waiting: operation.woken_waiting};
     check_source(operation.src_a, grant, operation);
     register_readers[operation.src_a]--;
     if (!operation.store) begin
@@ -736,9 +812,16 @@
       if (!offered_valid || issue_stream.size() == 0 || issue_stream[0].serial != operation.serial)
         fail("bench lost track of the offered operation");
       void'(issue_stream.pop_front());
+      operation.woken_waiting = (kept_wake_a && !iss_src_a_ready)
+                             || (!operation.store && kept_wake_b && !iss_src_b_ready);
+      if (operation.woken_waiting)
+        waiting_wakes_seen++;
+      if (operation.serial == directed_serial)
+        directed_accept = t;
       entry.operation = operation;
-      entry.ready_a   = iss_src_a_ready || (wk_valid && wk_tag == operation.src_a);
-      entry.ready_b   = operation.store || iss_src_b_ready || (wk_valid && wk_tag == operation.src_b);
+      entry.ready_a   = iss_src_a_ready || kept_wake_a || (wk_valid && wk_tag == operation.src_a);
+      entry.ready_b   = operation.store || iss_src_b_ready || kept_wake_b
+                     || (wk_valid && wk_tag == operation.src_b);
       if (iss_src_a_ready && (register_open[operation.src_a] || register_write[operation.src_a] > t))
         fail($sformatf("bench marked register %0d ready before its write", operation.src_a));
       if (!operation.store && iss_src_b_ready
@@ -751,6 +834,16 @@
       last_progress = t;
       if (first_issue_after == NO_CYCLE && reset_end != NO_CYCLE && t >= reset_end)
         first_issue_after = t;
+    end
+
+    // wakeups kept for a waiting issue, and its payload held
+    check_issue_hold();
+    if (!rst_n || !iss_valid || iss_ready) begin
+      kept_wake_a = 0;
+      kept_wake_b = 0;
+    end else if (wk_valid) begin
+      kept_wake_a = kept_wake_a || wk_tag == iss_src_a;
+      kept_wake_b = kept_wake_b || wk_tag == iss_src_b;
     end
 
     // load acceptance
@@ -808,8 +901,36 @@
     return chance(knob_ready_pct);
   endfunction
 
+  // The wakeups of the directed issue go out in the first cycle of its
+  // wait, in its fourth, or in the last one before iss_ready rises.
+  function automatic int directed_wake(input int u);
+    if (expect_issue_ready[u % RING])
+      return -1;
+    directed_waited++;
+    for (int source = 0; source < 2; source++) begin
+      int tag;
+      bit due;
+      tag = directed_tag[source];
+      if (tag < 0 || !written_by(tag, u))
+        continue;
+      case (directed_when[source])
+        WAKE_FIRST:  due = 1;
+        WAKE_MIDDLE: due = directed_waited >= 4;
+        default:     due = queue_model.size() <= QUEUE_DEPTH - 1;
+      endcase
+      if (due) begin
+        wake_blocked[tag]           = 0;
+        directed_tag[source]        = -1;
+        directed_wake_cycle[source] = u;
+        return tag;
+      end
+    end
+    return -1;
+  endfunction
+
   task automatic drive_inputs(input int u);
     bit         offer;
+    bit         hold;
     bit         reset_now;
     bit         race;
     int         wake;
@@ -847,7 +968,9 @@
     while (released && !reset_now && issue_stream.size() < 6 && load_stream.size() < 8 && generate_job())
       ;
 
-    // issue candidate
+    // issue candidate; a waiting issue is offered again as it was
+    hold  = offered_valid && rst_n && !iss_ready && !reset_now && issue_stream.size() > 0
+         && issue_stream[0].serial == offered.serial;
     offer = released && issue_stream.size() > 0 && chance(knob_issue_pct);
     if (offer) begin
       head = issue_stream[0];
@@ -856,18 +979,23 @@
     end
     if (reset_now)
       offer = released && issue_stream.size() > 0;
+    if (hold)
+      offer = 1;
     if (offer)
       head = issue_stream[0];
 
-    // wakeup, possibly in the dispatch cycle of a dependent operation
+    // wakeup, possibly while a dependent operation waits or in its dispatch cycle
     wake = -1;
     race = 0;
-    if (offer && model_on && knob_race_pct > 0 && expect_issue_ready[u % RING]) begin
-      if (register_wake_due[head.src_a] && written_by(head.src_a, u) && chance(knob_race_pct)) begin
+    if (offer && directed_serial >= 0 && head.serial == directed_serial)
+      wake = directed_wake(u);
+    else if (offer && model_on && knob_race_pct > 0) begin
+      if (register_wake_due[head.src_a] && !wake_blocked[head.src_a] && written_by(head.src_a, u)
+          && chance(knob_race_pct)) begin
         wake = head.src_a;
         race = 1;
-      end else if (!head.store && register_wake_due[head.src_b] && written_by(head.src_b, u)
-                   && chance(knob_race_pct)) begin
+      end else if (!head.store && register_wake_due[head.src_b] && !wake_blocked[head.src_b]
+                   && written_by(head.src_b, u) && chance(knob_race_pct)) begin
         wake = head.src_b;
         race = 1;
       end
@@ -876,8 +1004,8 @@
       int best;
       best = FAR_CYCLE;
       for (int tag = 0; tag < 256; tag++)
-        if (register_wake_due[tag] && written_by(tag, u) && register_wake_at[tag] <= u
-            && register_wake_at[tag] < best) begin
+        if (register_wake_due[tag] && !wake_blocked[tag] && written_by(tag, u)
+            && register_wake_at[tag] <= u && register_wake_at[tag] < best) begin
           best = register_wake_at[tag];
           wake = tag;
         end
@@ -890,9 +1018,15 @@
       wk_tag   <= 8'($urandom);
     end
 
-    // issue
+    // issue; a waiting issue may only raise its ready bits
     offered_valid = offer;
-    if (offer) begin
+    if (hold) begin
+      if (chance(knob_fold_pct)) begin
+        iss_src_a_ready <= iss_src_a_ready | source_ready(head.src_a, u, wake, race);
+        if (!head.store)
+          iss_src_b_ready <= iss_src_b_ready | source_ready(head.src_b, u, wake, race);
+      end
+    end else if (offer) begin
       offered          = head;
       iss_valid       <= 1'b1;
       iss_op          <= head.store;
@@ -909,6 +1043,11 @@
         iss_src_b       <= head.src_b;
         iss_src_b_ready <= source_ready(head.src_b, u, wake, race);
         iss_store_id    <= 6'($urandom);
+      end
+      if (head.serial == directed_serial) begin
+        iss_src_a_ready <= directed_ready[0];
+        if (!head.store)
+          iss_src_b_ready <= directed_ready[1];
       end
     end else begin
       iss_valid       <= 1'b0;
@@ -999,6 +1138,8 @@
       $finish;
     end
     cycle_end_time[t] = $realtime;
+    if (!rst_n)
+      last_core_reset = $realtime;
 
     if (trace_on && released)
       $display("TRACE %0d %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h", t, iss_ready,
@@ -1006,7 +1147,7 @@
                res_trap, st_valid, st_id, st_data, hreadyout, hresp, hrdata, scan_out);
 
     count_events(t);
-    seen_grant[t % RING] = '{valid: gnt_valid, store: gnt_op, dst: gnt_dst};
+    seen_grant[t % RING] = '{valid: gnt_valid, store: gnt_op, dst: gnt_dst, woken_waiting: 0};
     if (checks_on)
       check_outputs(t);
     expect_grant[t % RING]  = '0;

@@ -61,6 +61,7 @@
     knob_group_pct     = 0;
     knob_fanout_pct    = 0;
     knob_repeat        = 1;
+    knob_fold_pct      = 50;
     knob_wait_written  = 0;
     knob_rm_policy     = RM_DIRECT;
   endfunction
@@ -84,6 +85,7 @@
     knob_group_pct     = pick(0, 20, 50);
     knob_fanout_pct    = pick(0, 0, 10);
     knob_repeat        = pick(1, 1, 2);
+    knob_fold_pct      = pick(0, 50, 100);
     knob_wait_written  = chance(20);
     knob_rm_policy     = RM_DIRECT;
   endfunction
@@ -295,6 +297,7 @@
     plan_file(FILE_SPECIAL, FILE_LINES, 1, 0);
     plan_file(FILE_REDUNDANT, FILE_LINES, 1, 0);
     plan_file(FILE_EDGE, FILE_LINES, 1, 0);
+    plan_file(FILE_CARRY, FILE_LINES, 1, 0);
     wait_idle(30000);
     csr_check(12'h008);
     csr_check(12'h018);
@@ -384,7 +387,119 @@
   // Wakeup races
   // ==========================================================================
 
+  // One issue waits behind a full queue with its ready bits as they were
+  // when iss_valid rose, and the only wakeup of each source under test
+  // comes in a chosen cycle of the wait (WAKE_*, or -1 for a source that
+  // is ready when iss_valid rises).
+  task automatic wait_with_wakeup(input bit store, input int when_a, input int when_b,
+                                  input bit same_source);
+    int         vector;
+    int         gate;
+    int         product;
+    int         sources [2];
+    int         waited;
+    operation_t operation;
+
+    // operands written, only the sources under test left unwoken
+    vector = FILE_RANDOM * FILE_LINES + $urandom_range(file_count[FILE_RANDOM] - 1);
+    if (same_source) begin
+      int squares [$];
+      for (int line = 0; line < file_count[FILE_EDGE]; line++)
+        if (vector_a(FILE_EDGE * FILE_LINES + line) == vector_b(FILE_EDGE * FILE_LINES + line))
+          squares.push_back(FILE_EDGE * FILE_LINES + line);
+      if (squares.size() == 0)
+        fail("mul_edge has no line with equal operands");
+      else
+        vector = squares[$urandom_range(squares.size() - 1)];
+    end
+    sources[0] = allocate_register();
+    sources[1] = same_source ? sources[0] : allocate_register();
+    wake_blocked[sources[0]] = when_a >= 0;
+    wake_blocked[sources[1]] = (same_source && when_a >= 0) || when_b >= 0;
+    load_stream.push_back('{tag: sources[0][7:0], data: vector_a(vector), after: -1});
+    if (!same_source)
+      load_stream.push_back('{tag: sources[1][7:0], data: vector_b(vector), after: -1});
+    waited = 0;
+    while (waited < 200 && (load_stream.size() > 0 || !written_by(sources[0], cycle)
+                            || !written_by(sources[1], cycle)
+                            || (register_wake_due[sources[0]] && !wake_blocked[sources[0]])
+                            || (register_wake_due[sources[1]] && !wake_blocked[sources[1]]))) begin
+      @(negedge clk);
+      waited++;
+    end
+
+    // eight operations on a register that is loaded only during the wait
+    gate = allocate_register();
+    for (int index = 0; index < QUEUE_DEPTH; index++)
+      if (index % 2 == 0)
+        push_copy(gate);
+      else
+        push_store(gate);
+
+    // the issue under test
+    if (store) begin
+      push_store(sources[0]);
+      operation = issue_stream[issue_stream.size() - 1];
+    end else begin
+      product      = allocate_register();
+      operation    = new_operation(0, product, sources[0], sources[1], EXPECT_VECTOR, vector);
+      operation.rm = vector_code(vector);
+      issue_stream.push_back(operation);
+    end
+    directed_ready  = '{when_a < 0, same_source ? when_a < 0 : when_b < 0};
+    directed_tag    = '{when_a >= 0 ? sources[0] : -1,
+                        !same_source && when_b >= 0 ? sources[1] : -1};
+    directed_when   = '{when_a, when_b};
+    directed_waited = 0;
+    directed_accept = NO_CYCLE;
+    directed_serial = operation.serial;
+
+    waited = 0;
+    while (directed_waited < 6 && waited < 200) begin
+      @(negedge clk);
+      waited++;
+    end
+    load_stream.push_back('{tag: gate[7:0], data: vector_result(vector), after: -1});
+    waited = 0;
+    while (directed_accept == NO_CYCLE && waited < 200) begin
+      @(negedge clk);
+      waited++;
+    end
+
+    if (directed_accept == NO_CYCLE || directed_waited < 6)
+      fail($sformatf("directed issue (serial %0d) waited %0d cycles and was %saccepted",
+                     directed_serial, directed_waited, directed_accept == NO_CYCLE ? "not " : ""));
+    for (int source = 0; source < 2; source++) begin
+      if (directed_tag[source] >= 0)
+        fail($sformatf("wakeup of source %0d not sent while the issue waited", source));
+      else if (directed_when[source] == WAKE_LAST
+               && directed_wake_cycle[source] != directed_accept - 1)
+        fail($sformatf("wakeup of source %0d in cycle %0d, the issue was accepted in %0d", source,
+                       directed_wake_cycle[source], directed_accept));
+    end
+    directed_serial = -1;
+    directed_tag    = '{-1, -1};
+    wake_blocked[sources[0]] = 0;
+    wake_blocked[sources[1]] = 0;
+    wait_idle(2000);
+  endtask
+
   task automatic test_wakeup();
+
+    // wakeups while a held issue waits
+    knob_fold_pct = 0;
+    wait_with_wakeup(0, WAKE_FIRST,  -1,          0);
+    wait_with_wakeup(0, -1,          WAKE_MIDDLE, 0);
+    wait_with_wakeup(0, WAKE_LAST,   -1,          0);
+    wait_with_wakeup(0, -1,          WAKE_LAST,   0);
+    wait_with_wakeup(0, WAKE_FIRST,  WAKE_LAST,   0);
+    wait_with_wakeup(0, WAKE_LAST,   WAKE_MIDDLE, 0);
+    wait_with_wakeup(0, WAKE_MIDDLE, -1,          1);
+    wait_with_wakeup(1, WAKE_MIDDLE, -1,          0);
+    wait_with_wakeup(1, WAKE_LAST,   -1,          0);
+    default_knobs();
+
+    // random races
     plan_mixed(260, 0);
     while (plan.size() > 0) begin
       knob_issue_pct     = pick(60, 100, 100);
@@ -396,11 +511,15 @@
       knob_store_pct     = pick(30, 50, 80);
       knob_group_pct     = pick(20, 50, 80);
       knob_fanout_pct    = pick(0, 10, 25);
+      knob_fold_pct      = pick(0, 30, 100);
       wait_cycles($urandom_range(120, 240));
     end
     wait_idle(30000);
     if (races_seen == 0)
       fail("no wakeup arrived in the dispatch cycle of its dependent operation");
+    if (waiting_wakes_seen < 10)
+      fail($sformatf("only %0d issues took a wakeup that came while they waited",
+                     waiting_wakes_seen));
     if (wake_in_write == 0)
       fail("no wakeup arrived in its write cycle");
     if (pair_grants == 0)
@@ -417,7 +536,7 @@
     logic [11:0] unmapped [6];
     logic [31:0] counter_seeds [4];
     unmapped      = '{12'h020, 12'h024, 12'h100, 12'h400, 12'h800, 12'hffc};
-    counter_seeds = '{32'h1357_9bdf, 32'h2468_ace0, 32'h0f1e_2d3c, 32'h7654_3210};
+    counter_seeds = '{32'hffff_fff0, 32'hffff_fffe, 32'hffff_fff0, 32'hffff_ffff};
 
     // identity, masks and unmapped offsets
     csr_check(12'h01c);
@@ -527,7 +646,7 @@
     for (int word = REG_MUL_COUNT; word <= REG_TRAP_COUNT; word++)
       csr_check(12'(word * 4));
 
-    // every counter written while idle, then counting on
+    // every counter written just below the wrap, then counting through it
     csr_write(12'h004, 32'h0000_000f);
     for (int word = REG_MUL_COUNT; word <= REG_TRAP_COUNT; word++) begin
       csr_write(12'(word * 4), counter_seeds[word - REG_MUL_COUNT]);
@@ -538,8 +657,9 @@
     wait_idle(30000);
     for (int word = REG_MUL_COUNT; word <= REG_TRAP_COUNT; word++) begin
       csr_read(12'(word * 4), data);
-      if (data == counter_seeds[word - REG_MUL_COUNT])
-        fail($sformatf("counter at %h still holds its written value after traffic", word * 4));
+      if (data >= counter_seeds[word - REG_MUL_COUNT])
+        fail($sformatf("counter at %h reads %h, it did not wrap from %h", word * 4, data,
+                       counter_seeds[word - REG_MUL_COUNT]));
     end
     csr_write(12'h004, 32'h0000_0000);
 
@@ -565,6 +685,9 @@
   // ==========================================================================
   // Core reset alone
   // ==========================================================================
+
+  int reset_errors = 0;
+  int reset_okays  = 0;
 
   // A write pending while rst_n pulses may be performed before the reset
   // (then cleared by it), after it, or refused with ERROR; never twice and
@@ -598,6 +721,10 @@
       fail($sformatf("read after a %0d-cycle rst_n pulse failed", length));
     if (ahb_status[id] != AHB_DONE)
       fail($sformatf("write pending at a %0d-cycle rst_n pulse got no response", length));
+    if (ahb_error[id])
+      reset_errors++;
+    else
+      reset_okays++;
     performed_before = ahb_done_time[id] < reset_time
                     || reset_time > ahb_accept_time[id] + 2.0 * fabric_period + 5.0 * clock_period;
     if (data != 0 && data != csr_mask(word, value))
@@ -634,6 +761,10 @@
     read_id = ahb_start(word_transfer(0, 12'(word * 4), '0));
     ahb_wait(read_id);
     data = ahb_read[read_id];
+    if (ahb_error[id])
+      reset_errors++;
+    else
+      reset_okays++;
     if (ahb_status[id] != AHB_DONE || ahb_status[read_id] != AHB_DONE || ahb_error[read_id])
       fail($sformatf("access during a %0d-cycle rst_n not answered", length));
     else if (ahb_error[id] ? data != 0 : data != csr_mask(word, value))
@@ -723,6 +854,9 @@
       for (int delay = 0; delay < 12; delay++)
         pulse_during_write(length, delay, (delay % 3 == 0) ? REG_MODE
                            : (delay % 3 == 1 ? REG_TRAP_EN : REG_STORE_COUNT));
+    if (reset_errors == 0 || reset_okays == 0)
+      fail($sformatf("writes across a core reset answered ERROR %0d times and OKAY %0d times",
+                     reset_errors, reset_okays));
     csr_write(12'h000, 32'h0000_0000);
   endtask
 
@@ -730,72 +864,133 @@
   // Fabric reset alone
   // ==========================================================================
 
+  localparam logic [31:0] FABRIC_MODE = 32'h0000_0002;
+
+  int cut_accesses      = 0;
+  int answered_accesses = 0;
+  int in_flight_cuts    = 0;
+  bit phase_seen [4];
+
+  // An access cut by hresetn, and a read of MODE in the first cycle after
+  // the reset. A cut read of ID or TRAP_EN, or the response of a cut write
+  // of TRAP_EN, never holds the MODE value, so a read completed by the
+  // old acknowledge is caught.
+  task automatic cut_access(input int length, input int delay, input bit write,
+                            input logic [11:0] address);
+    int          id;
+    int          read_id;
+    int          enable_index;
+    real         request_time;
+    real         reset_time;
+    string       kind;
+    logic [31:0] value;
+    kind  = "read";
+    if (write)
+      kind = "write";
+    value = 32'($urandom_range(15));
+    if (value == FABRIC_MODE)
+      value = 32'h0000_000c;
+    enable_index = write ? csr_write_event(12'h004, value) : -1;
+    id           = ahb_start(word_transfer(write, write ? 12'h004 : address, value));
+    while (ahb_status[id] == AHB_QUEUED)
+      @(negedge hclk);
+    wait_fabric_cycles(delay);
+    fabric_reset_request = length;
+    read_id = ahb_start(word_transfer(0, 12'h000, '0));
+    ahb_queue[ahb_queue.size() - 1].gap = '0;
+    ahb_wait(id);
+    ahb_wait(read_id);
+    csr_settle(enable_index, id);
+    if (ahb_status[id] == AHB_DROPPED)
+      cut_accesses++;
+    else
+      answered_accesses++;
+
+    // The request rises one hclk edge after acceptance, and the clk side
+    // may still perform it up to three clk periods later. A reset edge
+    // inside that time leaves its acknowledge in flight.
+    request_time = fabric_edge_time[ahb_accept_cycle[id] + 1];
+    reset_time   = fabric_edge_time[fabric_reset_start];
+    if (ahb_status[id] == AHB_DROPPED && length == 1 && reset_time > request_time
+        && reset_time < request_time + 3.0 * clock_period) begin
+      int  next_edge;
+      real phase;
+      in_flight_cuts++;
+      next_edge = cycle_after_time(request_time);
+      phase     = (cycle_end_time[next_edge] - request_time) / clock_period;
+      if (!write)
+        phase_seen[phase >= 1.0 ? 3 : int'($floor(phase * 4.0))] = 1;
+    end
+
+    if (ahb_status[read_id] != AHB_DONE || ahb_error[read_id])
+      fail($sformatf("read after a %0d-cycle hresetn failed", length));
+    else begin
+      int first;
+      int last;
+      int errors_before;
+      errors_before = error_count;
+      access_window(read_id, first, last);
+      check_read(12'h000, ahb_read[read_id], first, last);
+      if (error_count > errors_before)
+        $display("  read of MODE in the first cycle after a %0d-cycle hresetn, %0d hclk cycles into the %0s of %h (status %0d), reset edge %0.3f ns after its request",
+                 length, delay, kind, write ? 12'h004 : address, ahb_status[id],
+                 reset_time - request_time);
+      if (ahb_accept_cycle[read_id] != fabric_reset_end)
+        fail($sformatf("read after hresetn accepted in hclk cycle %0d, expected %0d",
+                       ahb_accept_cycle[read_id], fabric_reset_end));
+    end
+
+    // TRAP_EN known again
+    if (enable_index >= 0) begin
+      logic [31:0] data;
+      int          sync_id;
+      int          first;
+      int          last;
+      sync_id = ahb_start(word_transfer(0, 12'h004, '0));
+      ahb_wait(sync_id);
+      data = ahb_read[sync_id];
+      access_window(sync_id, first, last);
+      check_read(12'h004, data, first, last);
+      csr_resync(12'h004, data, first, last);
+    end
+  endtask
+
   task automatic test_fabric_reset();
     logic [31:0] old_enable;
-    int          cut_accesses;
-    int          answered_accesses;
-    cut_accesses      = 0;
-    answered_accesses = 0;
+    int          attempt;
     knob_dependent_pct = 30;
     knob_store_pct     = 30;
-    csr_write(12'h000, 32'h0000_0002);
+    csr_write(12'h000, FABRIC_MODE);
     csr_write(12'h004, 32'h0000_0009);
     plan_file(FILE_RANDOM, 300, 1, 1);
     plan_file(FILE_EDGE, 60, 1, 1);
     plan.shuffle();
     wait_cycles(60);
 
+    // reset lengths and delays, reads and writes
     for (int length = 1; length <= 3; length++)
-      for (int delay = 0; delay < 8; delay++) begin
-        int        id;
-        int        read_id;
-        int        enable_index;
-        logic [31:0] value;
-        value        = 32'($urandom_range(15));
-        enable_index = delay % 2 == 0 ? csr_write_event(12'h004, value) : -1;
-        id           = ahb_start(word_transfer(delay % 2 == 0, delay % 2 == 0 ? 12'h004 : 12'h01c,
-                                               value));
-        while (ahb_status[id] == AHB_QUEUED)
-          @(negedge hclk);
-        wait_fabric_cycles(delay);
-        fabric_reset_request = length;
-        read_id = ahb_start(word_transfer(0, 12'h000, '0));
-        ahb_queue[ahb_queue.size() - 1].gap = '0;
-        ahb_wait(id);
-        ahb_wait(read_id);
-        csr_settle(enable_index, id);
-        if (ahb_status[id] == AHB_DROPPED)
-          cut_accesses++;
-        else
-          answered_accesses++;
-        if (ahb_status[read_id] != AHB_DONE || ahb_error[read_id])
-          fail($sformatf("read after a %0d-cycle hresetn failed", length));
-        else begin
-          int first;
-          int last;
-          access_window(read_id, first, last);
-          check_read(12'h000, ahb_read[read_id], first, last);
-          if (ahb_accept_cycle[read_id] != fabric_reset_end)
-            fail($sformatf("read after hresetn accepted in hclk cycle %0d, expected %0d",
-                           ahb_accept_cycle[read_id], fabric_reset_end));
-        end
-        if (enable_index >= 0) begin
-          logic [31:0] data;
-          int          sync_id;
-          int          first;
-          int          last;
-          sync_id = ahb_start(word_transfer(0, 12'h004, '0));
-          ahb_wait(sync_id);
-          data = ahb_read[sync_id];
-          access_window(sync_id, first, last);
-          check_read(12'h004, data, first, last);
-          csr_resync(12'h004, data, first, last);
-        end
-      end
-
+      for (int delay = 0; delay < 8; delay++)
+        for (int kind = 0; kind < 2; kind++)
+          cut_access(length, delay, kind == 1, (delay + length) % 2 == 0 ? 12'h01c : 12'h004);
     if (cut_accesses == 0 || answered_accesses == 0)
       fail($sformatf("fabric resets cut %0d accesses and followed %0d answered ones",
                      cut_accesses, answered_accesses));
+
+    // One-cycle resets on the first edge after the request, until a cut
+    // read's request has met every quarter of the clk period. A cut can leave its
+    // acknowledge in flight only when hclk is faster than three clk periods.
+    attempt = 0;
+    while (attempt < 48 && !(phase_seen[0] && phase_seen[1] && phase_seen[2] && phase_seen[3])) begin
+      wait_cycles(attempt % 3);
+      cut_access(1, 0, attempt % 4 == 3, attempt % 2 == 0 ? 12'h01c : 12'h004);
+      attempt++;
+    end
+    $display("  %0d one-cycle resets cut an access with its acknowledge in flight, phases %0d%0d%0d%0d",
+             in_flight_cuts, phase_seen[0], phase_seen[1], phase_seen[2], phase_seen[3]);
+    if (fabric_period < 3.0 * clock_period
+        && !(phase_seen[0] && phase_seen[1] && phase_seen[2] && phase_seen[3]))
+      fail($sformatf("one-cycle resets cut an access in flight at phases %0d%0d%0d%0d only",
+                     phase_seen[0], phase_seen[1], phase_seen[2], phase_seen[3]));
 
     // transfers offered during a long fabric reset are not accepted
     csr_read(12'h004, old_enable);

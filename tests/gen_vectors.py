@@ -508,6 +508,84 @@ def length_cases(rng):
 
 
 # ----------------------------------------------------------------------------
+# Leading groups completed by a group carry
+# ----------------------------------------------------------------------------
+
+def group_values(a, b):
+    """Radix-1000 group values of the product before the group carries, as
+    the normalizer forms them from the column totals cut at bits 10 and 20."""
+    x = [a // 1000 ** i % 1000 for i in range(11)] + [a // 1000 ** 11]
+    y = [b // 1000 ** i % 1000 for i in range(11)] + [b // 1000 ** 11]
+    columns = [sum(x[i] * y[j - i] for i in range(12) if 0 <= j - i < 12) for j in range(23)]
+    low     = [column & 1023 for column in columns]
+    middle  = [column >> 10 & 1023 for column in columns]
+    high    = [column >> 20 for column in columns]
+
+    def below(values, j, step):
+        return values[j - step] if j >= step else 0
+
+    sums = [low[j] + 24 * middle[j] + below(middle, j, 1) + 576 * high[j]
+            + 48 * below(high, j, 1) + below(high, j, 2) for j in range(23)]
+    values = [(sums[j] & 1023) + 24 * (sums[j] >> 10) + (below(sums, j, 1) >> 10)
+              for j in range(23)]
+    assert sum(value * 1000 ** j for j, value in enumerate(values)) == a * b
+    return values
+
+
+def carries_in(values):
+    carries = [False]
+    for value in values[:-1]:
+        carries.append(value >= 1000 or (value == 999 and carries[-1]))
+    return carries
+
+
+# Leading value after the carry, and the group value before it
+CARRY_KINDS = (
+    (10,   9),
+    (100,  99),
+    (1000, 999),
+)
+
+
+def carry_pair(rng, group, kind, tries=4000):
+    """Coefficients whose product leads with kind's value in group, reached
+    only through a carry into that group."""
+    final, before = kind
+    low   = final * 1000 ** group
+    high  = low + 1000 ** group - 1
+    width = len(str(low))
+    if low > dpd.COEFFICIENT_MAX ** 2:
+        return None
+    for _ in range(tries):
+        a      = random_coefficient(rng, rng.randint(max(1, width - 34), min(34, width)))
+        b_low  = max(1, -(-low // a))
+        b_high = min(dpd.COEFFICIENT_MAX, high // a)
+        if b_low > b_high:
+            continue
+        b      = rng.randint(b_low, b_high)
+        values = group_values(a, b)
+        if values[group] == before and carries_in(values)[group]:
+            return a, b
+    return None
+
+
+def carry_cases(rng):
+    cases = []
+    for group in range(1, 23):
+        for kind in CARRY_KINDS:
+            pair = carry_pair(rng, group, kind)
+            if pair is None:
+                continue
+            width  = len(str(pair[0] * pair[1]))
+            q_sums = [E_MAX + 1 - width, E_MAX + 2 - width, E_MIN - width, rng.randint(-40, 20)]
+            for q_sum in q_sums:
+                operands = signed_pair(rng, rng.getrandbits(1), *pair, q_sum)
+                for rm in rng.sample(CODES, 2):
+                    cases.append(Case(*operands, rm))
+    return cases
+
+
+# ----------------------------------------------------------------------------
 # Files
 # ----------------------------------------------------------------------------
 
@@ -518,6 +596,7 @@ FILES = (
     ("mul_redundant.hex", 1104, redundant_cases, "redundant declets in operands and payloads"),
     ("mul_edge.hex",      1105, edge_cases,      "overflow, underflow, clamping and zeros"),
     ("mul_length.hex",    1106, length_cases,    "every product length and lone sticky digits"),
+    ("mul_carry.hex",     1107, carry_cases,     "leading groups completed by a group carry"),
 )
 
 

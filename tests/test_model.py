@@ -19,7 +19,7 @@ import dfu_model
 import dpd
 
 VECTOR_FILES = ("mul_random.hex", "mul_special.hex", "mul_round.hex", "mul_redundant.hex", "mul_edge.hex",
-                "mul_length.hex")
+                "mul_length.hex", "mul_carry.hex")
 
 # ----------------------------------------------------------------------------
 # Declets
