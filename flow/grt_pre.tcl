@@ -1,5 +1,5 @@
 # ==============================================================================
-# grt_pre.tcl  Routing resource reserve on the strap layers
+# grt_pre.tcl  Layer reserve and scan enable before global route
 # ==============================================================================
 
 # M6 and M7 lose a third of their tracks to the power straps, and global
@@ -7,3 +7,14 @@
 # reserve on top, one gcell of M6 at the north pin edge overflowed, so these
 # two layers keep 15% for detailed routing.
 set_global_routing_layer_adjustment M6-M7 0.15
+
+# ------------------------------------------------------------------------------
+# Scan enable
+# ------------------------------------------------------------------------------
+
+# The flow times scan_en as a free clk input, so that the shift paths get hold
+# repair. Its setup to the 6,000 scan flops and clock gates at 900 MHz is no
+# real path: scan_en is held at 0 in functional operation, as the func mode of
+# sign-off states by case analysis, and switches only at the 100 MHz shift
+# rate. Left in, it took the repair at global route.
+set_false_path -setup -from [get_ports scan_en]

@@ -34,7 +34,7 @@ model = ["tb/models/fakeregfile_64x64.sv"]
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/dfu_func.sdc"]
+sdc  = ["constraints/dfu_func.sdc", "constraints/dfu_func_scan_off.sdc"]
 
 [[mode]]
 name = "shift"
