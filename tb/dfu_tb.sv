@@ -226,6 +226,14 @@ module dfu_tb;
     end
   endfunction
 
+  // The flow drops the setup check from scan_en, which rests on scan_en and
+  // scan_mode staying 0 through functional operation
+  always @(posedge clk) begin
+    if (scan_en !== 1'b0 || scan_mode !== 1'b0) begin
+      fail($sformatf("scan_en %b, scan_mode %b in functional operation", scan_en, scan_mode));
+    end
+  end
+
   // ==========================================================================
   // Vectors
   // ==========================================================================
