@@ -158,7 +158,7 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 # ------------------------------------------------------------------------------
 
 .PHONY: ci-flow check-floorplan timing-report timing-report-cts timing-report-final clock-report \
-    clock-report-final congestion ir-report picture
+    clock-report-final congestion ir-report picture picture-final
 
 # Through global placement, then constraints, macros, supplies and the
 # floorplan and scan targets
@@ -192,10 +192,6 @@ clock-report-final: $(RESULTS)/6_final.odb
 	  $(ORFS) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_final
 
 timing-report-cts: $(RESULTS)/4_cts.odb
-global-route: $(RESULTS)/5_1_grt.odb
-route: $(RESULTS)/5_route.odb
-final: $(RESULTS)/6_final.odb
-gds: $(RESULTS)/6_final.gds
 	DFU_ODB=$< DFU_CLOCK_TREE=1 \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_groups.tcl RUN_LOG_NAME_STEM=path_groups_cts
 
@@ -204,6 +200,12 @@ congestion: $(RESULTS)/3_place.odb
 
 ir-report: $(RESULTS)/3_place.odb
 	DFU_ODB=$< $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ir_report.tcl RUN_LOG_NAME_STEM=ir_report
+
+# The routed layout, coloured by unit
+picture-final: $(RESULTS)/6_final.odb
+	lefs="$$($(ORFS) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | cut -d' ' -f2- | tr '\n' ' ')"; \
+	klayout -b -r flow/picture.py -rd placed_def=$(RESULTS)/6_final.def \
+	  -rd image=$(WORK)/dfu_final.png -rd lefs="$$lefs"
 
 picture: $(RESULTS)/3_place.odb
 	$(ORFS) 3_place.odb.def
@@ -242,13 +244,27 @@ signoff-run:
 
 own-checks: $(OWN_CHECKS)
 
+# Every chain shifted through the final netlist
+check-scan: $(RESULTS)/6_final.odb
+	python3 scripts/check_scan.py --odb $< --work $(WORK)/checks/scan
+
+# No control output unknown after each reset, RTL and final netlist
+check-xprop: $(RESULTS)/6_final.odb
+	python3 scripts/check_xprop.py --work $(WORK)/checks/xprop_rtl
+	python3 scripts/check_xprop.py --netlist $(RESULTS)/6_final.v --work $(WORK)/checks/xprop_netlist
+
+# SLVT share, outline and a single flat level
+check-layout: $(RESULTS)/6_final.odb
+	openroad -no_splash -exit -python scripts/check_layout.py --odb $< \
+	  --synth $(RESULTS)/1_synth.odb --netlist $(RESULTS)/6_final.v
+
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-CI_STEPS := ci-model ci-function ci-flow ci-early
+CI_STEPS := ci-model ci-checks ci-function ci-flow ci-early
 
-.PHONY: ci ci-model ci-function ci-early
+.PHONY: ci ci-model ci-checks ci-function ci-early
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -264,8 +280,12 @@ ci:
 ci-model:
 	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
 
+# The project's own checks, each on inputs that must fail
+ci-checks:
+	python3 -m pytest -q -p no:cacheprovider tests/test_checks.py
+
 ci-function:
-	signoff run signoff/dfu.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out build/signoff/ci-function
+	signoff run signoff/dfu.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/ci-function
 
 ci-early: $(RESULTS)/3_3_place_gp.odb
 	signoff run signoff/dfu.toml --early $< -j $(NUM_CORES) --out build/signoff/ci-early

@@ -78,3 +78,12 @@ reason = "held while the acknowledge is high, taken only behind the synchronized
 scheme = "static"
 from   = ["scan_en"]
 reason = "scan enable, low in functional operation and changed only with the clocks stopped"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["haddr[0]", "haddr[1]", "htrans[0]", "hburst", "hprot"]
+reason = "word registers ignore the byte offset, NONSEQ and SEQ are alike, and burst and protection are not used"

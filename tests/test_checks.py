@@ -1,0 +1,208 @@
+# ============================================================================
+# test_checks.py  Bad inputs for the scan, reset and layout checks
+# ============================================================================
+
+import os
+import pathlib
+import shutil
+import subprocess
+import sys
+
+import pytest
+
+ROOT    = pathlib.Path(__file__).resolve().parent.parent
+CASES   = ROOT / "tests" / "cases" / "checks"
+SCRIPTS = ROOT / "scripts"
+TIMEOUT = 300
+
+PLATFORM = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"
+TECH_LEF = PLATFORM / "lef" / "asap7_tech_1x_201209.lef"
+CELL_LEF = [PLATFORM / "lef" / f"asap7sc7p5t_28_{flavor}_1x_220121a.lef" for flavor in ("L", "SL", "R")]
+
+
+# ----------------------------------------------------------------------------
+# Helpers
+# ----------------------------------------------------------------------------
+
+def require(*paths):
+    for path in paths:
+        if not pathlib.Path(path).exists():
+            pytest.fail(f"input {path} is missing")
+
+
+def run(command, cwd=ROOT):
+    try:
+        result = subprocess.run([str(part) for part in command], cwd=cwd, stdout=subprocess.PIPE,
+                                stderr=subprocess.STDOUT, text=True, timeout=TIMEOUT)
+    except FileNotFoundError as error:
+        pytest.fail(f"tool missing: {error}")
+    except subprocess.TimeoutExpired:
+        pytest.fail(f"{command[0]} {command[1]} ran past {TIMEOUT} s")
+    return result.returncode, result.stdout
+
+
+def assert_pass(code, output, name):
+    assert code == 0 and f"{name}: PASS" in output, output
+
+
+def assert_fail(code, output, name, reason):
+    assert code != 0, output
+    assert f"{name}: FAIL" in output, output
+    assert f"{name}: PASS" not in output, output
+    assert reason in output, output
+
+
+def check_scan(netlist, work):
+    return run([sys.executable, SCRIPTS / "check_scan.py", "--netlist", netlist, "--work", work])
+
+
+def check_xprop(tree, work):
+    return run([sys.executable, SCRIPTS / "check_xprop.py", "--rtl", tree, "--work", work])
+
+
+def check_layout(database, *extra):
+    return run(["openroad", "-no_splash", "-exit", "-python", SCRIPTS / "check_layout.py",
+                "--odb", database, "--synth", database, *extra])
+
+
+def build_database(netlist, folder):
+    """Floorplanned database of a small netlist, core 1.6:1"""
+    require(netlist, TECH_LEF, *CELL_LEF)
+    database = folder / (netlist.stem + ".odb")
+    script = folder / (netlist.stem + ".tcl")
+    lines = [f"read_lef {TECH_LEF}"] + [f"read_lef {path}" for path in CELL_LEF]
+    lines += [
+        f"read_verilog {netlist}",
+        "link_design -hier dfu",
+        "initialize_floorplan -die_area {0 0 18 12} -core_area {1 1 17 11} -site asap7sc7p5t",
+        f"write_db {database}",
+    ]
+    script.write_text("\n".join(lines) + "\n")
+    code, output = run(["openroad", "-no_splash", "-exit", script])
+    if code != 0 or not database.is_file():
+        pytest.fail(f"openroad could not build {database}:\n{output}")
+    return database
+
+
+def rtl_copy(folder):
+    """Design description, RTL and models of this tree, to be mutated"""
+    require(ROOT / "design.json", ROOT / "rtl", ROOT / "tb" / "models")
+    tree = folder / "tree"
+    shutil.copytree(ROOT / "rtl", tree / "rtl")
+    shutil.copytree(ROOT / "tb" / "models", tree / "tb" / "models")
+    shutil.copy(ROOT / "design.json", tree / "design.json")
+    return tree
+
+
+def mutate(path, old, new):
+    text = path.read_text()
+    assert text.count(old) == 1, f"mutation site not found once in {path.name}: {old!r}"
+    path.write_text(text.replace(old, new))
+
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+def test_scan_passes_whole_chains(tmp_path):
+    require(CASES / "scan_good.v")
+    code, output = check_scan(CASES / "scan_good.v", tmp_path)
+    assert_pass(code, output, "check_scan")
+    assert "scan_out[1] shows the pattern after 2 cycles, inverted" in output, output
+
+
+@pytest.mark.parametrize("case, reason", [
+    ("scan_open_si.v",  "chain 0: after flop0_0$_DFF_P_ the scan path reaches nothing"),
+    ("scan_swapped.v",  "1 scan flops on no chain"),
+    ("scan_crossing.v", "chain 6: mixes clocks clk, hclk"),
+    ("scan_sync_end.v", "chain 7: ends on synchronizer first stage bus.acknowledge_sync.stage1"),
+])
+def test_scan_fails_on_bad_chain(tmp_path, case, reason):
+    require(CASES / case)
+    code, output = check_scan(CASES / case, tmp_path)
+    assert_fail(code, output, "check_scan", reason)
+
+
+# Shift failures that the trace alone cannot see, or sees only in part
+@pytest.mark.parametrize("case, reason", [
+    ("scan_open_si.v",     "chain 0: expected 1 cycles, inverted, simulation shows no shifted copy"),
+    ("scan_gate_closed.v", "chain 2: expected 2 cycles, simulation shows no shifted copy"),
+])
+def test_scan_fails_in_simulation(tmp_path, case, reason):
+    require(CASES / case)
+    code, output = check_scan(CASES / case, tmp_path)
+    assert_fail(code, output, "check_scan", reason)
+
+
+def test_scan_fails_on_timeout(tmp_path):
+    require(CASES / "scan_good.v")
+    code, output = run([sys.executable, SCRIPTS / "check_scan.py", "--netlist", CASES / "scan_good.v",
+                        "--work", tmp_path, "--timeout", "1"])
+    assert_fail(code, output, "check_scan", "check_scan: FAIL")
+    assert "timed out" in output or "time limit" in output, output
+
+
+def test_scan_fails_on_missing_netlist(tmp_path):
+    code, output = check_scan(tmp_path / "absent.v", tmp_path)
+    assert_fail(code, output, "check_scan", "not found")
+
+
+# ----------------------------------------------------------------------------
+# Unknown outputs after reset
+# ----------------------------------------------------------------------------
+
+@pytest.mark.parametrize("source, old, new, reason", [
+    ("dfu.sv",
+     "assign result_next = rst_n & stage_valid[LATENCY-1];",
+     "assign result_next = stage_valid[LATENCY-1];",
+     "UNKNOWN power_up clk"),
+    ("dfu_ahb.sv",
+     "      hresp     <= 1'b0;\n      request   <= 1'b0;",
+     "      request   <= 1'b0;",
+     "UNKNOWN power_up hclk"),
+])
+def test_xprop_fails_on_unreset_output(tmp_path, source, old, new, reason):
+    tree = rtl_copy(tmp_path)
+    code, output = check_xprop(tree, tmp_path / "original")
+    assert_pass(code, output, "check_xprop")
+
+    mutate(tree / "rtl" / source, old, new)
+    code, output = check_xprop(tree, tmp_path / "mutant")
+    assert_fail(code, output, "check_xprop", reason)
+
+
+def test_xprop_fails_on_missing_design(tmp_path):
+    code, output = check_xprop(tmp_path, tmp_path / "work")
+    assert_fail(code, output, "check_xprop", "design.json not found")
+
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+def test_layout_fails_on_slvt_share(tmp_path):
+    heavy = build_database(CASES / "slvt_heavy.v", tmp_path)
+    code, output = check_layout(heavy)
+    assert_fail(code, output, "check_layout", "FAIL slvt share: 6 of 8 standard cells, 75.0%")
+    assert "PASS flat level" in output, output
+
+    light_netlist = tmp_path / "slvt_light.v"
+    light_netlist.write_text((CASES / "slvt_heavy.v").read_text().replace("_ASAP7_75t_SL", "_ASAP7_75t_L"))
+    light = build_database(light_netlist, tmp_path)
+    code, output = check_layout(light)
+    assert "PASS slvt share: 0 of 8" in output, output
+
+
+def test_layout_fails_on_hierarchy(tmp_path):
+    hierarchical = build_database(CASES / "hierarchical.v", tmp_path)
+    code, output = check_layout(hierarchical)
+    assert_fail(code, output, "check_layout", "FAIL flat level: 1 module instances, first part")
+
+    flat = build_database(CASES / "slvt_heavy.v", tmp_path)
+    code, output = check_layout(flat, "--netlist", CASES / "hierarchical.v")
+    assert_fail(code, output, "check_layout", "netlist modules dfu_part, dfu")
+
+
+def test_layout_fails_on_missing_database(tmp_path):
+    code, output = check_layout(tmp_path / "absent.odb")
+    assert_fail(code, output, "check_layout", "not found")
