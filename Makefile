@@ -154,6 +154,41 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	$(ORFS) do-gds
 
 # ------------------------------------------------------------------------------
+# Repair on the routed layout
+# ------------------------------------------------------------------------------
+
+# The last slew misses are repaired on the routed database, with its own
+# extraction, into the variant that sign-off judges. Its stamp holds the final
+# stage's stamp, the script and the margin.
+ECO_VARIANT     := repair
+ECO_RESULTS     := $(WORK)/results/asap7/dfu/$(ECO_VARIANT)
+ECO_SLEW_MARGIN := 10
+ECO_CLOCK_SLEW  := 50
+
+.PHONY: eco
+
+eco: $(ECO_RESULTS)/6_final.gds
+
+$(STAMPS)/eco: $(STAMPS)/final FORCE
+	@{ cat $(STAMPS)/final; sha256sum flow/eco_repair.tcl; echo $(ECO_SLEW_MARGIN) $(ECO_CLOCK_SLEW); } \
+	  | sha256sum | cut -c1-64 > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp eco: inputs changed"; fi
+
+$(ECO_RESULTS)/6_1_fill.odb: $(STAMPS)/eco $(RESULTS)/6_final.odb
+	mkdir -p $(ECO_RESULTS)
+	DFU_ODB=$(RESULTS)/6_final.odb DFU_SDC=$(RESULTS)/6_final.sdc \
+	  DFU_SPEF_SLOW=$(RESULTS)/6_final.spef DFU_SPEF_FAST=$(RESULTS)/6_final.spef \
+	  DFU_ECO_DIR=$(ECO_RESULTS) DFU_SLEW_MARGIN=$(ECO_SLEW_MARGIN) DFU_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
+	  $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco_repair
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-gds
+
+# ------------------------------------------------------------------------------
 # Checks and reports
 # ------------------------------------------------------------------------------
 
@@ -175,11 +210,11 @@ check-floorplan: $(RESULTS)/3_place.odb
 timing-report: $(RESULTS)/3_place.odb
 	DFU_ODB=$< $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_groups.tcl RUN_LOG_NAME_STEM=path_groups
 
-# With the parasitics that the sign-off run extracted, one file a corner
-SPEF_SLOW ?= $(SIGNOFF_OUT)/parasitics/SS.spef
-SPEF_FAST ?= $(SIGNOFF_OUT)/parasitics/FF.spef
+# With the final extraction, whose rules serve both corners
+SPEF_SLOW ?= $(ECO_RESULTS)/6_final.spef
+SPEF_FAST ?= $(ECO_RESULTS)/6_final.spef
 
-timing-report-final: $(RESULTS)/6_final.odb
+timing-report-final: $(ECO_RESULTS)/6_final.odb
 	DFU_ODB=$< DFU_CLOCK_TREE=1 DFU_SPEF_SLOW=$(abspath $(SPEF_SLOW)) DFU_SPEF_FAST=$(abspath $(SPEF_FAST)) \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_groups.tcl RUN_LOG_NAME_STEM=path_groups_final
 
@@ -187,7 +222,7 @@ timing-report-final: $(RESULTS)/6_final.odb
 clock-report: $(RESULTS)/4_cts.odb
 	DFU_ODB=$< $(ORFS) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl RUN_LOG_NAME_STEM=clock_report
 
-clock-report-final: $(RESULTS)/6_final.odb
+clock-report-final: $(ECO_RESULTS)/6_final.odb
 	DFU_ODB=$< DFU_SPEF=$(abspath $(SPEF_SLOW)) \
 	  $(ORFS) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_final
 
@@ -202,9 +237,9 @@ ir-report: $(RESULTS)/3_place.odb
 	DFU_ODB=$< $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ir_report.tcl RUN_LOG_NAME_STEM=ir_report
 
 # The routed layout, coloured by unit
-picture-final: $(RESULTS)/6_final.odb
+picture-final: $(ECO_RESULTS)/6_final.odb
 	lefs="$$($(ORFS) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | cut -d' ' -f2- | tr '\n' ' ')"; \
-	klayout -b -r flow/picture.py -rd placed_def=$(RESULTS)/6_final.def \
+	klayout -b -r flow/picture.py -rd placed_def=$(ECO_RESULTS)/6_final.def \
 	  -rd image=$(WORK)/dfu_final.png -rd lefs="$$lefs"
 
 picture: $(RESULTS)/3_place.odb
@@ -228,7 +263,7 @@ OWN_CHECKS  := check-scan check-xprop check-layout
 
 .PHONY: signoff signoff-run own-checks $(OWN_CHECKS)
 
-signoff: $(RESULTS)/6_final.gds
+signoff: $(ECO_RESULTS)/6_final.gds
 	@failed=0; \
 	for step in signoff-run $(OWN_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$step; then \
@@ -245,18 +280,18 @@ signoff-run:
 own-checks: $(OWN_CHECKS)
 
 # Every chain shifted through the final netlist
-check-scan: $(RESULTS)/6_final.odb
+check-scan: $(ECO_RESULTS)/6_final.odb
 	python3 scripts/check_scan.py --odb $< --work $(WORK)/checks/scan
 
 # No control output unknown after each reset, RTL and final netlist
-check-xprop: $(RESULTS)/6_final.odb
+check-xprop: $(ECO_RESULTS)/6_final.odb
 	python3 scripts/check_xprop.py --work $(WORK)/checks/xprop_rtl
-	python3 scripts/check_xprop.py --netlist $(RESULTS)/6_final.v --work $(WORK)/checks/xprop_netlist
+	python3 scripts/check_xprop.py --netlist $(ECO_RESULTS)/6_final.v --work $(WORK)/checks/xprop_netlist
 
 # SLVT share, outline and a single flat level
-check-layout: $(RESULTS)/6_final.odb
+check-layout: $(ECO_RESULTS)/6_final.odb
 	openroad -no_splash -exit -python scripts/check_layout.py --odb $< \
-	  --synth $(RESULTS)/1_synth.odb --netlist $(RESULTS)/6_final.v
+	  --synth $(RESULTS)/1_synth.odb --netlist $(ECO_RESULTS)/6_final.v
 
 # ------------------------------------------------------------------------------
 # Continuous integration

@@ -305,11 +305,13 @@ result registers at the north pins.
 
 Utilization is the area of the cells and macros over the area of the core
 rows. It starts at 52%, and the outline is a rectangle of about 1.6:1. Each
-macro is 8.36 x 28 um. The outline is derived below from the synthesis at
-G = 2. The floorplan step takes the macros at their full size, so it reads that
-netlist as 6,001 um2 of cells and 3,745 um2 of macros, 9,746 um2 in all. It
-sizes the core to 52% of that, and rounds the core down to whole rows and
-sites. The die adds a margin of 2.16 um on each side for the pins.
+macro is 8.36 x 28 um. The outline is fixed at RTL freeze from the synthesis
+of the frozen RTL, which maps to 48,191 cells of 5,923 um2 (9,669 um2 with
+the macros). The floorplan step takes the macros at their full size and adds
+the buffers and ties it inserts, so it reads that netlist as 6,001 um2 of
+cells and 3,745 um2 of macros, 9,746 um2 in all. It sizes the core to 52% of
+that, and rounds the core down to whole rows and sites. The die adds a margin
+of 2.16 um on each side for the pins.
 
 ================================================  ==========================
 Step                                              Value
@@ -318,18 +320,16 @@ Cells and macros, 6,001 + 3,745                   9,746 um2
 Core area at 52%, 9,746 / 0.52                    18,743 um2
 Width, square root of (1.6 x 18,743)              173.17 um
 Height, 173.17 / 1.6                              108.23 um
-Rows, 400 x 0.27 um high, 3,206 x 0.054 um wide   173.12 x 108.00 um
-Row area                                          18,697 um2
-Die, 2.16 um beyond the core on each side         177.49 x 112.55 um
-Aspect ratio of the die, 177.49 / 112.55          1.577
-Standard cells after floorplan buffering          6,046 um2
-Macros, 16 x 8.36 x 28 um                         3,745 um2
-Starting utilization, 9,791 / 18,697              52.4%
+Rows, 400 x 0.27 um high, 3,206 x 0.054 um wide   173.124 x 108.000 um
+Core area                                         18,697 um2
+Die, 2.16 um beyond the core on each side         177.478 x 112.544 um
+Die area                                          19,974 um2
+Aspect ratio of the die, 177.478 / 112.544        1.577
+Starting utilization, 9,746 / 18,697              52.1%
 ================================================  ==========================
 
-These are the figures of the first placement runs. The outline is fixed at RTL
-freeze, which has not been declared, and until then it follows the netlist at
-the same utilization and aspect ratio.
+The core spans (2.16, 2.16) to (175.284, 110.160) um. These sizes hold for
+the base revision and the ECO revision, which is made on the routed base.
 
 
 5.2 Macro rows

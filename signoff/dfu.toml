@@ -6,9 +6,12 @@ include = "signoff/dfu.limits.toml"
 design  = "design.json"
 patience = 4
 
-# The flow's work folder: -D flow=build/NAME judges another run
+# The flow's work folder and the variant judged: -D flow=build/NAME judges
+# another run, -D variant=base the layout before its repair on the routed
+# database
 [vars]
-flow = "build/flow"
+flow    = "build/flow"
+variant = "repair"
 
 # ------------------------------------------------------------------------------
 # Files from the flow
@@ -16,8 +19,8 @@ flow = "build/flow"
 
 [files]
 synth = "$flow/results/asap7/dfu/base/1_2_yosys.v"
-odb   = "$flow/results/asap7/dfu/base/6_final.odb"
-gds   = "$flow/results/asap7/dfu/base/6_final.gds"
+odb   = "$flow/results/asap7/dfu/$variant/6_final.odb"
+gds   = "$flow/results/asap7/dfu/$variant/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # Register file macro

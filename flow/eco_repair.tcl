@@ -1,0 +1,124 @@
+# ==============================================================================
+# eco_repair.tcl  Slew repair on the routed layout
+# ==============================================================================
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(DFU_ODB)
+read_sdc $::env(DFU_SDC)
+source $::env(LAYER_PARASITICS_FILE)
+
+# Sign-off's own extraction, so that repair sees the slews that it judges
+set_propagated_clock [all_clocks]
+read_spef -corner slow $::env(DFU_SPEF_SLOW)
+read_spef -corner fast $::env(DFU_SPEF_FAST)
+
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Starting state
+# ------------------------------------------------------------------------------
+
+# Unchanged cells are locked through legalization, so that only new and
+# resized cells move and only their nets are routed again
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+remove_fillers
+set_dont_use $::env(DONT_USE_CELLS)
+global_route -start_incremental
+
+report_check_types -max_slew -violators
+repair_design -slew_margin $::env(DFU_SLEW_MARGIN)
+
+# A few leaf nets reach their flops over long detours around the macros,
+# with clock-pin slews far over the others. Each gets a tree buffer at the
+# middle of its slow sinks. The macro clock pins are left alone, because a
+# later macro clock would cost hold at the macro inputs.
+set slow_sinks [dict create]
+foreach pin [all_registers -clock_pins] {
+  if {[string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]] &&
+      [get_property $pin slew_max] > $::env(DFU_CLOCK_SLEW)} {
+    dict lappend slow_sinks [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+}
+set scale [$block getDbUnitsPerMicron]
+set count 0
+dict for {net_name pins} $slow_sinks {
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $scale}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $scale}]
+  }
+  set location [list [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]]
+  insert_buffer -buffer_cell $::env(CTS_BUF_LIST) -net $net_name -load_pins $pins \
+    -location $location -buffer_name clock_slew_buffer_$count -net_name clock_slew_net_$count
+  utl::info FLW 952 [format "eco_repair.tcl: %d sinks of %s moved to clock_slew_buffer_%d at %.1f %.1f" \
+    [llength $pins] $net_name $count {*}$location]
+  incr count
+}
+
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Nets to route again
+# ------------------------------------------------------------------------------
+
+set changed [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq
+      [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set changed [$net getName] $net
+    }
+  }
+}
+dict for {name net} $changed {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 951 "eco_repair.tcl: [dict size $changed] nets routed again"
+
+global_route -end_incremental
+detailed_route -droute_end_iter 64 -verbose 1 \
+  -output_drc $::env(DFU_ECO_DIR)/eco_route_drc.rpt
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_antennas
+
+# ------------------------------------------------------------------------------
+# Result, as the fill stage of the repaired variant
+# ------------------------------------------------------------------------------
+
+write_db $::env(DFU_ECO_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(DFU_ECO_DIR)/6_1_fill.sdc

@@ -10,88 +10,115 @@ cycles, written back 19 cycles after its grant), rounds in all five IEEE 754
 directions and repacks the result to DPD. An AHB-Lite slave on the fabric clock
 holds the rounding mode, trap enables and counters.
 
-![Placement of dfu, run r3](runs/dfu_place.png)
+![Routed layout of dfu, run r5](runs/dfu_final.png)
 
-Placement of run r3 (dark: macros; red: issue queue; orange: register file
-channels; green: array; blue: normalizer; purple: rounder; pink: repack;
-cyan: AHB and registers).
+Routed layout of run r5, cells coloured by unit (dark: macros; red: issue
+queue; orange: register file channels; yellow: unpack; green: array; blue:
+normalizer; purple: rounder; pink: repack; cyan: AHB and registers).
 
 ## Targets and measured results
 
-The figures come from the runs named in the table, on the RTL of tag
-`trace-ref` (commit dc41813) unless the row says otherwise. The flow figures
-come from `make place` and `make cts` at the commit that added run r4. Figures marked
-(estimate) rest on the macros' typical-only timing model or stop before the
-clock tree.
+The figures come from the whole `signoff run signoff/dfu.toml -D variant=base`
+of run r5, on the layout built by `make gds` at commit 111dd09 from the RTL of
+commit 2b11706 (frozen as tag `rtl-freeze`), unless the row names another
+source. Power, IR drop and every path through a macro rest on the macros'
+typical-only model and are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Multiplier groups per pass | 2 to 4 | 2 | bench `test=workload` |
 | Cycles per multiply x groups | at most 12 | 6 x 2 = 12 | bench `test=workload` |
 | Grant to write-back less passes | at most 14 | 19 - 6 = 13 | bench `test=workload` |
-| Core clock, setup at SS | 1111 ps, WNS >= 0 | +8.5 ps after the clock tree, +34.5 ps before it (flow estimates) | runs r4, r3 |
-| Hold at SS and FF after the tree | WNS >= 0 | +6.15 ps (flow estimate, 3,362 hold buffers) | run r4 |
-| Placed cells | about 50,000 | 52,805 instances incl. 3,485 taps; 57,559 after the tree | runs r3, r4 |
-| Starting utilization | 52% | 52.4% | run r3 floorplan |
-| Outline aspect | about 1.6:1 | 177.49 x 112.55 um (1.58:1) | run r3 floorplan |
-| Routing layers | M1 to M7 | M2 to M7 set in the flow | flow/config.mk |
-| Hold at FF, both modes, sign-off | WNS >= 0 | not measured by sign-off | open |
-| SLVT share | at most 32% | 3.8% of the cells after the tree | run r4 |
-| Static IR drop | 3% (18.9 mV) at SS | 13.4 mV on VDD, 12.5 mV on VSS, default activity, no tree (estimate) | run r3, `make ir-report` |
-| Sign-off checks | SIGNOFF PASS | lock, design, bench and mutants (29 of 30) pass; early run passes | `signoff run --only lock,design,bench,mutants`, `--early` |
+| Core clock, setup at SS, func | 1111 ps, slack >= 0 | +9.4 ps (TT +124, FF +174) | sign-off `slack` |
+| Hold at SS, TT and FF, both modes | slack >= 0 | +6.5 ps at FF (SS +24.7, TT +13.6) | sign-off `slack` |
+| Shift mode, 100 MHz, setup | slack >= 0 | +4,484 ps at SS | sign-off `slack` |
+| Wakeup and select loops, setup at SS | slack >= 0, no exception | wakeup +42.4 ps, select +43.9 ps, accumulate +86.6 ps | `make timing-report-final` |
+| Port registers near the mean clock arrival | 5% of the period | 35.8 ps (clk), insertion 297 ps at SS | sign-off `clocks` |
+| Clock-pin slew at TT | at most 60 ps | 143.8 ps on 17 flops before the repair | sign-off `clocks`, fails in r5 |
+| Data slew | at most 320 ps | 345.7 ps on 50 pins before the repair | sign-off `electrical`, fails in r5 |
+| Placed cells | about 50,000 | 54,600 (46,473 logic cells) | sign-off `placement`, `size` |
+| Outline | about 1.6:1, 52% at start | 177.478 x 112.544 um die (19,974 um2), 1.58:1, 52.1% | `make check-layout`, doc/spec.rst section 5.1 |
+| Routing layers | M1 to M7 | M2 to M7, no router or deck violation | sign-off `routing`, `drc` |
+| SLVT share | at most 32% | 4.0% (2,160 of 54,600 cells) | `make check-layout` |
+| Static IR drop at SS, 2 mW per macro | 3% (18.9 mV) | 12.5 mV, 2.0% (estimate) | sign-off `ir` |
+| Power at SS, workload | none | 120.9 mW, 111.6 mW of it in the macros (estimate) | sign-off `power` |
+| Coverage of lines and branches | 90% | 100% (574 lines, 199 branches) | sign-off `coverage` |
+| Mutants | 85%, 70% in control | 29 of 30, 20 of 20 | sign-off `mutants` |
+| Equivalence, RTL match, crossings, gate-level bench | pass | pass | sign-off `equiv`, `rtl`, `crossings`, `gatesim` |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL in r5 (clocks, electrical, record) | `signoff run`, run r5 |
 
 ## Status
 
-Closed: specification and interface documents, the reference model and
-vectors, the full RTL at G = 2 with clock gating and scan ports, the
-self-checking bench (nine runs, all passing), the port-trace reference
-(tag `trace-ref`), the mode constraints, and the flow through placement with
-scan swap and chain stitching. `signoff run --early` on the placed database
-passes its lock, placement, constrained, exceptions and sdc checks.
+RTL freeze is declared: tag `rtl-freeze` holds the RTL of commit 2b11706,
+and the outline is fixed at 177.478 x 112.544 um (doc/spec.rst section 5.1).
+From here an RTL change needs a reason from a report, a review finding or a
+failing test, named in its commit.
 
-Open: the clock tree, routing, GDS and the whole sign-off run, and with them
-gate-level simulation, coverage, equivalence, crossings, the IR drop, the SLVT
-share and hold at the fast corner. No whole `signoff run` has been made yet,
-so `signoff/pending` does not exist and `tb/pending` is empty. The design is
-not signed off, and RTL freeze is not declared.
+Closed: the specification, interface, design review (DR-1 to DR-11) and
+integration documents; the reference model and vectors; the RTL at G = 2
+with clock gating and scan ports; the bench (twelve runs, all passing, 100%
+line and branch coverage); the port-trace reference (tag `trace-ref`); the
+mode constraints; the flow from synthesis to GDS with scan, clock tree,
+routing and a scripted repair stage on the routed database; the project's
+scan, reset and layout checks. The whole sign-off run of r5 passed 26 checks,
+among them slack in both modes at SS, TT and FF, equivalence, RTL match,
+crossings, routing, DRC, LVS, IR drop, power and the gate-level bench.
+
+Open:
+
+- r5 failed `clocks` (17 flop clock pins over 60 ps of slew at TT, on seven
+  leaf nets that detour around the macros), `electrical` (50 pins over the
+  320 ps slew limit at SS, by up to 26 ps) and `record` (no recorded row
+  yet). The repair stage (`make eco`, run r6) buffers those leaf nets and
+  repairs the slews on the routed database; its sign-off run is the next
+  step, and its figures replace the table's when recorded.
+- `make signoff` from a clean checkout: a clean clone of commit 111dd09 gave
+  the same synthesized netlist and a byte-identical clock-tree database, and
+  its routing had not finished when these figures were taken.
+- No [[fault]] is listed, so the `faults` check is N/A.
 
 Known weaknesses:
 
-- The mutation check catches 29 of 30 mutants of the default draw. The
-  survivor holds one clock gate's test enable at 0, which has no specified
-  port behaviour. Another draw (`--seed 2`) left four survivors: two digit
-  counts of one radix-1000 group under an incoming carry, the round stage's
-  valid stuck high (it only keeps clock gates open), and the AHB link flop
-  set while a request is still high, which the bench cannot tell from an
-  access that legally reached the `clk` side after a core reset ended.
-- DR-4 holds only at the nominal clock ratio. With hclk at 2.6 ns or less, a
-  one-cycle `hresetn` that cuts a pending access lets the `clk` side still
-  perform it, because its request synchronizer shows the request for up to
-  two more `clk` cycles. The first read after the reset then completes on that
-  access's acknowledge and returns its data. At 3.33 ns the margin in
-  zero-delay simulation is under one `clk` period. A fixed wait after
-  `hresetn` or a sequence bit on request and acknowledge would close it. No
-  run in the bench list covers a fast `hclk` yet.
+- Hold at FF is thin on the issue inputs (+1.6 ps in the flow's timing,
+  +6.5 ps worst in sign-off), and the normalizer has the least setup margin
+  (+9.4 ps).
+- 1,881 hold buffers after the tree, most on scan paths between clock
+  leaves. Re-stitching the chains by leaf after the tree would remove most.
+- The flow drops the setup check from `scan_en` at 900 MHz, and sign-off's
+  func mode holds it at 0, so its transition is timed only by its 10 ns in
+  shift mode. The bench asserts it stays 0 in every functional run.
+- The mutation check's survivor of the default draw holds one clock gate's
+  test enable at 0, which the functional bench cannot see. The second draw
+  (`--seed 2`) leaves 28 (a digit count under a carry that the vectors
+  cannot reach, by argument, not proof) and 109 (the AHB link flop set early,
+  which no legal handshake shows at a port).
 - The bench cannot see the cycle in which an AHB access takes effect, so a
-  FLAGS clear against a same-cycle set, and a counter write against a
-  same-cycle increment, are checked only as ranges.
-- Slack figures before the clock tree use ideal clocks, and every macro arc
-  rests on the typical-only model with a 10% derate, so they are estimates.
-- The select-loop and wakeup margins after the clock tree have not been
-  judged by sign-off timing.
+  FLAGS clear against a same-cycle set and a counter write against a
+  same-cycle increment are checked only as ranges. The nominal 3.33 ns
+  `hclk` cannot leave a cut read's acknowledge in flight; only the 2.3 ns
+  run covers DR-11.
+- `hrdata` is nonzero in the cycle after an `hresetn` edge that cut a due
+  response; the interface defines it only in OKAY cycles, so this is within
+  the specification.
+- The reset check in Icarus takes an unknown `if` condition as false in the
+  RTL, so the RTL run can hide an X; the netlist runs do not, and pass.
+- Paths through the macros, power and IR drop rest on the macros'
+  typical-only model.
+- No congestion picture was made: the headless heat map of the global route
+  stayed empty. Global routing ended with no overflow at 23.8% usage.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, top `dfu` |
-| `tb/` | Top-level testbench and the macro and clock-gate models |
+| `tb/` | Top-level testbench, the reset check's bench, and the macro and clock-gate models |
 | `model/` | Python reference model and DPD codec |
 | `tests/` | Vector generator, vectors in `tests/cases/`, model tests, unit benches |
-| `constraints/` | SDC of the `func` and `shift` modes |
+| `constraints/` | SDC of the `func` and `shift` modes, and sign-off's scan-enable case |
 | `flow/` | ORFS settings and Tcl hooks by stage |
 | `signoff/` | Sign-off configuration, locked limits and open items |
-| `scripts/` | Port-trace tool and the floorplan check |
+| `scripts/` | Port-trace tool, and the floorplan, scan, reset and layout checks |
 | `doc/` | Specification, interface, design review and integration notes |
 | `runs/` | Table of runs, run records and the layout picture |
 
@@ -107,9 +134,24 @@ The test command, which `.ci/run` calls:
 
     make ci
 
-It runs the model tests, `signoff run signoff/dfu.toml --only lock,design,bench,mutants`,
-the flow through global placement with its constraint, macro, supply and
-floorplan checks, and `signoff run --early` on the placed database. Other
-targets: `make synth`, `make floorplan`, `make place`, `make cts`,
-`make timing-report`, `make picture`. Port traces are recorded and compared
+It runs the model tests, the tests of the project's own checks on inputs
+that must fail, `signoff run signoff/dfu.toml --only
+lock,design,bench,coverage,mutants`, the flow through global placement with
+its constraint, macro, supply and floorplan checks, and `signoff run --early`
+on the placed database.
+
+The whole sign-off, from a clean checkout:
+
+    make signoff
+
+It runs the flow to GDS (`make gds`), the repair on the routed database
+(`make eco`, variant `repair`), `signoff run signoff/dfu.toml` on that variant,
+and the project's checks that the command does not make: `make check-scan`
+(every chain shifted through the final netlist), `make check-xprop` (no
+unknown control output after any reset, RTL and final netlist, four-state
+Icarus) and `make check-layout` (SLVT share, outline, a single flat level, so
+the whole run is flat timing). Each stage is redone when the content of its
+inputs changes. Reports: `make timing-report-final` (setup at SS and hold at
+SS and FF by path group), `make clock-report-final` (clock arrival at the
+port registers), `make picture-final`. Port traces are recorded and compared
 with `scripts/trace.py record` and `scripts/trace.py compare`.
