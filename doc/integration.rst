@@ -73,7 +73,8 @@ East   ``scan_in`` and ``scan_out`` of chains 0 to 6 at the middle of seven
 
 ``clk`` (1111 ps) enters at the middle of the west edge and ``hclk``
 (3333 ps) on the south edge. They are asynchronous to each other, and the block
-needs no phase relation between them. The port budgets of the Driftwood-DFU
+needs no phase relation between them. The ``hclk`` period must be at least
+twice the ``clk`` period, which the handshake after a fabric reset relies on. The port budgets of the Driftwood-DFU
 Interface, section 1 count from the mean clock arrival at the block's
 registers, which is about 300 ps after the clock pin at SS. The chip's clock
 tree is balanced to that arrival, as the Liberty model gives it.
