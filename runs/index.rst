@@ -20,6 +20,7 @@ r2     Detailed placement, G = 3   pre-5ea0cf2      -41.3      -41.3     n/a    
 r3     Detailed placement, G = 2   dc41813        +34.5      0         -5.89      0         n/a    10,371 (55%)    r3-placement-g2.rst
 r4     Clock tree, G = 2           dc41813        +8.5       0         +6.15      n/a       n/a    10,966 (59%)    r4-clock-tree.rst
 r5     GDS and sign-off            2b11706        +9.4       0         +6.5       0         0      10,900 (59%)    r5-first-full-pass.rst
+r6     Repair on routed r5         2b11706        +9.2       0         +7.3       0         0      10,903 (59%)    r6-routed-repair.rst
 =====  ==========================  =============  =========  ========  =========  ========  =====  ==============  ===========================================
 
 Area is the standard-cell and macro area, with the utilization of the core in

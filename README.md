@@ -12,40 +12,42 @@ holds the rounding mode, trap enables and counters.
 
 ![Routed layout of dfu, run r5](runs/dfu_final.png)
 
-Routed layout of run r5, cells coloured by unit (dark: macros; red: issue
+Routed layout of run r5 (r6 adds 25 buffers to it), cells coloured by unit (dark: macros; red: issue
 queue; orange: register file channels; yellow: unpack; green: array; blue:
 normalizer; purple: rounder; pink: repack; cyan: AHB and registers).
 
 ## Targets and measured results
 
-The figures come from the whole `signoff run signoff/dfu.toml -D variant=base`
-of run r5, on the layout built by `make gds` at commit 111dd09 from the RTL of
-commit 2b11706 (frozen as tag `rtl-freeze`), unless the row names another
-source. Power, IR drop and every path through a macro rest on the macros'
-typical-only model and are estimates.
+The figures come from the whole `signoff run signoff/dfu.toml --record` of
+run r6, which ended SIGNOFF PASS: the layout built by `make gds` and repaired
+by `make eco` at commit 111dd09 and f596096, from the RTL of commit 2b11706
+(frozen as tag `rtl-freeze`), unless the row names another source. Power, IR
+drop and every path through a macro rest on the macros' typical-only model
+and are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Multiplier groups per pass | 2 to 4 | 2 | bench `test=workload` |
 | Cycles per multiply x groups | at most 12 | 6 x 2 = 12 | bench `test=workload` |
 | Grant to write-back less passes | at most 14 | 19 - 6 = 13 | bench `test=workload` |
-| Core clock, setup at SS, func | 1111 ps, slack >= 0 | +9.4 ps (TT +124, FF +174) | sign-off `slack` |
-| Hold at SS, TT and FF, both modes | slack >= 0 | +6.5 ps at FF (SS +24.7, TT +13.6) | sign-off `slack` |
-| Shift mode, 100 MHz, setup | slack >= 0 | +4,484 ps at SS | sign-off `slack` |
-| Wakeup and select loops, setup at SS | slack >= 0, no exception | wakeup +42.4 ps, select +43.9 ps, accumulate +86.6 ps | `make timing-report-final` |
-| Port registers near the mean clock arrival | 5% of the period | 35.8 ps (clk), insertion 297 ps at SS | sign-off `clocks` |
-| Clock-pin slew at TT | at most 60 ps | 143.8 ps on 17 flops before the repair | sign-off `clocks`, fails in r5 |
-| Data slew | at most 320 ps | 345.7 ps on 50 pins before the repair | sign-off `electrical`, fails in r5 |
-| Placed cells | about 50,000 | 54,600 (46,473 logic cells) | sign-off `placement`, `size` |
+| Core clock, setup at SS, func | 1111 ps, slack >= 0 | +9.2 ps (TT +123, FF +174) | sign-off `slack` |
+| Hold at SS, TT and FF, both modes | slack >= 0 | +7.3 ps at FF (SS +24.6, TT +12.9) | sign-off `slack` |
+| Shift mode, 100 MHz, setup | slack >= 0 | +4,486 ps at SS | sign-off `slack` |
+| Wakeup and select loops, setup at SS | slack >= 0, no exception | wakeup +42.4 ps, select +43.9 ps, accumulate +86.6 ps (r5) | `make timing-report-final`, run r5 |
+| Port registers near the mean clock arrival | 5% of the period (55.6 ps) | 53.8 ps (clk), insertion 297 ps at SS | sign-off `clocks` |
+| Clock-pin slew at TT | at most 60 ps | 38.0 ps | sign-off `clocks` |
+| Slew, capacitance | Liberty, 320 ps | met at SS, TT and FF | sign-off `electrical` |
+| Placed cells | about 50,000 | 54,625 (46,473 logic cells) | sign-off `placement`, `size` |
 | Outline | about 1.6:1, 52% at start | 177.478 x 112.544 um die (19,974 um2), 1.58:1, 52.1% | `make check-layout`, doc/spec.rst section 5.1 |
 | Routing layers | M1 to M7 | M2 to M7, no router or deck violation | sign-off `routing`, `drc` |
-| SLVT share | at most 32% | 4.0% (2,160 of 54,600 cells) | `make check-layout` |
+| SLVT share | at most 32% | 4.0% of the standard cells | `make check-layout` |
 | Static IR drop at SS, 2 mW per macro | 3% (18.9 mV) | 12.5 mV, 2.0% (estimate) | sign-off `ir` |
 | Power at SS, workload | none | 120.9 mW, 111.6 mW of it in the macros (estimate) | sign-off `power` |
 | Coverage of lines and branches | 90% | 100% (574 lines, 199 branches) | sign-off `coverage` |
 | Mutants | 85%, 70% in control | 29 of 30, 20 of 20 | sign-off `mutants` |
 | Equivalence, RTL match, crossings, gate-level bench | pass | pass | sign-off `equiv`, `rtl`, `crossings`, `gatesim` |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL in r5 (clocks, electrical, record) | `signoff run`, run r5 |
+| Scan chains shifted, no unknown output after reset | pass | 8 chains, 6,005 flops; no unknown output | `make check-scan`, `make check-xprop` |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | `signoff run --record`, run r6 |
 
 ## Status
 
@@ -60,28 +62,25 @@ with clock gating and scan ports; the bench (twelve runs, all passing, 100%
 line and branch coverage); the port-trace reference (tag `trace-ref`); the
 mode constraints; the flow from synthesis to GDS with scan, clock tree,
 routing and a scripted repair stage on the routed database; the project's
-scan, reset and layout checks. The whole sign-off run of r5 passed 26 checks,
-among them slack in both modes at SS, TT and FF, equivalence, RTL match,
-crossings, routing, DRC, LVS, IR drop, power and the gate-level bench.
+scan, reset and layout checks. The base layout passes the whole sign-off
+(run r6, SIGNOFF PASS, figures in `runs/signoff.csv`). Run r5, before the
+repair, failed `clocks` and `electrical` on slews, which r6 fixed.
 
 Open:
 
-- r5 failed `clocks` (17 flop clock pins over 60 ps of slew at TT, on seven
-  leaf nets that detour around the macros), `electrical` (50 pins over the
-  320 ps slew limit at SS, by up to 26 ps) and `record` (no recorded row
-  yet). The repair stage (`make eco`, run r6) buffers those leaf nets and
-  repairs the slews on the routed database; its sign-off run is the next
-  step, and its figures replace the table's when recorded.
-- `make signoff` from a clean checkout: a clean clone of commit 111dd09 gave
-  the same synthesized netlist and a byte-identical clock-tree database, and
-  its routing had not finished when these figures were taken.
+- `make signoff` from a clean checkout has not run to its end. A clean clone
+  of commit 111dd09 gave the same synthesized netlist and a byte-identical
+  clock-tree database, and was stopped in detailed routing to free the
+  machine for the repair stage.
+- The rounding-mode ECO revision is not built yet.
 - No [[fault]] is listed, so the `faults` check is N/A.
 
 Known weaknesses:
 
-- Hold at FF is thin on the issue inputs (+1.6 ps in the flow's timing,
-  +6.5 ps worst in sign-off), and the normalizer has the least setup margin
-  (+9.4 ps).
+- Margins are thin: setup +9.2 ps (normalizer), hold +7.3 ps at FF (issue
+  inputs), and the port registers stand 53.8 ps from the mean clock arrival
+  against 55.6 ps allowed, after the repair's tree buffers delayed some
+  store-data registers.
 - 1,881 hold buffers after the tree, most on scan paths between clock
   leaves. Re-stitching the chains by leaf after the tree would remove most.
 - The flow drops the setup check from `scan_en` at 900 MHz, and sign-off's
