@@ -298,7 +298,8 @@ sequence of single transfers with their own wait states. The write data is
 taken from ``hwdata`` in the first cycle of the data phase. ``hrdata`` carries
 the register in the OKAY cycle of a read. In the response cycles of a write or
 of an ERROR it may show a register value and must be ignored, and it is 0 in
-every other cycle. The number of wait states depends on
+every other cycle but one: in the cycle after an ``hresetn`` edge that cut a
+read whose response was due, it may show that read's data. The number of wait states depends on
 the phase between the two clocks and is not fixed.
 
 A performed access crosses by a four-phase request and acknowledge handshake

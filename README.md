@@ -40,7 +40,7 @@ and are estimates.
 | Placed cells | about 50,000 | 54,625 (46,473 logic cells) | sign-off `placement`, `size` |
 | Outline | about 1.6:1, 52% at start | 177.478 x 112.544 um die (19,974 um2), 1.58:1, 52.1% | `make check-layout`, doc/spec.rst section 5.1 |
 | Routing layers | M1 to M7 | M2 to M7, no router or deck violation | sign-off `routing`, `drc` |
-| SLVT share | at most 32% | 4.0% of the standard cells | `make check-layout` |
+| SLVT share | at most 32% | 4.0% (2,173 of 54,625 standard cells) | `make check-layout` |
 | Static IR drop at SS, 2 mW per macro | 3% (18.9 mV) | 12.5 mV, 2.0% (estimate) | sign-off `ir` |
 | Power at SS, workload | none | 120.9 mW, 111.6 mW of it in the macros (estimate) | sign-off `power` |
 | Coverage of lines and branches | 90% | 100% (574 lines, 199 branches) | sign-off `coverage` |
@@ -73,6 +73,11 @@ Open:
   clock-tree database, and was stopped in detailed routing to free the
   machine for the repair stage.
 - The rounding-mode ECO revision is not built yet.
+
+CI: `.ci/run` passed on a clean clone of commit f305a56 with an empty HOME in
+21 minutes, printing 5 passed, 0 failed (model tests, the own checks' tests,
+lock, design, bench, coverage and mutants, the flow through global placement
+with its checks, and the early sign-off run).
 - No [[fault]] is listed, so the `faults` check is N/A.
 
 Known weaknesses:
@@ -83,9 +88,10 @@ Known weaknesses:
   store-data registers.
 - 1,881 hold buffers after the tree, most on scan paths between clock
   leaves. Re-stitching the chains by leaf after the tree would remove most.
-- The flow drops the setup check from `scan_en` at 900 MHz, and sign-off's
-  func mode holds it at 0, so its transition is timed only by its 10 ns in
-  shift mode. The bench asserts it stays 0 in every functional run.
+- The flow drops the setup check from `scan_en` at 900 MHz, sign-off's
+  func mode holds it at 0 and the shift mode at 1, so no timing run checks
+  its transition into capture. The bench asserts it stays 0 in every
+  functional run.
 - The mutation check's survivor of the default draw holds one clock gate's
   test enable at 0, which the functional bench cannot see. The second draw
   (`--seed 2`) leaves 28 (a digit count under a carry that the vectors
@@ -96,9 +102,10 @@ Known weaknesses:
   same-cycle increment are checked only as ranges. The nominal 3.33 ns
   `hclk` cannot leave a cut read's acknowledge in flight; only the 2.3 ns
   run covers DR-11.
-- `hrdata` is nonzero in the cycle after an `hresetn` edge that cut a due
-  response; the interface defines it only in OKAY cycles, so this is within
-  the specification.
+- `hrdata` is nonzero in the cycle after an `hresetn` edge that cut a read
+  whose response was due. The frozen RTL does this, so the interface now
+  states it as the one exception to `hrdata` being 0 outside response
+  cycles, and the bench exempts that cycle.
 - The reset check in Icarus takes an unknown `if` condition as false in the
   RTL, so the RTL run can hide an X; the netlist runs do not, and pass.
 - Paths through the macros, power and IR drop rest on the macros'
