@@ -189,6 +189,63 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-gds
 
 # ------------------------------------------------------------------------------
+# Rounding-mode ECO revision
+# ------------------------------------------------------------------------------
+
+# The frozen RTL stays as it is. The patch in eco/ is applied to a copy, which
+# the ECO revision's synthesis and sign-off read.
+ROUNDING_VARIANT := rounding
+ROUNDING_RESULTS := $(WORK)/results/asap7/dfu/$(ROUNDING_VARIANT)
+ROUNDING_RTL     := build/eco/rtl
+ROUNDING_FILES   := $(patsubst rtl/%,$(ROUNDING_RTL)/%,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' design.json))
+
+.PHONY: eco-rtl eco-synth
+
+eco-rtl: $(ROUNDING_RTL)/.patched
+
+# Redone when the hash of the patch and the RTL changes
+$(ROUNDING_RTL)/.patched: FORCE
+	@hash=$$(cat eco/rounding.patch rtl/*.sv | sha256sum | cut -c1-64); \
+	if [ "$$(cat $@ 2>/dev/null)" != "$$hash" ]; then \
+	  rm -rf $(ROUNDING_RTL); \
+	  mkdir -p $(dir $(ROUNDING_RTL)); \
+	  cp -r rtl $(ROUNDING_RTL); \
+	  patch -p1 --no-backup-if-mismatch -d $(dir $(ROUNDING_RTL)) < eco/rounding.patch; \
+	  echo $$hash > $@; \
+	fi
+
+eco-synth: $(ROUNDING_RESULTS)/1_2_yosys.v
+
+$(ROUNDING_RESULTS)/1_2_yosys.v: $(ROUNDING_RTL)/.patched $(STAMPS)/synth
+	$(ORFS) FLOW_VARIANT=$(ROUNDING_VARIANT) VERILOG_FILES='$(addprefix $(CURDIR)/,$(ROUNDING_FILES))' \
+	  do-yosys-canonicalize do-yosys
+
+# The new increment cone, gate for gate from the patched netlist
+$(ROUNDING_RESULTS)/eco_cone.tcl: $(ROUNDING_RESULTS)/1_2_yosys.v scripts/eco_cone.py
+	python3 scripts/eco_cone.py --netlist $< --net round.round_increment --tcl $@
+
+.PHONY: eco-rounding
+
+eco-rounding: $(ROUNDING_RESULTS)/6_final.gds
+
+$(STAMPS)/rounding: $(STAMPS)/eco $(ROUNDING_RTL)/.patched FORCE
+	@{ cat $(STAMPS)/eco $(ROUNDING_RTL)/.patched; sha256sum flow/eco_rounding.tcl scripts/eco_cone.py; } \
+	  | sha256sum | cut -c1-64 > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp rounding: inputs changed"; fi
+
+$(ROUNDING_RESULTS)/6_1_fill.odb: $(STAMPS)/rounding $(ECO_RESULTS)/6_final.odb $(ROUNDING_RESULTS)/eco_cone.tcl
+	DFU_ODB=$(ECO_RESULTS)/6_final.odb DFU_SDC=$(ECO_RESULTS)/6_final.sdc \
+	  DFU_CONE_TCL=$(ROUNDING_RESULTS)/eco_cone.tcl DFU_ECO_DIR=$(ROUNDING_RESULTS) \
+	  $(ORFS) FLOW_VARIANT=$(ROUNDING_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco_rounding.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco_rounding
+
+$(ROUNDING_RESULTS)/6_final.odb: $(ROUNDING_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=$(ROUNDING_VARIANT) do-6_report
+
+$(ROUNDING_RESULTS)/6_final.gds: $(ROUNDING_RESULTS)/6_final.odb
+	$(ORFS) FLOW_VARIANT=$(ROUNDING_VARIANT) do-gds
+
+# ------------------------------------------------------------------------------
 # Checks and reports
 # ------------------------------------------------------------------------------
 
@@ -256,16 +313,19 @@ clean-flow:
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# The machine's signoff command judges the layout; the project's own scripts
-# measure what it does not. Each step runs even when an earlier one failed.
-SIGNOFF_OUT := build/signoff/dfu
-OWN_CHECKS  := check-scan check-xprop check-layout
+# The machine's signoff command judges the layout of each revision, and the
+# project's own scripts measure what it does not. Each step runs even when an
+# earlier one failed.
+SIGNOFF_OUT          := build/signoff/dfu
+SIGNOFF_ROUNDING_OUT := build/signoff/dfu-rounding
+OWN_CHECKS           := check-scan check-xprop check-layout
+ROUNDING_CHECKS      := check-scan-rounding check-xprop-rounding check-layout-rounding
 
-.PHONY: signoff signoff-run own-checks $(OWN_CHECKS)
+.PHONY: signoff signoff-run signoff-run-rounding own-checks $(OWN_CHECKS) $(ROUNDING_CHECKS)
 
-signoff: $(ECO_RESULTS)/6_final.gds
+signoff: $(ECO_RESULTS)/6_final.gds $(ROUNDING_RESULTS)/6_final.gds
 	@failed=0; \
-	for step in signoff-run $(OWN_CHECKS); do \
+	for step in signoff-run $(OWN_CHECKS) signoff-run-rounding $(ROUNDING_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$step; then \
 	    echo "SIGNOFF STEP $$step: PASS"; \
 	  else \
@@ -277,21 +337,34 @@ signoff: $(ECO_RESULTS)/6_final.gds
 signoff-run:
 	signoff run signoff/dfu.toml -D flow=$(BUILD) -j $(NUM_CORES) --out $(SIGNOFF_OUT)
 
+signoff-run-rounding: eco-rtl
+	signoff run signoff/dfu_rounding.toml -D flow=$(BUILD) -j $(NUM_CORES) --out $(SIGNOFF_ROUNDING_OUT)
+
 own-checks: $(OWN_CHECKS)
 
 # Every chain shifted through the final netlist
 check-scan: $(ECO_RESULTS)/6_final.odb
 	python3 scripts/check_scan.py --odb $< --work $(WORK)/checks/scan
 
+check-scan-rounding: $(ROUNDING_RESULTS)/6_final.odb
+	python3 scripts/check_scan.py --odb $< --work $(WORK)/checks/scan_rounding
+
 # No control output unknown after each reset, RTL and final netlist
 check-xprop: $(ECO_RESULTS)/6_final.odb
 	python3 scripts/check_xprop.py --work $(WORK)/checks/xprop_rtl
 	python3 scripts/check_xprop.py --netlist $(ECO_RESULTS)/6_final.v --work $(WORK)/checks/xprop_netlist
 
+check-xprop-rounding: $(ROUNDING_RESULTS)/6_final.odb
+	python3 scripts/check_xprop.py --netlist $(ROUNDING_RESULTS)/6_final.v --work $(WORK)/checks/xprop_rounding
+
 # SLVT share, outline and a single flat level
 check-layout: $(ECO_RESULTS)/6_final.odb
 	openroad -no_splash -exit -python scripts/check_layout.py --odb $< \
 	  --synth $(RESULTS)/1_synth.odb --netlist $(ECO_RESULTS)/6_final.v
+
+check-layout-rounding: $(ROUNDING_RESULTS)/6_final.odb
+	openroad -no_splash -exit -python scripts/check_layout.py --odb $< \
+	  --synth $(RESULTS)/1_synth.odb --netlist $(ROUNDING_RESULTS)/6_final.v
 
 # ------------------------------------------------------------------------------
 # Continuous integration
