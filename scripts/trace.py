@@ -28,6 +28,9 @@ MODULE_PATTERN  = re.compile(r"^\s*(?:module|primitive)\s+(\w+)", re.MULTILINE)
 # lines the simulator adds after the testbench's own last line
 SIMULATOR_REPORT = re.compile(r"^- (S i m u l a t i o n|Verilator:|\S+:\d+: Verilog \$finish)")
 
+# verdict of a run that failed checks but ran to its end
+COMPLETED_FAIL = re.compile(r"^BENCH FAIL \d+ errors$")
+
 
 class TraceError(Exception):
     pass
@@ -158,6 +161,14 @@ def run_failure(returncode, output, trace_lines):
     return None
 
 
+def ran_to_end(returncode, output, trace_lines):
+    """True for a failing run that still reached its own verdict."""
+    lines = [line.strip() for line in output.splitlines()
+             if line.strip() and not SIMULATOR_REPORT.match(line)]
+    return (returncode == 0 and bool(trace_lines) and bool(lines)
+            and COMPLETED_FAIL.match(lines[-1]) is not None)
+
+
 def record(options):
     tree       = pathlib.Path(options.rtl).resolve()
     design     = load_design(tree)
@@ -197,6 +208,10 @@ def record(options):
             if reason is None:
                 (out / f"{name}.trace").write_text("\n".join(trace_lines) + "\n")
                 print(f"{name:40s}  {len(trace_lines):8d} cycles")
+            elif options.keep_failed and ran_to_end(returncode, output, trace_lines):
+                failures += 1
+                (out / f"{name}.trace").write_text("\n".join(trace_lines) + "\n")
+                print(f"{name:40s}  {len(trace_lines):8d} cycles, FAILED, {reason}, trace kept")
             else:
                 failures += 1
                 print(f"{name:40s}  FAILED, {reason}, see {out / (name + '.log')}")
@@ -329,6 +344,8 @@ def main(arguments):
     recorder.add_argument("--out", required=True, help="trace folder, its old .trace files removed")
     recorder.add_argument("--work", help="Verilator object folder, kept (default: temporary)")
     recorder.add_argument("--timeout", type=float, default=600, help="seconds per run")
+    recorder.add_argument("--keep-failed", action="store_true",
+                          help="keep the trace of a run that failed checks but reached its verdict")
 
     comparer = commands.add_parser("compare", help="compare two trace folders run by run")
     comparer.add_argument("a")

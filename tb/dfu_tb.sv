@@ -47,6 +47,7 @@ module dfu_tb;
   real   fabric_period;
   bit    trace_on     = 0;
   int    seed         = 1;
+  int    error_limit  = 10;
   bit    setup_done   = 0;
 
   initial begin : options
@@ -54,6 +55,7 @@ module dfu_tb;
     void'($value$plusargs("cases=%s", case_folder));
     void'($value$plusargs("period_ns=%f", clock_period));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("error_limit=%d", error_limit));
     trace_on      = $test$plusargs("trace");
     fabric_period = 3.0 * clock_period * 1.0041421356;
     void'($value$plusargs("fabric_ns=%f", fabric_period));
@@ -220,7 +222,7 @@ module dfu_tb;
   function automatic void fail(input string text);
     error_count++;
     $display("BENCH FAIL cycle %0d: %s", cycle, text);
-    if (error_count >= 10) begin
+    if (error_count >= error_limit) begin
       $display("BENCH FAIL stopped after %0d errors", error_count);
       $finish;
     end

@@ -55,6 +55,11 @@
     logic [3:0]   flags_first;
     logic [127:0] data_second;
     logic [3:0]   flags_second;
+    logic [1:0]   kind;
+    logic [7:0]   source;
+    logic [2:0]   code;
+    logic [7:0]   effective;
+    int           vector;
     int           grant;
     int           serial;
   } result_t;
@@ -481,14 +486,23 @@
   function automatic result_t expectation(input operation_t operation, input int grant);
     result_t     result;
     logic [31:0] modes [$];
-    result       = '0;
-    result.valid = 1;
-    result.tag   = operation.dst;
-    result.grant = grant;
+    result        = '0;
+    result.valid  = 1;
+    result.tag    = operation.dst;
+    result.grant  = grant;
     result.serial = operation.serial;
+    result.kind   = operation.expect_kind;
+    result.code   = operation.rm;
+    result.vector = operation.vector;
     case (operation.expect_kind)
-      EXPECT_COPY_A: add_outcome(result, register_value[operation.src_a], 4'b0000);
-      EXPECT_COPY_B: add_outcome(result, register_value[operation.src_b], 4'b0000);
+      EXPECT_COPY_A: begin
+        result.source = operation.src_a;
+        add_outcome(result, register_value[operation.src_a], 4'b0000);
+      end
+      EXPECT_COPY_B: begin
+        result.source = operation.src_b;
+        add_outcome(result, register_value[operation.src_b], 4'b0000);
+      end
       default: begin
         csr_possible(REG_MODE, grant, grant, modes);
         foreach (modes[index]) begin
@@ -496,6 +510,7 @@
           int         match;
           effective = modes[index][8] ? modes[index][2:0]
                     : (operation.rm == 3'd7 ? modes[index][2:0] : operation.rm);
+          result.effective[effective] = 1'b1;
           match = vector_for_code(operation.vector, effective);
           if (match < 0)
             fail($sformatf("bench has no vector for line %0d with code %0d",
@@ -514,6 +529,19 @@
   // ==========================================================================
   // Port checks, cycle t
   // ==========================================================================
+
+  // Vector line and codes of a multiply, or the register a copy reads
+  function automatic string result_origin(input result_t result);
+    string codes;
+    if (result.kind != EXPECT_VECTOR)
+      return $sformatf("copy of register %0d", result.source);
+    codes = "";
+    for (int code = 0; code < 8; code++)
+      if (result.effective[code])
+        codes = {codes, codes == "" ? "" : " or ", $sformatf("%0d", code)};
+    return $sformatf("%s line %0d, code %0d as %s", file_names[result.vector / FILE_LINES],
+                     result.vector % FILE_LINES, result.code, codes);
+  endfunction
 
   function automatic void check_outputs(input int t);
     int      slot;
@@ -574,9 +602,9 @@
       if (!((res_data === result.data_first && res_flags === result.flags_first)
             || (result.outcomes == 2 && res_data === result.data_second
                 && res_flags === result.flags_second)))
-        fail($sformatf("result tag %0d (serial %0d, granted in %0d): data %h flags %b, expected %h flags %b%s",
-                       res_tag, result.serial, result.grant, res_data, res_flags, result.data_first,
-                       result.flags_first,
+        fail($sformatf("result tag %0d (serial %0d, granted in %0d, %s): data %h flags %b, expected %h flags %b%s",
+                       res_tag, result.serial, result.grant, result_origin(result), res_data,
+                       res_flags, result.data_first, result.flags_first,
                        result.outcomes == 2 ? $sformatf(" or %h flags %b", result.data_second,
                                                         result.flags_second) : ""));
       csr_possible(REG_TRAP_EN, t - 1, t - 1, enables);

@@ -115,6 +115,17 @@
       plan.push_back(lines[index]);
   endfunction
 
+  function automatic int plan_code(input int file, input logic [2:0] code);
+    int count;
+    count = 0;
+    for (int line = 0; line < file_count[file]; line++)
+      if (vector_code(file * FILE_LINES + line) == code) begin
+        plan.push_back(file * FILE_LINES + line);
+        count++;
+      end
+    return count;
+  endfunction
+
   // Rounding lines whose operands also appear with each listed code.
   function automatic void plan_siblings(input logic [2:0] code, input logic [2:0] other,
                                         input int limit);
@@ -325,10 +336,20 @@
     for (int code = 0; code < 8; code++) begin
       csr_write(12'h000, 32'(code));
       csr_check(12'h000);
-      knob_rm_policy = chance(50) ? RM_DYNAMIC : RM_MIXED;
-      for (int line = 0; line < round_lines; line++)
-        if (same_rounding(vector_code(FILE_ROUND * FILE_LINES + line), 3'(code)) && chance(15))
-          plan.push_back(FILE_ROUND * FILE_LINES + line);
+
+      // The spare codes 5 and 6 round apart in the two revisions, so every
+      // tie, near tie and range limit of theirs is issued as code 7.
+      if (code == 5 || code == 6) begin
+        knob_rm_policy = RM_DYNAMIC;
+        if (plan_code(FILE_ROUND, 3'(code)) == 0)
+          fail($sformatf("mul_round has no line with code %0d", code));
+        void'(plan_code(FILE_EDGE, 3'(code)));
+      end else begin
+        knob_rm_policy = chance(50) ? RM_DYNAMIC : RM_MIXED;
+        for (int line = 0; line < round_lines; line++)
+          if (same_rounding(vector_code(FILE_ROUND * FILE_LINES + line), 3'(code)) && chance(15))
+            plan.push_back(FILE_ROUND * FILE_LINES + line);
+      end
       wait_idle(30000);
     end
 
@@ -350,6 +371,13 @@
     csr_write(12'h000, 32'h0000_0003);
     wait_cycles(20);
     csr_write(12'h000, 32'h0000_0002);
+    wait_idle(30000);
+    csr_write(12'h000, 32'h0000_0005);
+    plan_siblings(3'd5, 3'd6, 60);
+    wait_cycles(30);
+    csr_write(12'h000, 32'h0000_0006);
+    wait_cycles(20);
+    csr_write(12'h000, 32'h0000_0005);
     wait_idle(30000);
     csr_write(12'h000, 32'h0000_0000);
     knob_rm_policy = RM_DIRECT;
