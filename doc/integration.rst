@@ -23,26 +23,58 @@ specified in the Driftwood-DFU Interface.
 2 Hand-off Views
 ================
 
-The views below are written for each revision at the end of the full flow,
-which has not yet been run to GDS. Every view is rebuilt from the repository
-and the installed tools, and none is committed.
+The views of each revision are written from its routed database by the
+Makefile, and none of them is committed. ``make handoff`` writes the views of
+the base revision, from the layout after the routed repair (flow variant
+``repair``), into ``build/flow/handoff/base/``. ``make handoff-rounding``
+writes those of the ECO revision (flow variant ``rounding``) into
+``build/flow/handoff/rounding/``. Each target depends on the final database
+and GDS of its revision.
 
-==========  =================================================================
-View        Content
-==========  =================================================================
-GDS         Layout of the block. The register file macro is referenced by
-            name, since the kit gives it no layout
-LEF         Abstract with the outline, every pin in its placed order, the
-            routing obstructions and the M7 supply pins
-Liberty     Timing model of the routed block at the SS and FF corners of the
-            flow, with its parasitics and clock insertion
-Netlist     Final Verilog netlist with the scan chains stitched
-SPEF        Parasitics of the routed block for each extraction corner
-SDC         ``dfu_func.sdc`` and ``dfu_shift.sdc``, one for each mode
-==========  =================================================================
+Each folder contains the files below and a ``SHA256SUMS`` list of them.
 
-The register file macro has a typical view only, so its arcs carry a 10%
-derate. Figures in the Liberty model that rest on that view are estimates.
+=================  ===========================================================
+File               Content
+=================  ===========================================================
+``dfu.gds``        Layout of the block. The register file macro is referenced
+                   by name, since the kit gives it no layout
+``dfu.lef``        Abstract with the outline, every signal pin as placed, the
+                   M7 supply pins and obstructions over the whole outline on
+                   M1 to M7
+``dfu_slow.lib``   Timing model at SS with the extracted parasitics and the
+                   propagated clock insertion
+``dfu_fast.lib``   Timing model at FF, made in the same way
+``dfu.v``          Final Verilog netlist with the scan chains stitched, without
+                   well taps, fill or other physical-only cells
+``dfu.spef``       Parasitics of the routed block, one extraction for both
+                   corners
+``dfu_func.sdc``   Functional mode constraints
+``dfu_shift.sdc``  Scan shift mode constraints
+``dfu_pins.txt``   Pin order by edge, from the south or west end of each edge,
+                   with the layer and the pin centre in um
+=================  ===========================================================
+
+Each timing model is written by ``write_timing_model`` in an OpenROAD session
+that loads only its own corner, because with both corners loaded the FF model
+would take the SS clock-to-output delays and hide hold misses at the chip. The
+models are written from ``dfu_func.sdc`` without its ``set_driving_cell``,
+since ``write_timing_model`` counts an input's driving cell into every arc of
+that input and the chip times its own drivers. Case analysis holds
+``scan_mode`` at 0, so the models describe functional operation. The clock
+insertion of ``clk`` and ``hclk`` is given as clock tree path arcs, to which
+the chip's clock tree is balanced (section 4).
+
+Note that ``write_timing_model`` leaves out the timing derates of the SDC. The
+models carry neither the 5% on-chip variation nor the 10% derate of the
+register file macro, so the chip's timing must apply its own derates to them.
+The macro has a typical view only, and every figure of the models that rests
+on it is an estimate.
+
+The pin order is written from the routed database. The hand-off stops if the
+abstract lacks a terminal of the block or has a pin that the block lacks. Both
+SDC files source ``/opt/signoff/sdc.tcl``, which places the port delays against
+the mean clock arrival at the block's registers, so they must be read where
+that file is installed.
 
 
 3 Pin Order
