@@ -265,21 +265,22 @@ utl::info FLW 965 [format "eco_rounding.tcl: %d gates added at %.2f %.2f um" \
 # Placement
 # ------------------------------------------------------------------------------
 
-# Fill is taken out only around the old cone. Every other cell is locked, so
-# that only the new gates move.
+# Fill is taken out only around the old cone, and every other cell is locked,
+# so that only the new gates move. Fill cells that the new gates do not cover
+# go back under their own names, so that few instances change.
 set window [expr {4 * $scale}]
-set fill_removed 0
+set fill_saved {}
 foreach inst [$block getInsts] {
-  if {![string match *FILLER* [$inst getName]] && ![[$inst getMaster] isFiller]} {
+  if {![[$inst getMaster] isFiller]} {
     continue
   }
   set box [$inst getBBox]
   if {abs([$box xMin] - $center_x) < $window && abs([$box yMin] - $center_y) < $window} {
+    lappend fill_saved [list [$inst getName] [$inst getMaster] {*}[$inst getLocation] [$inst getOrient] \
+      [$box xMax] [$box yMax]]
     odb::dbInst_destroy $inst
-    incr fill_removed
   }
 }
-utl::info FLW 966 "eco_rounding.tcl: $fill_removed fill cells taken out around the cone"
 
 set locked {}
 foreach inst [$block getInsts] {
@@ -292,6 +293,27 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+
+set fill_restored 0
+foreach fill $fill_saved {
+  lassign $fill name master x y orient x_max y_max
+  set covered 0
+  foreach inst $added {
+    set box [$inst getBBox]
+    if {[$box xMin] < $x_max && [$box xMax] > $x && [$box yMin] < $y_max && [$box yMax] > $y} {
+      set covered 1
+      break
+    }
+  }
+  if {!$covered} {
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr fill_restored
+  }
+}
+utl::info FLW 966 "eco_rounding.tcl: [expr {[llength $fill_saved] - $fill_restored}] fill cells under the new gates removed"
 check_placement -verbose
 
 # ------------------------------------------------------------------------------
