@@ -234,7 +234,7 @@ $(STAMPS)/rounding: $(STAMPS)/eco $(ROUNDING_RTL)/.patched FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp rounding: inputs changed"; fi
 
 $(ROUNDING_RESULTS)/6_1_fill.odb: $(STAMPS)/rounding $(ECO_RESULTS)/6_final.odb $(ROUNDING_RESULTS)/eco_cone.tcl
-	DFU_ODB=$(ECO_RESULTS)/6_final.odb DFU_SDC=$(ECO_RESULTS)/6_final.sdc \
+	DFU_ODB=$(ECO_RESULTS)/6_final.odb DFU_SDC=$(RESULTS)/6_final.sdc \
 	  DFU_CONE_TCL=$(ROUNDING_RESULTS)/eco_cone.tcl DFU_ECO_DIR=$(ROUNDING_RESULTS) \
 	  $(ORFS) FLOW_VARIANT=$(ROUNDING_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco_rounding.tcl \
 	  RUN_LOG_NAME_STEM=6_0_eco_rounding
