@@ -21,6 +21,7 @@ r3     Detailed placement, G = 2   dc41813        +34.5      0         -5.89    
 r4     Clock tree, G = 2           dc41813        +8.5       0         +6.15      n/a       n/a    10,966 (59%)    r4-clock-tree.rst
 r5     GDS and sign-off            2b11706        +9.4       0         +6.5       0         0      10,900 (59%)    r5-first-full-pass.rst
 r6     Repair on routed r5         2b11706        +9.2       0         +7.3       0         0      10,903 (59%)    r6-routed-repair.rst
+r7     Clean checkout, signoff     2b11706        +9.2       0         +7.3       0         0      10,903 (59%)    r7-clean-checkout.rst
 =====  ==========================  =============  =========  ========  =========  ========  =====  ==============  ===========================================
 
 Area is the standard-cell and macro area, with the utilization of the core in
