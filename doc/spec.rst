@@ -650,8 +650,8 @@ The effective 3-bit rounding code is formed at grant and carried unchanged to
 the round stage, where codes 5 and 6 are decoded as RNE. The round digit,
 sticky, least significant digit parity and sign are registers at that stage,
 and the increment decision is a small cone computed from those registers and
-the code alone. Spare gates are placed around the rounder after global
-placement. The ECO revision changes only that cone, to the conditions below.
+the code alone. Its output net is kept by name through synthesis. The ECO
+revision changes only that cone, to the conditions below.
 
 =====  ===============================  ===================================
 Code   Direction in the ECO revision    Increment when
@@ -664,6 +664,15 @@ The frozen RTL and scripts are kept as they are. The RTL change is a patch in
 ``eco/`` that make applies to a copy, the ECO itself is a script on the routed
 database, and its result is proved equivalent to the patched RTL and signed off
 against the same targets with its own configuration.
+
+No spare gates are placed. The script takes the new cone gate for gate from
+the synthesized netlist of the patched RTL, whose inputs are the same named
+registers, and removes the gates of the old cone that feed nothing else.
+Loads that synthesis had taken from the complement of the increment ahead of
+its last inverter are moved onto a new inverter from the new cone's output.
+The new gates are legalized into the free sites beside the old cone with
+every other cell locked, only the fill cells that they cover are removed, and
+only the nets that touch a removed or added gate are routed again.
 
 
 12 Verification
