@@ -27,8 +27,10 @@ gds   = "$flow/results/asap7/dfu/rounding/6_final.gds"
 
 [frozen]
 start  = "$flow/results/asap7/dfu/repair/6_final.odb"
-keep   = ["ports", "clock_tree", "pins", "pin_order", "outline"]
-reason = "the ECO changes only the increment cone of the rounder on the routed base"
+keep   = ["ports", "clock_tree", "pins", "pin_order", "outline", "placement"]
+except = ["_57813_", "_57814_", "_57815_", "_57818_", "_57819_", "_57820_", "_57821_",
+          "_57822_", "_57823_", "_57824_", "_57825_", "_57826_", "_57827_"]
+reason = "the ECO removes the thirteen gates of the old increment cone that feed nothing else"
 
 # At most 300 instances added or moved, and no new flop
 [[goal]]
