@@ -22,9 +22,13 @@ r4     Clock tree, G = 2           dc41813        +8.5       0         +6.15    
 r5     GDS and sign-off            2b11706        +9.4       0         +6.5       0         0      10,900 (59%)    r5-first-full-pass.rst
 r6     Repair on routed r5         2b11706        +9.2       0         +7.3       0         0      10,903 (59%)    r6-routed-repair.rst
 r7     Clean checkout, signoff     2b11706        +9.2       0         +7.3       0         0      10,903 (59%)    r7-clean-checkout.rst
+r8     Rounding ECO on r7          2b11706+eco    +9.2       0         +6.7       0         0      10,903 (59%)    r8-rounding-eco.rst
 =====  ==========================  =============  =========  ========  =========  ========  =====  ==============  ===========================================
 
 Area is the standard-cell and macro area, with the utilization of the core in
 parentheses. From r5 on, slack and DRC are sign-off's, with extracted
 parasitics, at the worst corner of the func mode (setup at SS, hold at FF),
 and DRC counts the deck's judged markers.
+
+The function checks of the ECO revision's RTL, before its layout, are in
+eco_rtl.rst.

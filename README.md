@@ -10,44 +10,46 @@ cycles, written back 19 cycles after its grant), rounds in all five IEEE 754
 directions and repacks the result to DPD. An AHB-Lite slave on the fabric clock
 holds the rounding mode, trap enables and counters.
 
-![Routed layout of dfu, run r5](runs/dfu_final.png)
+![Routed layout of dfu, run r7](runs/dfu_final.png)
 
-Routed layout of run r5 (r6 adds 25 buffers to it), cells coloured by unit (dark: macros; red: issue
-queue; orange: register file channels; yellow: unpack; green: array; blue:
-normalizer; purple: rounder; pink: repack; cyan: AHB and registers).
+Routed and repaired layout of run r7, cells coloured by unit (dark: macros;
+red: issue queue; orange: register file channels; yellow: unpack; green:
+array; blue: normalizer; purple: rounder; pink: repack; cyan: AHB and
+registers; grey: cells whose flat names carry no unit).
 
 ## Targets and measured results
 
-The figures come from the whole `signoff run signoff/dfu.toml --record` of
-run r6, which ended SIGNOFF PASS: the layout built by `make gds` and repaired
-by `make eco` at commit 111dd09 and f596096, from the RTL of commit 2b11706
-(frozen as tag `rtl-freeze`), unless the row names another source. Power, IR
-drop and every path through a macro rest on the macros' typical-only model
-and are estimates.
+The base revision's figures come from run r7, in which `make signoff` was
+run from a clean checkout of commit 87e6332 and ended SIGNOFF PASS with every
+own check passing. Its layout and figures equal those of run r6, from which
+`runs/signoff.csv` was recorded. The RTL is that of commit 2b11706 (tag
+`rtl-freeze`). The ECO revision's figures come from run r8, the whole `signoff run signoff/dfu_rounding.toml --record` on the ECO built by `make eco-rounding` at commit b0ac222 on the repaired database of r7, which ended SIGNOFF PASS. Power, IR drop and every path through a
+macro rest on the macros' typical-only model and are estimates.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Multiplier groups per pass | 2 to 4 | 2 | bench `test=workload` |
-| Cycles per multiply x groups | at most 12 | 6 x 2 = 12 | bench `test=workload` |
-| Grant to write-back less passes | at most 14 | 19 - 6 = 13 | bench `test=workload` |
-| Core clock, setup at SS, func | 1111 ps, slack >= 0 | +9.2 ps (TT +123, FF +174) | sign-off `slack` |
-| Hold at SS, TT and FF, both modes | slack >= 0 | +7.3 ps at FF (SS +24.6, TT +12.9) | sign-off `slack` |
-| Shift mode, 100 MHz, setup | slack >= 0 | +4,486 ps at SS | sign-off `slack` |
-| Wakeup and select loops, setup at SS | slack >= 0, no exception | wakeup +42.4 ps, select +43.9 ps, accumulate +86.6 ps (r5) | `make timing-report-final`, run r5 |
-| Port registers near the mean clock arrival | 5% of the period (55.6 ps) | 53.8 ps (clk), insertion 297 ps at SS | sign-off `clocks` |
-| Clock-pin slew at TT | at most 60 ps | 38.0 ps | sign-off `clocks` |
-| Slew, capacitance | Liberty, 320 ps | met at SS, TT and FF | sign-off `electrical` |
-| Placed cells | about 50,000 | 54,625 (46,473 logic cells) | sign-off `placement`, `size` |
-| Outline | about 1.6:1, 52% at start | 177.478 x 112.544 um die (19,974 um2), 1.58:1, 52.1% | `make check-layout`, doc/spec.rst section 5.1 |
-| Routing layers | M1 to M7 | M2 to M7, no router or deck violation | sign-off `routing`, `drc` |
-| SLVT share | at most 32% | 4.0% (2,173 of 54,625 standard cells) | `make check-layout` |
-| Static IR drop at SS, 2 mW per macro | 3% (18.9 mV) | 12.5 mV, 2.0% (estimate) | sign-off `ir` |
-| Power at SS, workload | none | 120.9 mW, 111.6 mW of it in the macros (estimate) | sign-off `power` |
-| Coverage of lines and branches | 90% | 100% (574 lines, 199 branches) | sign-off `coverage` |
-| Mutants | 85%, 70% in control | 29 of 30, 20 of 20 | sign-off `mutants` |
-| Equivalence, RTL match, crossings, gate-level bench | pass | pass | sign-off `equiv`, `rtl`, `crossings`, `gatesim` |
-| Scan chains shifted, no unknown output after reset | pass | 8 chains, 6,005 flops; no unknown output | `make check-scan`, `make check-xprop` |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | `signoff run --record`, run r6 |
+| Target | Limit | Base revision, r7 | ECO revision, r8 | Source |
+|---|---|---|---|---|
+| Multiplier groups per pass | 2 to 4 | 2 | 2 | bench `test=workload` |
+| Cycles per multiply x groups | at most 12 | 6 x 2 = 12 | 6 x 2 = 12 | bench `test=workload` |
+| Grant to write-back less passes | at most 14 | 19 - 6 = 13 | 19 - 6 = 13 | bench `test=workload` |
+| Core clock, setup at SS, func | 1111 ps, slack >= 0 | +9.2 ps (TT +123, FF +174) | +9.2 ps (TT +125, FF +173) | sign-off `slack` |
+| Hold at SS, TT and FF, both modes | slack >= 0 | +7.3 ps at FF (SS +24.6, TT +12.9) | +6.7 ps at FF (SS +24.7, TT +13.7) | sign-off `slack` |
+| Shift mode, 100 MHz, setup | slack >= 0 | +4,486 ps at SS | +4,484 ps at SS | sign-off `slack` |
+| Wakeup and select loops, setup at SS | slack >= 0, no exception | wakeup +42.4 ps, select +43.9 ps, accumulate +86.6 ps (r5) | not reported | `make timing-report-final`, run r5 |
+| Port registers near the mean clock arrival | 5% of the period (55.6 ps) | 53.8 ps (clk), insertion 297 ps at SS | 53.5 ps (clk) | sign-off `clocks` |
+| Clock-pin slew at TT | at most 60 ps | 38.0 ps | 38.0 ps | sign-off `clocks` |
+| Slew, capacitance | Liberty, 320 ps | met at SS, TT and FF | met at SS, TT and FF | sign-off `electrical` |
+| Placed cells | about 50,000 | 54,625 (46,473 logic cells) | 54,631 standard cells | sign-off `placement`, `size` |
+| Outline | about 1.6:1, 52% at start | 177.478 x 112.544 um die (19,974 um2), 1.58:1, 52.1% | same outline | `make check-layout`, doc/spec.rst section 5.1 |
+| Routing layers | M1 to M7 | M2 to M7, no router or deck violation | M2 to M7, no router or deck violation | sign-off `routing`, `drc` |
+| SLVT share | at most 32% | 4.0% (2,173 of 54,625 standard cells) | 4.0% (2,176 of 54,631) | `make check-layout` |
+| Static IR drop at SS, 2 mW per macro | 3% (18.9 mV) | 12.5 mV, 2.0% (estimate) | 12.5 mV, 2.0% (estimate) | sign-off `ir` |
+| Power at SS, workload | none | 120.9 mW, 111.6 mW of it in the macros (estimate) | 120.9 mW (estimate) | sign-off `power` |
+| Coverage of lines and branches | 90% | 100% (574 lines, 199 branches) | 100% (576 lines, 201 branches) | sign-off `coverage` |
+| Mutants | 85%, 70% in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | sign-off `mutants` |
+| Equivalence, RTL match, crossings, gate-level bench | pass | pass | pass, against the patched RTL | sign-off `equiv`, `rtl`, `crossings`, `gatesim` |
+| ECO: instances added or moved, new flops, frozen macros and clock tree | at most 300, at most 4 | n/a | 19 added, 0 moved (13 removed), no flop; macros, clock tree, pins and outline unchanged | sign-off `frozen`, `goals` |
+| Scan chains shifted, no unknown output after reset | pass | 8 chains, 6,005 flops; no unknown output | 8 chains, 6,005 flops; no unknown output | `make check-scan`, `make check-xprop` |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | SIGNOFF PASS, 29 checks passed | `make signoff` (r7), `signoff run signoff/dfu_rounding.toml` (r8) |
 
 ## Status
 
@@ -62,28 +64,48 @@ with clock gating and scan ports; the bench (twelve runs, all passing, 100%
 line and branch coverage); the port-trace reference (tag `trace-ref`); the
 mode constraints; the flow from synthesis to GDS with scan, clock tree,
 routing and a scripted repair stage on the routed database; the project's
-scan, reset and layout checks. The base layout passes the whole sign-off
-(run r6, SIGNOFF PASS, figures in `runs/signoff.csv`). Run r5, before the
-repair, failed `clocks` and `electrical` on slews, which r6 fixed.
+scan, reset and layout checks; the hand-off views (`make handoff`). The base
+revision is signed off: `make signoff` from a clean checkout of commit
+87e6332 (run r7) rebuilt the layout to GDS, repaired it, and gave SIGNOFF
+PASS with every own check passing, with the same figures as run r6.
+
+The rounding-mode ECO revision (codes 5 and 6 round away from zero and to
+nearest with ties toward zero) is a patch in `eco/` applied to a copy of the
+frozen RTL, and a script on the repaired routed database that replaces the
+increment cone of the rounder (`make eco-rounding`, run r8). Its RTL passes
+the bench, coverage and mutants, each revision's RTL fails the other's
+vectors, and the port traces of the two RTLs match except in the data of
+results rounded under codes 5 and 6 (`runs/eco_rtl.rst`). The ECO layout
+(run r8) gave SIGNOFF PASS with its own configuration and the same limits,
+and its scan, reset and layout checks passed, but it has not yet come through
+a `make signoff` from a clean checkout (below). Both revisions share one LEF
+and one pin order.
 
 Open:
 
-- `make signoff` from a clean checkout has not run to its end. A clean clone
-  of commit 111dd09 gave the same synthesized netlist and a byte-identical
-  clock-tree database, and was stopped in detailed routing to free the
-  machine for the repair stage.
-- The rounding-mode ECO revision is not built yet.
+- `make signoff` with the ECO stage has not run from a clean checkout. Run
+  r7 was a clean checkout of commit 87e6332, before the ECO was added. The
+  ECO stage of r8 ran with `make eco-rounding` in the working tree, on r7's
+  repaired database, with make told to take that database as built
+  (`-o`), and the sign-off run and own checks of the ECO revision were
+  started by hand with the commands that `make signoff` uses.
+- The port traces of the ECO revision were compared on RTL only. Its
+  netlists passed the gate-level bench, but no netlist trace was recorded.
+- The default mutant draw puts no mutant in the two new lines of the
+  increment decision. The cross-runs show the bench fails when the cone
+  falls back to nearest even, but no draw was run that targets those lines.
 
 CI: `.ci/run` passed on a clean clone of commit f305a56 with an empty HOME in
 21 minutes, printing 5 passed, 0 failed (model tests, the own checks' tests,
 lock, design, bench, coverage and mutants, the flow through global placement
-with its checks, and the early sign-off run).
-- No [[fault]] is listed, so the `faults` check is N/A.
+with its checks, and the early sign-off run). No [[fault]] is listed, so the
+`faults` check is N/A.
 
 Known weaknesses:
 
 - Margins are thin: setup +9.2 ps (normalizer), hold +7.3 ps at FF (issue
-  inputs), and the port registers stand 53.8 ps from the mean clock arrival
+  inputs; +6.7 ps in the ECO revision, whose rerouting moved neighbouring
+  wires), and the port registers stand 53.8 ps from the mean clock arrival
   against 55.6 ps allowed, after the repair's tree buffers delayed some
   store-data registers.
 - 1,881 hold buffers after the tree, most on scan paths between clock
@@ -123,8 +145,9 @@ Known weaknesses:
 | `tests/` | Vector generator, vectors in `tests/cases/`, model tests, unit benches |
 | `constraints/` | SDC of the `func` and `shift` modes, and sign-off's scan-enable case |
 | `flow/` | ORFS settings and Tcl hooks by stage |
-| `signoff/` | Sign-off configuration, locked limits and open items |
-| `scripts/` | Port-trace tool, and the floorplan, scan, reset and layout checks |
+| `eco/` | RTL patch and design description of the rounding-mode ECO revision |
+| `signoff/` | Sign-off configurations of both revisions, locked limits and open items |
+| `scripts/` | Port-trace tool, the ECO's cone extraction, the pin order, and the floorplan, scan, reset and layout checks |
 | `doc/` | Specification, interface, design review and integration notes |
 | `runs/` | Table of runs, run records and the layout picture |
 
@@ -146,18 +169,27 @@ lock,design,bench,coverage,mutants`, the flow through global placement with
 its constraint, macro, supply and floorplan checks, and `signoff run --early`
 on the placed database.
 
-The whole sign-off, from a clean checkout:
+The whole sign-off of both revisions, from a clean checkout:
 
     make signoff
 
 It runs the flow to GDS (`make gds`), the repair on the routed database
-(`make eco`, variant `repair`), `signoff run signoff/dfu.toml` on that variant,
-and the project's checks that the command does not make: `make check-scan`
-(every chain shifted through the final netlist), `make check-xprop` (no
-unknown control output after any reset, RTL and final netlist, four-state
-Icarus) and `make check-layout` (SLVT share, outline, a single flat level, so
-the whole run is flat timing). Each stage is redone when the content of its
-inputs changes. Reports: `make timing-report-final` (setup at SS and hold at
-SS and FF by path group), `make clock-report-final` (clock arrival at the
-port registers), `make picture-final`. Port traces are recorded and compared
-with `scripts/trace.py record` and `scripts/trace.py compare`.
+(`make eco`, variant `repair`, the base revision), the rounding-mode ECO on
+that database (`make eco-rounding`, variant `rounding`), `signoff run` with
+`signoff/dfu.toml` and `signoff/dfu_rounding.toml`, and for each revision the
+project's checks that the command does not make: `make check-scan` (every
+chain shifted through the final netlist), `make check-xprop` (no unknown
+control output after any reset, RTL and final netlist, four-state Icarus)
+and `make check-layout` (SLVT share, outline, a single flat level, so the
+whole run is flat timing), with `-rounding` targets for the ECO revision.
+Each stage is redone when the content of its inputs changes. The ECO stage
+applies `eco/rounding.patch` to a copy of the RTL (`make eco-rtl`),
+synthesizes it (`make eco-synth`), and copies the new increment cone from that
+netlist onto the routed database.
+
+Hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC and the
+pin order): `make handoff` and `make handoff-rounding`, into
+`build/flow/handoff/`. Reports: `make timing-report-final` (setup at SS and
+hold at SS and FF by path group), `make clock-report-final` (clock arrival
+at the port registers), `make picture-final`. Port traces are recorded and
+compared with `scripts/trace.py record` and `scripts/trace.py compare`.
