@@ -8,7 +8,7 @@ r8 Rounding-mode ECO on the base
 
 The ECO revision gives the spare rounding codes 5 and 6 their new directions
 on the repaired routed database of r7 (flow variant ``repair``), into the flow
-variant ``rounding``. ``make eco-rounding`` applied ``eco/rounding.patch`` to a
+variant ``rounding``. ``make eco-rounding`` (commit 78919ac) applied ``eco/rounding.patch`` to a
 copy of the frozen RTL, synthesized the copy with the base's settings, and ran
 ``flow/eco_rounding.tcl`` on the routed base with the increment cone that
 ``scripts/eco_cone.py`` took from the patched netlist.

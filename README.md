@@ -23,8 +23,11 @@ The base revision's figures come from run r7, in which `make signoff` was
 run from a clean checkout of commit 87e6332 and ended SIGNOFF PASS with every
 own check passing. Its layout and figures equal those of run r6, from which
 `runs/signoff.csv` was recorded. The RTL is that of commit 2b11706 (tag
-`rtl-freeze`). The ECO revision's figures come from run r8, the whole `signoff run signoff/dfu_rounding.toml --record` on the ECO built by `make eco-rounding` at commit b0ac222 on the repaired database of r7, which ended SIGNOFF PASS. Power, IR drop and every path through a
-macro rest on the macros' typical-only model and are estimates.
+`rtl-freeze`). The ECO revision's figures come from run r8: the ECO was
+built by `make eco-rounding` at commit 78919ac on the repaired database of
+r7, and the whole `signoff run signoff/dfu_rounding.toml --record` at commit
+82a3d17 ended SIGNOFF PASS. Power, IR drop and every path through a macro
+rest on the macros' typical-only model and are estimates.
 
 | Target | Limit | Base revision, r7 | ECO revision, r8 | Source |
 |---|---|---|---|---|
