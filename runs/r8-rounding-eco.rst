@@ -92,6 +92,14 @@ The hand-off views of both revisions were written (``make handoff``, ``make
 handoff-rounding``). Their LEF and pin-order files are byte-identical, as the
 integration notes require.
 
-Not run: a port-trace comparison of the ECO netlist. The RTL traces of both
-revisions were compared (``runs/eco_rtl.rst``), and the gate-level bench
-passed on the ECO revision's synthesized and final netlists.
+Port traces of the ECO revision's final netlist were recorded with
+``scripts/trace.py record --netlist`` (the netlist written by
+``make check-scan-rounding``, with cell models from the kit's Liberty) over
+the twelve runs with the ECO vectors, and compared with those of the patched
+RTL. All twelve runs pass on the netlist and have the same length. They match
+cycle for cycle in every port except two. ``res_data`` differs in the first
+25 cycles of each run, before any result, because its registers have no
+reset and power up at 0 in the RTL run and at all ones behind the netlist's
+inverting flop outputs. ``scan_out`` is tied low in the RTL and carries the
+chain ends in the netlist. With those two left out, ``trace.py compare``
+prints TRACE MATCH for all twelve runs.

@@ -92,8 +92,10 @@ Open:
   repaired database, with make told to take that database as built
   (`-o`), and the sign-off run and own checks of the ECO revision were
   started by hand with the commands that `make signoff` uses.
-- The port traces of the ECO revision were compared on RTL only. Its
-  netlists passed the gate-level bench, but no netlist trace was recorded.
+- The port traces of the ECO netlist match those of the patched RTL cycle
+  for cycle except in `res_data` before the first result (unreset
+  registers) and in `scan_out` (`runs/r8-rounding-eco.rst`). The comparison
+  was run by hand and is not part of `make signoff`.
 - The default mutant draw puts no mutant in the two new lines of the
   increment decision. The cross-runs show the bench fails when the cone
   falls back to nearest even, but no draw was run that targets those lines.
