@@ -84,6 +84,9 @@ and its scan, reset and layout checks passed, but it has not yet come through
 a `make signoff` from a clean checkout (below). Both revisions share one LEF
 and one pin order.
 
+No item is pending: `tb/pending` is empty, and there is no
+`signoff/pending`, because both revisions pass sign-off.
+
 Open:
 
 - `make signoff` with the ECO stage has not run from a clean checkout. Run
