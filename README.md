@@ -103,7 +103,7 @@ Open:
   increment decision. The cross-runs show the bench fails when the cone
   falls back to nearest even, but no draw was run that targets those lines.
 
-CI: `.ci/run` passed on a clean clone of commit 87bfea8 with an empty HOME in
+CI: `.ci/run` passed on a clean clone of commit c5bfe5b with an empty HOME in
 about 20 minutes, printing 5 passed, 0 failed (model tests, the own checks' tests,
 lock, design, bench, coverage and mutants, the flow through global placement
 with its checks, and the early sign-off run). No [[fault]] is listed, so the
