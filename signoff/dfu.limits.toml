@@ -106,3 +106,14 @@ max    = 12.0
 figure = "writeback_latency_less_passes"
 value  = "bench_grant_to_writeback_cycles - 12 / bench_multiplier_groups"
 max    = 14.0
+
+# ------------------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# ------------------------------------------------------------------------------
+
+# 177.478 x 112.544 um die (1.58:1): synthesized cells and macros at 52% of
+# the core, with the pin margin around it
+[[goal]]
+figure = "die_area_um2"
+min    = 19950.0
+max    = 20000.0
