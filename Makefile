@@ -256,7 +256,7 @@ include flow/handoff.mk
 # ------------------------------------------------------------------------------
 
 .PHONY: ci-flow check-floorplan timing-report timing-report-cts timing-report-final clock-report \
-    clock-report-final congestion ir-report picture picture-final
+    clock-report-final congestion congestion-picture ir-report picture picture-final
 
 # Through global placement, then constraints, macros, supplies and the
 # floorplan and scan targets
@@ -299,11 +299,25 @@ congestion: $(RESULTS)/3_place.odb
 ir-report: $(RESULTS)/3_place.odb
 	DFU_ODB=$< $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ir_report.tcl RUN_LOG_NAME_STEM=ir_report
 
+# Pictures go to PICTURE_DIR. Their databases can be given on the command line
+# (GRT_ODB, FINAL_ODB), and are then read as they are.
+PICTURE_DIR ?= $(WORK)
+GRT_ODB     ?= $(RESULTS)/5_1_grt.odb
+FINAL_ODB   ?= $(ECO_RESULTS)/6_final.odb
+
+# Global-route usage per gcell, from the router's figures in the database
+congestion-picture: $(GRT_ODB)
+	mkdir -p $(PICTURE_DIR)
+	openroad -no_splash -exit -threads 1 -python flow/congestion_map.py $< $(PICTURE_DIR)/dfu_congestion.txt
+	klayout -b -r flow/congestion_picture.py -rd congestion_map=$(PICTURE_DIR)/dfu_congestion.txt \
+	  -rd image=$(PICTURE_DIR)/dfu_congestion.png
+
 # The routed layout, coloured by unit
-picture-final: $(ECO_RESULTS)/6_final.odb
+picture-final: $(FINAL_ODB)
+	mkdir -p $(PICTURE_DIR)
 	lefs="$$($(ORFS) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | cut -d' ' -f2- | tr '\n' ' ')"; \
-	klayout -b -r flow/picture.py -rd placed_def=$(ECO_RESULTS)/6_final.def \
-	  -rd image=$(WORK)/dfu_final.png -rd lefs="$$lefs"
+	klayout -b -r flow/picture.py -rd placed_def=$(<:.odb=.def) \
+	  -rd image=$(PICTURE_DIR)/dfu_final.png -rd lefs="$$lefs"
 
 picture: $(RESULTS)/3_place.odb
 	$(ORFS) 3_place.odb.def
