@@ -4,6 +4,5 @@
 
 # Read after dfu_func.sdc for sign-off. The flow leaves scan_en free, so that
 # the shift paths get their hold repair; in functional operation it is held
-# at 0, and it switches only at the shift rate, where the shift mode times the
-# scan paths.
+# at 0, and it switches only in test, where the shift mode times it.
 set_case_analysis 0 [get_ports scan_en]

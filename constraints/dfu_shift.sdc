@@ -34,9 +34,11 @@ set_timing_derate -late  1.10 -cell_check [get_lib_cells */fakeregfile_64x64]
 # Test controls
 # ------------------------------------------------------------------------------
 
-# Shift holds both scan controls high: every scan flop takes its scan input,
-# the clock gates are forced open and the macro write enables are held off.
-set_case_analysis 1 [get_ports {scan_en scan_mode}]
+# Scan mode stays high through shift and capture, so the clock gates are
+# forced open and the macro write enables are held off. The scan enable is
+# left free, so that its switch between shift and capture and the capture
+# cycle's functional paths are timed at the test clock.
+set_case_analysis 1 [get_ports scan_mode]
 
 # ------------------------------------------------------------------------------
 # Drivers and loads
@@ -89,18 +91,25 @@ set_input_delay  {*}$fabric -min 0           $fabric_inputs
 set_output_delay {*}$fabric -max $shift_half $fabric_outputs
 set_output_delay {*}$fabric -min 0           $fabric_outputs
 
+# Chain 7 is on hclk, so the scan enable also takes the hclk budget. Its
+# paths into the hclk flops are then timed against hclk, while those that
+# count from clk take the crossing bound below.
+set_input_delay  {*}$fabric -max $shift_half -add_delay [get_ports scan_en]
+set_input_delay  {*}$fabric -min 0           -add_delay [get_ports scan_en]
+
 # ------------------------------------------------------------------------------
 # clk and hclk crossings
 # ------------------------------------------------------------------------------
 
 # The clocks stay asynchronous in shift, and no chain crosses between them.
-# The functional crossings, synchronizers and handshake-held data, are
-# bounded to one shift period without clock latency.
+# The functional crossings, synchronizers and handshake-held data, and the
+# scan enable counted from the other clock are bounded to one shift period
+# without clock latency.
 
-# Acknowledge, read data and error bit into the hclk side
+# Acknowledge, read data, error bit and scan enable into the hclk side
 set_max_delay $shift_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 
-# Request, address, write flag and write data into the clk side
+# Request, address, write flag, write data and scan enable into the clk side
 set_max_delay $shift_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 
 # No hold check between asynchronous clocks, clk to hclk

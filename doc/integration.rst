@@ -123,13 +123,19 @@ Driftwood-DFU Interface, section 3.
 
 The block has eight scan chains, from ``scan_in[k]`` to ``scan_out[k]``.
 Chains 0 to 6 are on ``clk`` and chain 7 is on ``hclk``, and no chain crosses
-between them. Shift runs both clocks at 10 ns with ``scan_en`` and
-``scan_mode`` at 1. ``scan_mode`` holds the macro write enables off and opens
-the clock gates, and it must be 0 in operation. The chains are stitched after
-placement, so their lengths are those of the delivered netlist. Every scan
-flop has an inverted output, so a chain of odd length delivers the inverse of
-the data shifted in. Capture uses the functional paths, which are timed in
-func.
+between them. Test runs both clocks at 10 ns with ``scan_mode`` at 1, which
+holds the macro write enables off and opens the clock gates. ``scan_mode`` must
+be 0 in operation. The chains are stitched after placement, so their lengths
+are those of the delivered netlist. Every scan flop has an inverted output, so
+a chain of odd length delivers the inverse of the data shifted in.
+
+``scan_en`` is 1 for shift, and 0 for capture and in operation. In test it may
+change only after a rising edge of both ``clk`` and ``hclk``, and must be stable
+within 5 ns of each edge, counted from the mean clock arrival as the port
+budgets are (an input delay of 0 to 5000 ps against each clock). Both clocks
+rising together leaves the whole 5 ns. The shift mode times this switch into
+every scan flop. Capture uses the functional paths, which func times at the
+operating periods and shift at 10 ns.
 
 
 6 Power

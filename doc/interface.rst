@@ -65,14 +65,16 @@ Port                   Dir  Width  Edge   Clock     Budget            Descriptio
 ``hreadyout``          out  1      South  ``hclk``  1300 ps           Data phase ends in this cycle
 ``hresp``              out  1      South  ``hclk``  1300 ps           0 OKAY, 1 ERROR
 ``hrdata``             out  32     South  ``hclk``  1300 ps           Read data
-``scan_en``            in   1      East   ``clk``   half the period   Scan shift enable
+``scan_en``            in   1      East   both      half the period   Scan shift enable
 ``scan_mode``          in   1      East   ``clk``   half the period   Scan mode, holds macro writes off
 ``scan_in``            in   8      East   own       half the period   Chains 0 to 6 on ``clk``, chain 7 on ``hclk``
 ``scan_out``           out  8      East   own       half the period   Chain outputs, stitched by the flow
 =====================  ===  =====  =====  ========  ================  ============================================
 
-In scan shift every port has half of the 10 ns shift period. The RTL ties
-``scan_out`` to 0, and the chains are connected after placement.
+In scan shift every port has half of the 10 ns shift period. ``scan_en`` has
+it against both clocks, because it also switches the chain 7 flops on
+``hclk``. The RTL ties ``scan_out`` to 0, and the chains are connected after
+placement.
 
 Outside the cycles in which they are valid, the outputs hold the values below.
 Every output not listed carries its valid or handshake meaning in every cycle.

@@ -485,9 +485,11 @@ reaches them by a four-phase request and acknowledge handshake through
 data are held stable while the request is high, and read data and the error
 bit while the acknowledge is high. Every path between the clocks is therefore
 bounded by a maximum delay of one ``clk`` period (one shift period in shift)
-without clock latency, and has no hold check. The paths from ``scan_en``, which
-is timed against ``clk``, to the ``hclk`` flops take the same bound, because the
-scan enable is static in operation.
+without clock latency, and has no hold check. In func the paths from
+``scan_en``, which is timed against ``clk``, to the ``hclk`` flops take the same
+bound, because the scan enable is static in operation. In shift it is timed
+against both clocks, and only its paths counted from the other clock take the
+bound.
 
 
 7 Resets
@@ -538,13 +540,15 @@ The block is signed off in two modes, set by case analysis as below.
 =======  ===========  =============  ==========================================
 Mode     ``scan_en``  ``scan_mode``  Use
 =======  ===========  =============  ==========================================
-func     free         0              Operation at 1111 ps and 3333 ps
-shift    1            1              Scan shift with both clocks at 10 ns
+func     0            0              Operation at 1111 ps and 3333 ps
+shift    free         1              Shift and capture, both clocks at 10 ns
 =======  ===========  =============  ==========================================
 
-In func, ``scan_en`` is left free so that the shift paths keep their hold
-checks. While ``scan_mode`` is 1 the macro write enables are held off and the
-clock gates are open.
+The flow leaves ``scan_en`` free in func, so that the shift paths get their
+hold repair, and sign-off holds it at 0. In shift it is left free, so that its
+switch between shift and capture is timed at 10 ns (Driftwood-DFU Integration
+Notes, section 5). While ``scan_mode`` is 1 the macro write enables are held
+off and the clock gates are open.
 
 
 9 Timing Budgets

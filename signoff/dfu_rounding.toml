@@ -96,7 +96,7 @@ reason = "held while the acknowledge is high, taken only behind the synchronized
 [[crossing]]
 scheme = "static"
 from   = ["scan_en"]
-reason = "scan enable, low in functional operation and changed only with the clocks stopped"
+reason = "scan enable, low in functional operation, and in test changed only in the first half of a cycle of both clocks, which shift times against each"
 
 # ------------------------------------------------------------------------------
 # Structure
