@@ -90,6 +90,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 export HOLD_SLACK_MARGIN      = 15
 
+# Sourced by cts_post.tcl, which restitches the chains by leaf before repair
+export DFU_SCAN_REORDER_TCL = $(FLOW_DIR)/scan_reorder.tcl
+
 # ORFS unsets SDC_FILE after synthesis, and cts_post.tcl reads it again
 export DFU_SDC_FILE = $(SDC_FILE)
 

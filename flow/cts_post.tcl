@@ -89,6 +89,163 @@ while {1} {
 }
 
 # ------------------------------------------------------------------------------
+# Flops back to their nearest leaf
+# ------------------------------------------------------------------------------
+
+# The tree builder moves leaf buffers that land on a macro out to the nearest
+# free rows, which can be the next channel of copy A. Their flops then hang
+# 25 um away behind a detour around the macro, with clock-pin slews of 145 ps
+# once routed, while another leaf of the same gated clock and level stands
+# beside them. Such flops move to that leaf.
+set leaf_reach    [expr {12.0 * [$block getDbUnitsPerMicron]}]
+set leaf_gain     [expr {8.0 * [$block getDbUnitsPerMicron]}]
+set leaf_fanout   16
+
+proc dfu_center {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc dfu_distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+proc dfu_flop_clock_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "CLK" &&
+        [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+# Leaf nets by the gated clock above their buffers and by depth
+set leaf_groups [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || ![llength [dfu_flop_clock_pins $net]]} {
+    continue
+  }
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  set depth 0
+  set source [[$driver findITerm A] getNet]
+  while {1} {
+    set upstream NULL
+    foreach iterm [$source getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set upstream [$iterm getInst]
+      }
+    }
+    if {$upstream eq "NULL" || ![string match BUF* [[$upstream getMaster] getName]]} {
+      break
+    }
+    set source [[$upstream findITerm A] getNet]
+    incr depth
+  }
+  dict lappend leaf_groups "[$source getName] $depth" [list $net $driver]
+}
+
+set moved 0
+dict for {group leaves} $leaf_groups {
+  if {[llength $leaves] < 2} {
+    continue
+  }
+  set fanout [dict create]
+  foreach leaf $leaves {
+    dict set fanout [[lindex $leaf 0] getName] [llength [[lindex $leaf 0] getITerms]]
+  }
+
+  set far {}
+  foreach leaf $leaves {
+    lassign $leaf net driver
+    set origin [dfu_center $driver]
+    foreach iterm [dfu_flop_clock_pins $net] {
+      set distance [dfu_distance [dfu_center [$iterm getInst]] $origin]
+      if {$distance > $leaf_reach} {
+        lappend far [list $iterm $net $distance]
+      }
+    }
+  }
+
+  foreach entry [lsort -integer -decreasing -index 2 $far] {
+    lassign $entry iterm net distance
+    set location [dfu_center [$iterm getInst]]
+    set best NULL
+    set best_distance $distance
+    foreach leaf $leaves {
+      lassign $leaf other driver
+      if {$other eq $net || [dict get $fanout [$other getName]] >= $leaf_fanout} {
+        continue
+      }
+      set other_distance [dfu_distance $location [dfu_center $driver]]
+      if {$other_distance < $best_distance} {
+        set best $other
+        set best_distance $other_distance
+      }
+    }
+    if {$best eq "NULL" || $distance - $best_distance < $leaf_gain} {
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $best
+    dict incr fanout [$net getName] -1
+    dict incr fanout [$best getName]
+    utl::info FLW 937 [format "cts_post.tcl: %s from %s (%.1f um) to %s (%.1f um)" \
+      [[$iterm getInst] getName] [$net getName] [expr {$distance / double([$block getDbUnitsPerMicron])}] \
+      [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+    incr moved
+  }
+}
+utl::info FLW 938 "cts_post.tcl: $moved flops moved to a nearer leaf"
+
+# Where every leaf of a gated clock was pushed into the wrong channel, the
+# leaf buffer itself goes to the flop nearest the middle of its flops, and
+# legalization puts it beside that flop
+set moved 0
+dict for {group leaves} $leaf_groups {
+  foreach leaf $leaves {
+    lassign $leaf net driver
+    set pins [dfu_flop_clock_pins $net]
+    set origin [dfu_center $driver]
+    set distances [lsort -integer [lmap iterm $pins {dfu_distance [dfu_center [$iterm getInst]] $origin}]]
+    if {[lindex $distances [expr {[llength $distances] / 2}]] <= $leaf_reach} {
+      continue
+    }
+    set x 0
+    set y 0
+    foreach iterm $pins {
+      lassign [dfu_center [$iterm getInst]] flop_x flop_y
+      incr x $flop_x
+      incr y $flop_y
+    }
+    set middle [list [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]]
+    set target [lindex $pins 0]
+    foreach iterm $pins {
+      if {[dfu_distance [dfu_center [$iterm getInst]] $middle] <
+          [dfu_distance [dfu_center [$target getInst]] $middle]} {
+        set target $iterm
+      }
+    }
+    $driver setLocation {*}[[$target getInst] getLocation]
+    $driver setPlacementStatus PLACED
+    utl::info FLW 939 [format "cts_post.tcl: %s moved %.1f um to its %d flops" [$driver getName] \
+      [expr {[dfu_distance $origin [dfu_center $driver]] / double([$block getDbUnitsPerMicron])}] [llength $pins]]
+    incr moved
+  }
+}
+utl::info FLW 940 "cts_post.tcl: $moved leaf buffers moved to their flops"
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
 # Macro clock pins on the register tree
 # ------------------------------------------------------------------------------
 
@@ -190,6 +347,12 @@ dict for {inst pins} $macros {
   incr count
 }
 global_connect
+
+# ------------------------------------------------------------------------------
+# Scan chains by leaf
+# ------------------------------------------------------------------------------
+
+source $::env(DFU_SCAN_REORDER_TCL)
 
 # ------------------------------------------------------------------------------
 # Constraints against the built tree

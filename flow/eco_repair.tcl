@@ -109,8 +109,16 @@ dict for {name net} $changed {
 utl::info FLW 951 "eco_repair.tcl: [dict size $changed] nets routed again"
 
 global_route -end_incremental
-detailed_route -droute_end_iter 64 -verbose 1 \
-  -output_drc $::env(DFU_ECO_DIR)/eco_route_drc.rpt
+
+# Detailed routing visits the whole block even for one net, about 50
+# minutes, so it runs only when a net lost its wires
+if {[dict size $changed]} {
+  detailed_route -droute_end_iter 64 -verbose 1 \
+    -output_drc $::env(DFU_ECO_DIR)/eco_route_drc.rpt
+} else {
+  close [open $::env(DFU_ECO_DIR)/eco_route_drc.rpt w]
+  utl::info FLW 953 "eco_repair.tcl: nothing to repair, routing kept as it was"
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect

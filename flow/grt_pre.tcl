@@ -9,6 +9,18 @@
 set_global_routing_layer_adjustment M6-M7 0.15
 
 # ------------------------------------------------------------------------------
+# Repair margins
+# ------------------------------------------------------------------------------
+
+# Global-route parasitics put the slews of long high-fanout nets 8 to 22%
+# under the final extraction (a clock gate enable at 309 ps, extracted at
+# 338 ps). Repair after global routing therefore aims 25% under the slew
+# limit and 20% under the capacitance limit, so that the routed layout meets
+# both at every corner.
+set ::env(SLEW_MARGIN) 25
+set ::env(CAP_MARGIN)  20
+
+# ------------------------------------------------------------------------------
 # Scan enable
 # ------------------------------------------------------------------------------
 
