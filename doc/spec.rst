@@ -736,7 +736,12 @@ Run                                             Purpose
                                                 back-to-back transfers, counters, flags and
                                                 traps under traffic
 ``+test=core_reset``                            ``rst_n`` alone in mid-traffic and during AHB
-                                                accesses
+                                                accesses, then scan capture on ``clk``
+                                                (``scan_mode`` 1, ``scan_en`` 0): a multiply
+                                                whose valid bits a reset cleared in the
+                                                normalizer must reach ``res_data``, and a full
+                                                queue must take the issue fields, because
+                                                every clock gate is open
 ``+test=fabric_reset``                          ``hresetn`` alone in mid-traffic and during
                                                 AHB accesses, cutting reads and writes at
                                                 every delay

@@ -229,9 +229,12 @@ module dfu_tb;
   endfunction
 
   // The flow drops the setup check from scan_en, which rests on scan_en and
-  // scan_mode staying 0 through functional operation
+  // scan_mode staying 0 through functional operation. Only the capture
+  // phase at the end of the core_reset run raises scan_mode.
+  bit capture_on = 0;
+
   always @(posedge clk) begin
-    if (scan_en !== 1'b0 || scan_mode !== 1'b0) begin
+    if (scan_en !== 1'b0 || (scan_mode !== 1'b0 && !capture_on)) begin
       fail($sformatf("scan_en %b, scan_mode %b in functional operation", scan_en, scan_mode));
     end
   end

@@ -1169,14 +1169,14 @@
     if (!rst_n)
       last_core_reset = $realtime;
 
-    if (trace_on && released)
+    if (trace_on && released && !capture_on)
       $display("TRACE %0d %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h", t, iss_ready,
                gnt_valid, gnt_op, gnt_dst, ld_ready, res_valid, res_tag, res_data, res_flags,
                res_trap, st_valid, st_id, st_data, hreadyout, hresp, hrdata, scan_out);
 
     count_events(t);
     seen_grant[t % RING] = '{valid: gnt_valid, store: gnt_op, dst: gnt_dst, woken_waiting: 0};
-    if (checks_on)
+    if (checks_on && !capture_on)
       check_outputs(t);
     expect_grant[t % RING]  = '0;
     expect_result[t % RING] = '0;
@@ -1193,8 +1193,11 @@
       last_progress = t;
     end
 
-    core_step(t);
-    drive_inputs(t + 1);
+    // The capture phase drives the core inputs itself
+    if (!capture_on) begin
+      core_step(t);
+      drive_inputs(t + 1);
+    end
     if (!released && t + 1 >= release_cycle)
       released = 1;
     cycle = t + 1;

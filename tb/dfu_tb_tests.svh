@@ -1043,6 +1043,182 @@
   endtask
 
   // ==========================================================================
+  // Capture with the clock gates open
+  // ==========================================================================
+
+  // scan_mode high with scan_en low is scan capture on the functional
+  // clocks. Every clock gate is then open, so each gated register loads in
+  // every cycle. Two effects are checked at the ports: a multiply whose
+  // valid bits a core reset cleared as it entered the normalizer is still
+  // carried to res_data, and the queue payload takes the issue fields
+  // without an allocation. The phase runs last, because it leaves the
+  // register file and the counters outside the model. It keeps the bench's
+  // clock period, since a simulation without delays does not depend on it.
+
+  localparam logic [7:0] CAPTURE_SOURCE_A = 8'd250;
+  localparam logic [7:0] CAPTURE_SOURCE_B = 8'd251;
+  localparam logic [7:0] CAPTURE_TARGET   = 8'd252;
+  localparam logic [7:0] CAPTURE_REPLACED = 8'd253;
+  localparam logic [7:0] CAPTURE_FIRST    = 8'd240;
+
+  task automatic capture_idle_inputs();
+    iss_valid       = 1'b0;
+    iss_op          = 1'b0;
+    iss_rm          = 3'd0;
+    iss_dst         = 8'd0;
+    iss_src_a       = 8'd0;
+    iss_src_b       = 8'd0;
+    iss_src_a_ready = 1'b0;
+    iss_src_b_ready = 1'b0;
+    iss_store_id    = 6'd0;
+    wk_valid        = 1'b0;
+    wk_tag          = 8'd0;
+    ld_valid        = 1'b0;
+  endtask
+
+  // Inputs change at the falling edge, and a handshake is taken when its
+  // ready output is seen high there.
+  task automatic capture_load(input logic [7:0] tag, input logic [127:0] data);
+    int waited;
+    ld_valid = 1'b1;
+    ld_tag   = tag;
+    ld_data  = data;
+    waited   = 0;
+    while (!ld_ready && waited < 100) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!ld_ready)
+      fail($sformatf("capture: load of register %0d not accepted", tag));
+    @(negedge clk);
+    ld_valid = 1'b0;
+  endtask
+
+  task automatic capture_issue(input logic [7:0] dst, input logic [2:0] code, input bit ready);
+    int waited;
+    iss_valid       = 1'b1;
+    iss_op          = 1'b0;
+    iss_rm          = code;
+    iss_dst         = dst;
+    iss_src_a       = CAPTURE_SOURCE_A;
+    iss_src_b       = CAPTURE_SOURCE_B;
+    iss_src_a_ready = ready;
+    iss_src_b_ready = ready;
+    waited          = 0;
+    while (!iss_ready && waited < 100) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!iss_ready)
+      fail($sformatf("capture: issue to register %0d not accepted", dst));
+    @(negedge clk);
+    iss_valid = 1'b0;
+  endtask
+
+  // An exact product rounds alike under every code, which matters because
+  // the rounding code travels beside the gated stages and is not held.
+  function automatic int capture_vector();
+    for (int line = 0; line < file_count[FILE_RANDOM]; line++) begin
+      int index;
+      index = FILE_RANDOM * FILE_LINES + line;
+      if (vector_flags(index) == 4'd0 && vector_result(index) !== res_data)
+        return index;
+    end
+    return -1;
+  endfunction
+
+  task automatic test_capture();
+    int          vector;
+    int          grant;
+    int          found;
+    int          grants;
+    logic [127:0] held;
+
+    wait_idle(30000);
+    vector = capture_vector();
+    if (vector < 0) begin
+      fail("capture: no exact product in mul_random");
+      return;
+    end
+    @(negedge clk);
+    capture_on = 1;
+    capture_idle_inputs();
+
+    // multiply, cut by a core reset as it enters the normalizer
+    capture_load(CAPTURE_SOURCE_A, vector_a(vector));
+    capture_load(CAPTURE_SOURCE_B, vector_b(vector));
+    wait_cycles(8);
+    capture_issue(CAPTURE_TARGET, vector_code(vector), 1'b1);
+    grant = NO_CYCLE;
+    for (int waited = 0; waited < 40 && grant == NO_CYCLE; waited++) begin
+      if (gnt_valid && !gnt_op)
+        grant = cycle;
+      else
+        @(negedge clk);
+    end
+    if (grant == NO_CYCLE || gnt_dst !== CAPTURE_TARGET) begin
+      fail("capture: multiply not granted");
+      return;
+    end
+    while (cycle < grant + passes + 3)
+      @(negedge clk);
+    rst_n = 1'b0;
+    @(negedge clk);
+    rst_n = 1'b1;
+    held = res_data;
+    wait_cycles(4);
+    if (res_valid !== 1'b0 || res_data !== held)
+      fail("capture: result written after its reset");
+
+    // open the gates
+    scan_mode = 1'b1;
+    found     = NO_CYCLE;
+    for (int waited = 0; waited < 16; waited++) begin
+      @(negedge clk);
+      if (res_valid !== 1'b0 || res_tag !== 8'd0 || res_flags !== 4'd0)
+        fail("capture: result valid with the gates open");
+      if (found == NO_CYCLE && res_data === vector_result(vector))
+        found = waited;
+    end
+    scan_mode = 1'b0;
+    if (found == NO_CYCLE)
+      fail($sformatf("capture: res_data never took %h of mul_random line %0d after its valid was reset",
+                     vector_result(vector), vector - FILE_RANDOM * FILE_LINES));
+
+    // payload of a full queue, rewritten by the issue fields
+    for (int entry = 0; entry < QUEUE_DEPTH; entry++)
+      capture_issue(CAPTURE_FIRST + 8'(entry), 3'd0, 1'b0);
+    if (iss_ready !== 1'b0)
+      fail("capture: queue not full after eight issues");
+    iss_dst      = CAPTURE_REPLACED;
+    iss_src_a    = CAPTURE_SOURCE_A;
+    iss_src_b    = CAPTURE_SOURCE_B;
+    scan_mode    = 1'b1;
+    wait_cycles(2);
+    scan_mode    = 1'b0;
+    capture_idle_inputs();
+    wk_valid = 1'b1;
+    wk_tag   = CAPTURE_SOURCE_A;
+    @(negedge clk);
+    wk_tag   = CAPTURE_SOURCE_B;
+    @(negedge clk);
+    wk_valid = 1'b0;
+    grants   = 0;
+    for (int waited = 0; waited < QUEUE_DEPTH * passes + 40; waited++) begin
+      if (gnt_valid) begin
+        grants++;
+        if (gnt_op !== 1'b0 || gnt_dst !== CAPTURE_REPLACED)
+          fail($sformatf("capture: grant op %0d dst %0d, expected the issue fields op 0 dst %0d",
+                         gnt_op, gnt_dst, CAPTURE_REPLACED));
+      end
+      @(negedge clk);
+    end
+    if (grants != QUEUE_DEPTH)
+      fail($sformatf("capture: %0d grants after the wakeup, expected %0d", grants, QUEUE_DEPTH));
+    wait_cycles(latency + 4);
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -1062,5 +1238,7 @@
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     final_checks();
+    if (test_name == "core_reset")
+      test_capture();
     finish_run();
   end
