@@ -154,57 +154,65 @@ foreach net [$block getNets] {
   dict lappend leaf_groups "[$source getName] $depth" [list $net $driver]
 }
 
-set moved 0
-dict for {group leaves} $leaf_groups {
-  if {[llength $leaves] < 2} {
-    continue
-  }
-  set fanout [dict create]
-  foreach leaf $leaves {
-    dict set fanout [[lindex $leaf 0] getName] [llength [[lindex $leaf 0] getITerms]]
-  }
-
-  set far {}
-  foreach leaf $leaves {
-    lassign $leaf net driver
-    set origin [dfu_center $driver]
-    foreach iterm [dfu_flop_clock_pins $net] {
-      set distance [dfu_distance [dfu_center [$iterm getInst]] $origin]
-      if {$distance > $leaf_reach} {
-        lappend far [list $iterm $net $distance]
-      }
-    }
-  }
-
-  foreach entry [lsort -integer -decreasing -index 2 $far] {
-    lassign $entry iterm net distance
-    set location [dfu_center [$iterm getInst]]
-    set best NULL
-    set best_distance $distance
-    foreach leaf $leaves {
-      lassign $leaf other driver
-      if {$other eq $net || [dict get $fanout [$other getName]] >= $leaf_fanout} {
-        continue
-      }
-      set other_distance [dfu_distance $location [dfu_center $driver]]
-      if {$other_distance < $best_distance} {
-        set best $other
-        set best_distance $other_distance
-      }
-    }
-    if {$best eq "NULL" || $distance - $best_distance < $leaf_gain} {
+# Each flop farther than the reach from its leaf buffer goes to the nearest
+# leaf of its group, if that is nearer by the gain and not full
+proc dfu_nearest_leaves {leaf_groups leaf_reach leaf_gain leaf_fanout} {
+  set block [ord::get_db_block]
+  set moved 0
+  dict for {group leaves} $leaf_groups {
+    if {[llength $leaves] < 2} {
       continue
     }
-    $iterm disconnect
-    $iterm connect $best
-    dict incr fanout [$net getName] -1
-    dict incr fanout [$best getName]
-    utl::info FLW 937 [format "cts_post.tcl: %s from %s (%.1f um) to %s (%.1f um)" \
-      [[$iterm getInst] getName] [$net getName] [expr {$distance / double([$block getDbUnitsPerMicron])}] \
-      [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
-    incr moved
+    set fanout [dict create]
+    foreach leaf $leaves {
+      dict set fanout [[lindex $leaf 0] getName] [llength [[lindex $leaf 0] getITerms]]
+    }
+
+    set far {}
+    foreach leaf $leaves {
+      lassign $leaf net driver
+      set origin [dfu_center $driver]
+      foreach iterm [dfu_flop_clock_pins $net] {
+        set distance [dfu_distance [dfu_center [$iterm getInst]] $origin]
+        if {$distance > $leaf_reach} {
+          lappend far [list $iterm $net $distance]
+        }
+      }
+    }
+
+    foreach entry [lsort -integer -decreasing -index 2 $far] {
+      lassign $entry iterm net distance
+      set location [dfu_center [$iterm getInst]]
+      set best NULL
+      set best_distance $distance
+      foreach leaf $leaves {
+        lassign $leaf other driver
+        if {$other eq $net || [dict get $fanout [$other getName]] >= $leaf_fanout} {
+          continue
+        }
+        set other_distance [dfu_distance $location [dfu_center $driver]]
+        if {$other_distance < $best_distance} {
+          set best $other
+          set best_distance $other_distance
+        }
+      }
+      if {$best eq "NULL" || $distance - $best_distance < $leaf_gain} {
+        continue
+      }
+      $iterm disconnect
+      $iterm connect $best
+      dict incr fanout [$net getName] -1
+      dict incr fanout [$best getName]
+      utl::info FLW 937 [format "cts_post.tcl: %s from %s (%.1f um) to %s (%.1f um)" \
+        [[$iterm getInst] getName] [$net getName] [expr {$distance / double([$block getDbUnitsPerMicron])}] \
+        [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+      incr moved
+    }
   }
+  return $moved
 }
+
+set moved [dfu_nearest_leaves $leaf_groups $leaf_reach $leaf_gain $leaf_fanout]
 utl::info FLW 938 "cts_post.tcl: $moved flops moved to a nearer leaf"
 
 # Where every leaf of a gated clock was pushed into the wrong channel, the
@@ -243,6 +251,10 @@ dict for {group leaves} $leaf_groups {
   }
 }
 utl::info FLW 940 "cts_post.tcl: $moved leaf buffers moved to their flops"
+
+# A moved leaf buffer leaves behind the odd flop that sat in the old channel
+set moved [dfu_nearest_leaves $leaf_groups $leaf_reach $leaf_gain $leaf_fanout]
+utl::info FLW 941 "cts_post.tcl: $moved more flops moved to a nearer leaf"
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
