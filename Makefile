@@ -250,6 +250,7 @@ $(ROUNDING_RESULTS)/6_final.gds: $(ROUNDING_RESULTS)/6_final.odb
 # ------------------------------------------------------------------------------
 
 include flow/handoff.mk
+include tb/mutants.mk
 
 # ------------------------------------------------------------------------------
 # Checks and reports
