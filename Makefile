@@ -249,6 +249,7 @@ $(ROUNDING_RESULTS)/6_final.gds: $(ROUNDING_RESULTS)/6_final.odb
 # Hand-off views of both revisions
 # ------------------------------------------------------------------------------
 
+include flow/traces.mk
 include flow/handoff.mk
 include tb/mutants.mk
 

@@ -752,9 +752,50 @@ Run                                             Purpose
 ``+test=random +seed=2``                        A second draw of the random traffic
 ==============================================  ==============================================
 
+
+12.1 Port traces
+----------------
+
 With ``+trace`` the testbench prints a line for every ``clk`` cycle after
 reset release, holding the word ``TRACE``, the cycle number and every output
-port as a hex field in port order. ``scripts/trace.py`` runs every run with
-``+trace`` on two trees (RTL or netlist) and compares the traces. The first verified RTL is the reference.
-Every later RTL and netlist of the base revision is compared against it cycle
-for cycle, and the ECO netlist is compared against the patched RTL.
+port as a hex field in port order. ``scripts/trace.py record`` builds the
+testbench on an RTL tree or a netlist and records every run, and
+``scripts/trace.py check`` compares two records cycle by cycle.
+
+The reference is the RTL of commit 905931c, the first RTL on which the full
+bench passed. That commit added the top-level testbench, with nine runs, to
+the RTL of commit 5ea0cf2, and all nine runs pass on it. Earlier commits had
+unit benches only. The clock gating of commit dc41813 gives the same traces
+over all twelve runs of the present bench. The traces of the frozen RTL
+(commit 2b11706) differ from the reference only where the fixes of DR-10 and
+DR-11 act. The reference also fails the scan capture phase at the end of
+``+test=core_reset``, which prints no trace, because its datapath registers
+load through enables where commit dc41813 put clock gates that ``scan_mode``
+opens.
+
+``make traces`` records the twelve runs of the present bench on each design
+and makes the four comparisons in the table. Runs of the base revision use
+the base vectors, and runs of the ECO revision the ECO vectors of
+``eco/design.json``. Both netlists are simulated with cell models made from
+the kit's Liberty.
+
+=============  ========================  ========================  ==========================================
+Comparison     A                         B                         Differences accepted
+=============  ========================  ========================  ==========================================
+reference      RTL of commit 905931c     Frozen RTL                Eight runs, from the first differing
+                                                                   cycle, by DR-10 or DR-11
+base-netlist   Frozen RTL                Base final netlist        ``res_data`` before the first result,
+                                                                   ``scan_out``
+eco-rtl        Frozen RTL, ECO vectors   ECO RTL                   Data of results rounded under codes 5
+                                                                   and 6, with their copies, stores and
+                                                                   held values
+eco-netlist    ECO RTL                   ECO final netlist         ``res_data`` before the first result,
+                                                                   ``scan_out``
+=============  ========================  ========================  ==========================================
+
+``tests/cases/traces/expected.toml`` gives each accepted difference with its
+reason: the run, first differing cycle and ports of each difference from the
+reference, and the ports and cycles left out of the other comparisons. Any
+other difference, a run missing from either record or a bench failure that
+the file does not name fails the target. Every later RTL and netlist of the
+base revision must keep these comparisons.

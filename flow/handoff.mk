@@ -8,6 +8,10 @@ endif
 
 HANDOFF := $(WORK)/handoff
 
+ifndef TRACES_WORK
+  $(error flow/handoff.mk is included ahead of flow/traces.mk)
+endif
+
 .PHONY: handoff handoff-rounding
 
 handoff: $(HANDOFF)/base/SHA256SUMS
@@ -19,6 +23,12 @@ $(HANDOFF)/base/SHA256SUMS: $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gd
 
 $(HANDOFF)/rounding/SHA256SUMS: HANDOFF_VARIANT = $(ROUNDING_VARIANT)
 $(HANDOFF)/rounding/SHA256SUMS: $(ROUNDING_RESULTS)/6_final.odb $(ROUNDING_RESULTS)/6_final.gds
+
+# Port-trace comparisons of each revision
+$(HANDOFF)/base/SHA256SUMS: HANDOFF_TRACES = reference base-netlist
+$(HANDOFF)/base/SHA256SUMS: $(TRACES_WORK)/reference.txt $(TRACES_WORK)/base-netlist.txt
+$(HANDOFF)/rounding/SHA256SUMS: HANDOFF_TRACES = eco-rtl eco-netlist
+$(HANDOFF)/rounding/SHA256SUMS: $(TRACES_WORK)/eco-rtl.txt $(TRACES_WORK)/eco-netlist.txt
 
 # The final report's extraction serves both corners. Each corner's timing
 # model is written in a session of its own, and the slow one also writes the
@@ -39,4 +49,5 @@ $(HANDOFF)/%/SHA256SUMS: flow/handoff.tcl scripts/pin_order.py constraints/dfu_f
 	cp $(HANDOFF_RESULTS)/6_final.gds $(@D)/dfu.gds
 	cp $(HANDOFF_RESULTS)/6_final.spef $(@D)/dfu.spef
 	cp constraints/dfu_func.sdc constraints/dfu_shift.sdc $(@D)
+	for comparison in $(HANDOFF_TRACES); do cp $(TRACES_WORK)/$$comparison.txt $(@D)/dfu_traces_$$comparison.txt; done
 	cd $(@D) && sha256sum dfu* > $(@F)

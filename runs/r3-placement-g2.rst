@@ -6,7 +6,7 @@
 r3 Placement at G = 2
 ==============================
 
-The RTL of the trace reference (two groups per pass, clock-gated datapath
+The RTL of commit dc41813 (two groups per pass, clock-gated datapath
 banks, registered room flags in the queue) was synthesized to 48,255 cells and
 placed on a die of 177.49 x 112.55 um, whose core of 18,697 um2 starts at
 52.4% utilization ((6,046 um2 of cells + 3,745 um2 of macros) / 18,697 um2).

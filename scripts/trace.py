@@ -5,6 +5,7 @@
 
 import argparse
 import glob
+import hashlib
 import json
 import pathlib
 import re
@@ -12,6 +13,7 @@ import shutil
 import subprocess
 import sys
 import tempfile
+import tomllib
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 
@@ -22,7 +24,9 @@ PORT_NAMES = (
     "st_valid", "st_id", "st_data", "hreadyout", "hresp", "hrdata", "scan_out",
 )
 
-VERILATOR_FLAGS = ["--binary", "--timing", "-j", "4", "-Wno-fatal"]
+# The testbench compiles into one function of about 18 MB of C++, which takes
+# over ten minutes at the default -Os and under one minute unoptimized.
+VERILATOR_FLAGS = ["--binary", "--timing", "-Wno-fatal", "-MAKEFLAGS", "OPT_FAST=-O0"]
 MODULE_PATTERN  = re.compile(r"^\s*(?:module|primitive)\s+(\w+)", re.MULTILINE)
 
 # lines the simulator adds after the testbench's own last line
@@ -40,8 +44,8 @@ class TraceError(Exception):
 # Design description
 # ----------------------------------------------------------------------------
 
-def load_design(tree):
-    path = tree / "design.json"
+def load_design(tree, path=None):
+    path = pathlib.Path(path).resolve() if path else tree / "design.json"
     if not path.is_file():
         raise TraceError(f"{path} not found")
     design = json.loads(path.read_text())
@@ -92,6 +96,22 @@ def run_name(plusargs):
 # Build
 # ----------------------------------------------------------------------------
 
+def kit_cells(netlist, liberty_dir, out):
+    """Cell models of a netlist, made from the kit's Liberty as the scan check makes them"""
+    sys.path.insert(0, str(ROOT / "scripts"))
+    from check_scan import CheckError, Netlist, cell_models
+    folder = out / "cells"
+    folder.mkdir(parents=True, exist_ok=True)
+    try:
+        cells = {}
+        for cell, pins in Netlist(netlist, "dfu").instances.values():
+            cells[cell] = cells.get(cell, False) or bool(pins)
+        models, _ = cell_models(cells, folder, liberty_dir, 600)
+    except CheckError as error:
+        raise TraceError(f"cell models: {error}")
+    return [str(path) for path in models]
+
+
 def sources(tree, design, bench_tree, bench, netlist, cells):
     # The macro and clock-gate models are the bench's, as sign-off takes
     # them from its macro table and the kit.
@@ -119,10 +139,10 @@ def sources(tree, design, bench_tree, bench, netlist, cells):
     return [pathlib.Path(netlist).resolve()] + cell_files + kept
 
 
-def build(tree, design, bench_tree, bench, files, work, log_path):
+def build(tree, design, bench_tree, bench, files, work, log_path, jobs):
     includes = ([f"-I{tree / folder}" for folder in design.get("inc") or []]
                 + [f"-I{bench_tree / folder}" for folder in bench.get("inc") or []])
-    command  = (["verilator"] + VERILATOR_FLAGS
+    command  = (["verilator"] + VERILATOR_FLAGS + ["-j", str(jobs)]
                 + ["--top-module", bench["top"], "--Mdir", str(work)]
                 + ["--timescale", bench.get("timescale") or "1ns/1ps"]
                 + includes
@@ -171,28 +191,33 @@ def ran_to_end(returncode, output, trace_lines):
 
 def record(options):
     tree       = pathlib.Path(options.rtl).resolve()
-    design     = load_design(tree)
+    design     = load_design(tree, options.design)
     bench_tree = pathlib.Path(options.bench or options.rtl).resolve()
-    bench      = load_design(bench_tree)["bench"]
-    files      = sources(tree, design, bench_tree, bench, options.netlist, options.cells)
-    period     = design["clocks"][0]["period_ns"]
+    bench      = load_design(bench_tree, options.runs)["bench"]
     out        = pathlib.Path(options.out).resolve()
     out.mkdir(parents=True, exist_ok=True)
 
     # stale traces would pass a later compare
-    for stale in out.glob("*.trace"):
-        stale.unlink()
+    for stale in list(out.glob("*.trace")) + [out / "record.json"]:
+        stale.unlink(missing_ok=True)
+
+    cells = options.cells
+    if options.netlist and options.liberty_dir:
+        cells = cells + kit_cells(pathlib.Path(options.netlist).resolve(), options.liberty_dir, out)
+    files  = sources(tree, design, bench_tree, bench, options.netlist, cells)
+    period = design["clocks"][0]["period_ns"]
 
     if options.work:
         work_folder = pathlib.Path(options.work).resolve()
     else:
         work_folder = pathlib.Path(tempfile.mkdtemp(prefix="trace-"))
+    runs = {}
     try:
-        binary   = build(tree, design, bench_tree, bench, files, work_folder, out / "build.log")
+        binary   = build(tree, design, bench_tree, bench, files, work_folder, out / "build.log", options.jobs)
         failures = 0
         for plusargs in bench["plusargs"]:
             name      = run_name(plusargs)
-            arguments = plusargs.split() + ["+trace", f"+period_ns={period}"]
+            arguments = plusargs.split() + options.plusargs + ["+trace", f"+period_ns={period}"]
             try:
                 result     = subprocess.run([str(binary)] + arguments, cwd=bench_tree, stdout=subprocess.PIPE,
                                             stderr=subprocess.STDOUT, timeout=options.timeout)
@@ -206,14 +231,18 @@ def record(options):
             (out / f"{name}.log").write_text(output)
             reason = run_failure(returncode, output, trace_lines)
             if reason is None:
+                runs[name] = "pass"
                 (out / f"{name}.trace").write_text("\n".join(trace_lines) + "\n")
                 print(f"{name:40s}  {len(trace_lines):8d} cycles")
-            elif options.keep_failed and ran_to_end(returncode, output, trace_lines):
+            elif trace_lines and (options.keep_partial
+                                  or options.keep_failed and ran_to_end(returncode, output, trace_lines)):
                 failures += 1
+                runs[name] = f"fail, {reason}"
                 (out / f"{name}.trace").write_text("\n".join(trace_lines) + "\n")
                 print(f"{name:40s}  {len(trace_lines):8d} cycles, FAILED, {reason}, trace kept")
             else:
                 failures += 1
+                runs[name] = f"fail, {reason}, no trace"
                 print(f"{name:40s}  FAILED, {reason}, see {out / (name + '.log')}")
     finally:
         if not options.work:
@@ -221,9 +250,11 @@ def record(options):
 
     (out / "record.json").write_text(json.dumps({
         "tree":    str(tree),
+        "design":  str(pathlib.Path(options.design).resolve()) if options.design else None,
         "bench":   str(bench_tree),
         "netlist": str(pathlib.Path(options.netlist).resolve()) if options.netlist else None,
         "sources": [str(path) for path in files],
+        "runs":    runs,
     }, indent=2) + "\n")
 
     if failures:
@@ -329,6 +360,302 @@ def compare(options):
 
 
 # ----------------------------------------------------------------------------
+# Check against the expected differences
+# ----------------------------------------------------------------------------
+
+PORT = {name: index for index, name in enumerate(PORT_NAMES)}
+
+RESULT_PORTS  = {PORT["res_data"], PORT["res_flags"], PORT["res_trap"]}
+ROUNDED_PORTS = RESULT_PORTS | {PORT["st_data"]}
+
+RESULT_FAILURE = re.compile(r"^BENCH FAIL cycle (\d+): result tag \d+ \(.*, code \d as ([\d or]+)\)")
+VERDICT        = re.compile(r"^BENCH FAIL (\d+ errors|stopped after \d+ errors)$")
+
+
+def load_expected(path, name):
+    with open(path, "rb") as handle:
+        expected = tomllib.load(handle)
+    if name not in expected:
+        raise TraceError(f"{path} has no comparison [{name}]")
+    section = expected[name]
+    for rule in section.get("ignore", []):
+        if rule.get("port") not in PORT or rule.get("cycles") not in ("all", "before_first_result"):
+            raise TraceError(f"{path} [{name}]: ignore needs a port and cycles = all or before_first_result")
+        if not rule.get("reason"):
+            raise TraceError(f"{path} [{name}]: ignore of {rule['port']} gives no reason")
+    for entry in section.get("differ", []):
+        if not all(entry.get(key) for key in ("run", "cycle", "ports", "reason")):
+            raise TraceError(f"{path} [{name}]: each differ entry needs run, cycle, ports and reason")
+        if any(port not in PORT for port in entry["ports"]):
+            raise TraceError(f"{path} [{name}]: run {entry['run']} names an unknown port")
+    if "rounding" in section and not (section["rounding"].get("codes") and section["rounding"].get("reason")):
+        raise TraceError(f"{path} [{name}]: rounding needs codes and a reason")
+    if not isinstance(section.get("runs"), int):
+        raise TraceError(f"{path} [{name}]: runs missing")
+    return section
+
+
+def describe_record(folder):
+    record = json.loads((folder / "record.json").read_text())
+    if record.get("netlist"):
+        netlist = pathlib.Path(record["netlist"])
+        digest  = hashlib.sha256(netlist.read_bytes()).hexdigest()[:16] if netlist.is_file() else "missing"
+        return f"netlist {netlist} (sha256 {digest})"
+    return f"RTL of {record.get('design') or pathlib.Path(record['tree']) / 'design.json'}"
+
+
+def checkout_commit():
+    result = subprocess.run(["git", "-C", str(ROOT), "describe", "--always", "--dirty", "--abbrev=7"],
+                            capture_output=True, text=True)
+    return result.stdout.strip() if result.returncode == 0 else "unknown"
+
+
+def read_record(folder):
+    path = folder / "record.json"
+    if not path.is_file():
+        raise TraceError(f"{path} not found, the record did not finish")
+    runs = json.loads(path.read_text()).get("runs")
+    if not runs:
+        raise TraceError(f"{path} lists no runs")
+    return runs
+
+
+def rounded_failures(log_path, codes):
+    """Cycles of results failed under the given codes, and any other failure"""
+    cycles, others = set(), []
+    for line in log_path.read_text(errors="replace").splitlines():
+        if not line.startswith("BENCH FAIL") or VERDICT.match(line):
+            continue
+        found = RESULT_FAILURE.match(line)
+        if found and set(found.group(2).split(" or ")) <= codes:
+            cycles.add(int(found.group(1)))
+        else:
+            others.append(line)
+    return cycles, others
+
+
+class RunComparison:
+    """Cycle by cycle walk of two traces, with the narrow excuses of one comparison"""
+
+    def __init__(self, section, failed_cycles):
+        self.ignore_all   = {PORT[rule["port"]]: rule.get("a_value") for rule in section.get("ignore", [])
+                             if rule["cycles"] == "all"}
+        self.ignore_early = {PORT[rule["port"]] for rule in section.get("ignore", [])
+                             if rule["cycles"] == "before_first_result"}
+        self.rounding      = "rounding" in section
+        self.failed_cycles = failed_cycles
+        self.excused       = {}
+        self.first         = None
+        self.cycles        = 0
+
+    def excuse(self, label, cycle):
+        self.excused.setdefault(label, []).append(cycle)
+
+    def walk(self, lines_a, lines_b):
+        seen_result = False
+        pairs       = set()
+        held_result = held_store = False
+        for line_a, line_b in zip(lines_a, lines_b):
+            tokens_a, tokens_b = line_a.split(), line_b.split()
+            if (tokens_a[:1] != ["TRACE"] or tokens_b[:1] != ["TRACE"]
+                    or len(tokens_a) != len(PORT_NAMES) + 2 or len(tokens_b) != len(PORT_NAMES) + 2):
+                self.first = (None, f"malformed line: '{line_a}' / '{line_b}'")
+                return
+            if tokens_a[1] != tokens_b[1]:
+                self.first = (None, f"cycle numbers differ: {tokens_a[1]} / {tokens_b[1]}")
+                return
+            cycle    = int(tokens_a[1])
+            fields_a = [normalize(token) for token in tokens_a[2:]]
+            fields_b = [normalize(token) for token in tokens_b[2:]]
+            differ   = {index for index in range(len(PORT_NAMES)) if fields_a[index] != fields_b[index]}
+            self.cycles += 1
+
+            for index in differ & set(self.ignore_all):
+                if self.ignore_all[index] is None or fields_a[index] == self.ignore_all[index]:
+                    self.excuse(f"{PORT_NAMES[index]}, every cycle", cycle)
+                    differ.discard(index)
+            if fields_a[PORT["res_valid"]]:
+                seen_result = True
+            if not seen_result:
+                for index in differ & self.ignore_early:
+                    self.excuse(f"{PORT_NAMES[index]}, before the first result", cycle)
+                differ -= self.ignore_early
+
+            if self.rounding:
+                differ = self.rounded(cycle, fields_a, fields_b, differ, pairs, held_result, held_store)
+                if fields_a[PORT["res_valid"]]:
+                    held_result = bool(differ_result(fields_a, fields_b))
+                if fields_a[PORT["st_valid"]]:
+                    held_store = fields_a[PORT["st_data"]] != fields_b[PORT["st_data"]]
+
+            if differ:
+                ports = [PORT_NAMES[index] for index in sorted(differ)]
+                self.first = (cycle, ports, line_a, line_b)
+                return
+
+        if len(lines_a) != len(lines_b):
+            self.first = (None, f"lengths differ after {min(len(lines_a), len(lines_b))} "
+                                f"matching lines: {len(lines_a)} / {len(lines_b)}")
+
+    def rounded(self, cycle, fields_a, fields_b, differ, pairs, held_result, held_store):
+        """Differences that carry a result rounded under the rule's codes"""
+        result_differs = bool(differ & RESULT_PORTS)
+        if fields_a[PORT["res_valid"]] and result_differs:
+            pair = (fields_a[PORT["res_data"]], fields_b[PORT["res_data"]])
+            if cycle in self.failed_cycles:
+                pairs.add(pair)
+                self.excuse("rounded result", cycle)
+                differ -= RESULT_PORTS
+            elif pair in pairs and fields_a[PORT["res_flags"]] == 0 == fields_b[PORT["res_flags"]]:
+                self.excuse("copy of a rounded result", cycle)
+                differ -= RESULT_PORTS
+        elif not fields_a[PORT["res_valid"]] and held_result and differ & RESULT_PORTS == {PORT["res_data"]}:
+            self.excuse("res_data held after a rounded result", cycle)
+            differ -= RESULT_PORTS
+
+        if PORT["st_data"] in differ:
+            if fields_a[PORT["st_valid"]]:
+                if (fields_a[PORT["st_data"]], fields_b[PORT["st_data"]]) in pairs:
+                    self.excuse("store of a rounded result", cycle)
+                    differ.discard(PORT["st_data"])
+            elif held_store:
+                self.excuse("st_data held after such a store", cycle)
+                differ.discard(PORT["st_data"])
+        return differ
+
+
+def differ_result(fields_a, fields_b):
+    return any(fields_a[index] != fields_b[index] for index in RESULT_PORTS)
+
+
+def cycle_ranges(cycles):
+    ranges, start, last = [], None, None
+    for cycle in cycles:
+        if start is None:
+            start = last = cycle
+        elif cycle == last + 1:
+            last = cycle
+        else:
+            ranges.append(f"{start}" if start == last else f"{start}-{last}")
+            start = last = cycle
+    if start is not None:
+        ranges.append(f"{start}" if start == last else f"{start}-{last}")
+    return ", ".join(ranges)
+
+
+def check(options):
+    section  = load_expected(options.expected, options.comparison)
+    folder_a = pathlib.Path(options.a).resolve()
+    folder_b = pathlib.Path(options.b).resolve()
+    status_a = read_record(folder_a)
+    status_b = read_record(folder_b)
+    differ   = {entry["run"]: entry for entry in section.get("differ", [])}
+    fails_a  = section.get("fails_a", [])
+    codes    = {str(code) for code in section.get("rounding", {}).get("codes", [])}
+    title    = section.get("title", options.comparison)
+
+    summary, report, problems = [], [], []
+    summary.append(f"{title}")
+    summary.append(f"Written by scripts/trace.py check, checkout {checkout_commit()}")
+    for side, folder in (("A", folder_a), ("B", folder_b)):
+        summary.append(f"{side}  {describe_record(folder)}")
+    summary.append("")
+
+    names = sorted(set(status_a) | set(status_b))
+    if len(names) != section["runs"] or set(status_a) != set(status_b):
+        problems.append(f"runs: {len(status_a)} in A, {len(status_b)} in B, {section['runs']} expected")
+    listed = set(differ) | (set() if fails_a == "all" else set(fails_a))
+    for name in sorted(listed - set(names)):
+        problems.append(f"{name}: listed in [{options.comparison}] but not recorded")
+
+    total_cycles = 0
+    excused_total = {}
+    for name in names:
+        expect_fail = fails_a == "all" or name in fails_a
+        verdict_a   = status_a.get(name, "missing")
+        verdict_b   = status_b.get(name, "missing")
+        if verdict_b != "pass":
+            problems.append(f"{name}: B {verdict_b}")
+        if expect_fail != verdict_a.startswith("fail") or verdict_a == "missing":
+            problems.append(f"{name}: A {verdict_a}, expected to {'fail' if expect_fail else 'pass'}")
+        trace_a, trace_b = folder_a / f"{name}.trace", folder_b / f"{name}.trace"
+        if not trace_a.is_file() or not trace_b.is_file():
+            problems.append(f"{name}: no trace in {'A' if not trace_a.is_file() else 'B'}")
+            continue
+
+        failed_cycles = set()
+        if codes:
+            failed_cycles, others = rounded_failures(folder_a / f"{name}.log", codes)
+            for line in others[:3]:
+                problems.append(f"{name}: A failed other than on a code {'/'.join(sorted(codes))} result: {line}")
+
+        walk = RunComparison(section, failed_cycles)
+        walk.walk(trace_a.read_text().splitlines(), trace_b.read_text().splitlines())
+        total_cycles += walk.cycles
+        excused = ", ".join(f"{label} {len(cycles)}" for label, cycles in sorted(walk.excused.items()))
+        for label, cycles in walk.excused.items():
+            excused_total[label] = excused_total.get(label, 0) + len(cycles)
+
+        entry = differ.get(name)
+        if walk.first is None and entry is None:
+            line = f"{name:42s}  match, {walk.cycles} cycles"
+        elif walk.first is not None and walk.first[0] is None:
+            line = f"{name:42s}  DIFFER, {walk.first[1]}"
+            problems.append(line)
+        elif entry is None:
+            cycle, ports = walk.first[0], walk.first[1]
+            line = f"{name:42s}  DIFFER from cycle {cycle} in {' '.join(ports)}, not expected"
+            problems.append(line)
+        elif walk.first is None:
+            line = f"{name:42s}  match, {walk.cycles} cycles, but expected to differ from cycle {entry['cycle']}"
+            problems.append(line)
+        else:
+            cycle, ports = walk.first[0], walk.first[1]
+            if cycle == entry["cycle"] and ports == sorted(entry["ports"], key=PORT.get):
+                line = f"{name:42s}  differs from cycle {cycle} in {' '.join(ports)} as expected, {entry['reason']}"
+            else:
+                line = (f"{name:42s}  DIFFER from cycle {cycle} in {' '.join(ports)}, expected cycle "
+                        f"{entry['cycle']} in {' '.join(entry['ports'])}")
+                problems.append(line)
+        if expect_fail and isinstance(fails_a, dict):
+            line += f"; A fails its checks, {fails_a[name]}"
+        summary.append(line + (f"; left out: {excused}" if excused else ""))
+
+        report.append(f"{name}")
+        report.append(f"  A {verdict_a}, B {verdict_b}, {walk.cycles} cycles compared")
+        if walk.first is not None and walk.first[0] is not None:
+            report.append(f"  first difference, cycle {walk.first[0]}:")
+            report.append(f"    A {walk.first[2]}")
+            report.append(f"    B {walk.first[3]}")
+        for label, cycles in sorted(walk.excused.items()):
+            report.append(f"  left out, {label}: {len(cycles)} cycles: {cycle_ranges(cycles)}")
+
+    summary.append("")
+    for rule in section.get("ignore", []):
+        held = f", while A holds {rule['a_value']}" if "a_value" in rule else ""
+        summary.append(f"Left out: {rule['port']}, {rule['cycles'].replace('_', ' ')}{held}. {rule['reason']}")
+    if codes:
+        summary.append(f"Left out: result and store data carrying a code {'/'.join(sorted(codes))} result. "
+                       f"{section['rounding']['reason']}")
+    for label, count in sorted(excused_total.items()):
+        summary.append(f"  {label}: {count} cycles")
+    summary.append(f"{total_cycles} cycles compared in {len(names)} runs")
+    for problem in problems:
+        summary.append(f"FAIL {problem}")
+    verdict = (f"TRACE CHECK FAIL {options.comparison}: {len(problems)} problems" if problems
+               else f"TRACE CHECK PASS {options.comparison}")
+    summary.append(verdict)
+
+    text = "\n".join(summary) + "\n"
+    print(text, end="")
+    if options.summary:
+        pathlib.Path(options.summary).write_text(text)
+    if options.report:
+        pathlib.Path(options.report).write_text(text + "\n" + "\n".join(report) + "\n")
+    return 1 if problems else 0
+
+
+# ----------------------------------------------------------------------------
 # Command line
 # ----------------------------------------------------------------------------
 
@@ -346,18 +673,34 @@ def main(arguments):
     recorder.add_argument("--timeout", type=float, default=600, help="seconds per run")
     recorder.add_argument("--keep-failed", action="store_true",
                           help="keep the trace of a run that failed checks but reached its verdict")
+    recorder.add_argument("--keep-partial", action="store_true",
+                          help="keep the trace of any failed run, also one stopped early")
+    recorder.add_argument("--design", help="design file of the --rtl tree (default: its design.json)")
+    recorder.add_argument("--runs", help="design file whose bench runs are recorded (default: the bench tree's)")
+    recorder.add_argument("--plusargs", nargs="*", default=[], help="arguments added to every run")
+    recorder.add_argument("--liberty-dir", help="make the netlist's cell models from this Liberty folder")
+    recorder.add_argument("--jobs", type=int, default=4, help="Verilator threads")
 
     comparer = commands.add_parser("compare", help="compare two trace folders run by run")
     comparer.add_argument("a")
     comparer.add_argument("b")
     comparer.add_argument("--ignore", nargs="*", default=[], help="field names or indexes left out")
 
+    checker = commands.add_parser("check", help="compare two records against the expected differences")
+    checker.add_argument("a")
+    checker.add_argument("b")
+    checker.add_argument("--expected", required=True, help="file of expected differences")
+    checker.add_argument("--comparison", required=True, help="its section for these two records")
+    checker.add_argument("--summary", help="summary, written whatever the verdict")
+    checker.add_argument("--report", help="summary and every difference left out, written whatever the verdict")
+
     options = parser.parse_args(arguments)
     if options.command == "record" and options.cells and not options.netlist:
         parser.error("--cells needs --netlist")
 
     try:
-        return record(options) if options.command == "record" else compare(options)
+        commands = {"record": record, "compare": compare, "check": check}
+        return commands[options.command](options)
     except TraceError as error:
         print(f"error: {error}", file=sys.stderr)
         return 1

@@ -2,6 +2,7 @@
 # test_checks.py  Bad inputs for the scan, reset and layout checks
 # ============================================================================
 
+import json
 import os
 import pathlib
 import shutil
@@ -206,3 +207,84 @@ def test_layout_fails_on_hierarchy(tmp_path):
 def test_layout_fails_on_missing_database(tmp_path):
     code, output = check_layout(tmp_path / "absent.odb")
     assert_fail(code, output, "check_layout", "not found")
+
+
+# ----------------------------------------------------------------------------
+# Port traces
+# ----------------------------------------------------------------------------
+
+TRACE_PORTS = 17
+EXPECTED = """
+[demo]
+runs = 2
+
+[[demo.ignore]]
+port   = "res_data"
+cycles = "before_first_result"
+reason = "no reset"
+
+[[demo.differ]]
+run    = "test=wakeup"
+cycle  = 4
+ports  = ["gnt_valid"]
+reason = "kept wakeup"
+"""
+
+
+def trace_line(cycle, changes=None):
+    fields = ["0"] * TRACE_PORTS
+    if cycle >= 5:
+        fields[5] = "1"
+        fields[7] = f"{cycle:x}"
+    for index, value in (changes or {}).items():
+        fields[index] = value
+    return f"TRACE {cycle} " + " ".join(fields)
+
+
+def trace_record(folder, runs, changes=None, failed=()):
+    folder.mkdir(parents=True)
+    changes = changes or {}
+    for name in runs:
+        lines = [trace_line(cycle, changes.get((name, cycle))) for cycle in range(1, 9)]
+        (folder / f"{name}.trace").write_text("\n".join(lines) + "\n")
+        (folder / f"{name}.log").write_text("\n".join(lines) + "\nBENCH PASS\n")
+    statuses = {name: "fail, BENCH FAIL printed" if name in failed else "pass" for name in runs}
+    (folder / "record.json").write_text(json.dumps({"tree": str(folder), "netlist": None, "runs": statuses}))
+    return folder
+
+
+def trace_check(tmp_path, changes_b, failed_b=(), runs=("test=ahb", "test=wakeup")):
+    expected = tmp_path / "expected.toml"
+    expected.write_text(EXPECTED)
+    record_a = trace_record(tmp_path / "a", runs, {("test=wakeup", 4): {1: "1"}})
+    record_b = trace_record(tmp_path / "b", runs, changes_b, failed_b)
+    return run([sys.executable, SCRIPTS / "trace.py", "check", record_a, record_b,
+                "--expected", expected, "--comparison", "demo"])
+
+
+def test_traces_pass_with_expected_differences(tmp_path):
+    code, output = trace_check(tmp_path, {("test=ahb", 2): {7: "ff"}})
+    assert code == 0 and "TRACE CHECK PASS demo" in output, output
+    assert "res_data, before the first result 1" in output, output
+
+
+@pytest.mark.parametrize("changes, failed, runs, reason", [
+    ({("test=ahb", 6): {7: "ff"}}, (), None, "DIFFER from cycle 6 in res_data, not expected"),
+    ({("test=ahb", 3): {14: "1"}}, (), None, "DIFFER from cycle 3 in hresp, not expected"),
+    ({("test=wakeup", 2): {0: "1"}}, (), None, "DIFFER from cycle 2 in iss_ready, expected cycle 4 in gnt_valid"),
+    ({}, ("test=ahb",), None, "test=ahb: B fail, BENCH FAIL printed"),
+    ({}, (), ("test=ahb",), "runs: 1 in A, 1 in B, 2 expected"),
+])
+def test_traces_fail_on_other_differences(tmp_path, changes, failed, runs, reason):
+    code, output = trace_check(tmp_path, changes, failed, runs or ("test=ahb", "test=wakeup"))
+    assert code != 0 and "TRACE CHECK FAIL demo" in output, output
+    assert reason in output, output
+
+
+def test_traces_fail_on_missing_record(tmp_path):
+    expected = tmp_path / "expected.toml"
+    expected.write_text(EXPECTED)
+    record = trace_record(tmp_path / "a", ["test=ahb", "test=wakeup"])
+    code, output = run([sys.executable, SCRIPTS / "trace.py", "check", record, tmp_path / "absent",
+                        "--expected", expected, "--comparison", "demo"])
+    assert code != 0 and "record.json not found" in output, output

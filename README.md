@@ -22,8 +22,8 @@ registers; grey: cells whose flat names carry no unit).
 The base revision's figures come from run r7, in which `make signoff` was
 run from a clean checkout of commit 87e6332 and ended SIGNOFF PASS with every
 own check passing. Its layout and figures equal those of run r6, from which
-`runs/signoff.csv` was recorded. The RTL is that of commit 2b11706 (tag
-`rtl-freeze`). The ECO revision's figures come from run r8: the ECO was
+`runs/signoff.csv` was recorded. The RTL is that of commit 2b11706 (frozen
+at commit f596096). The ECO revision's figures come from run r8: the ECO was
 built by `make eco-rounding` at commit 78919ac on the repaired database of
 r7, and the whole `signoff run signoff/dfu_rounding.toml --record` at commit
 82a3d17 ended SIGNOFF PASS. Power, IR drop and every path through a macro
@@ -56,7 +56,7 @@ rest on the macros' typical-only model and are estimates.
 
 ## Status
 
-RTL freeze is declared: tag `rtl-freeze` holds the RTL of commit 2b11706,
+RTL freeze is declared at commit f596096, which holds the RTL of commit 2b11706,
 and the outline is fixed at 177.478 x 112.544 um (doc/spec.rst section 5.1).
 From here an RTL change needs a reason from a report, a review finding or a
 failing test, named in its commit.
@@ -64,7 +64,7 @@ failing test, named in its commit.
 Closed: the specification, interface, design review (DR-1 to DR-11) and
 integration documents; the reference model and vectors; the RTL at G = 2
 with clock gating and scan ports; the bench (twelve runs, all passing, 100%
-line and branch coverage); the port-trace reference (tag `trace-ref`); the
+line and branch coverage); the port-trace reference (commit 905931c); the
 mode constraints; the flow from synthesis to GDS with scan, clock tree,
 routing and a scripted repair stage on the routed database; the project's
 scan, reset and layout checks; the hand-off views (`make handoff`). The base
