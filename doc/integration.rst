@@ -23,58 +23,110 @@ specified in the Driftwood-DFU Interface.
 2 Hand-off Views
 ================
 
-The views of each revision are written from its routed database by the
+The views of each revision are written from its final database by the
 Makefile, and none of them is committed. ``make handoff`` writes the views of
 the base revision, from the layout after the routed repair (flow variant
 ``repair``), into ``build/flow/handoff/base/``. ``make handoff-rounding``
 writes those of the ECO revision (flow variant ``rounding``) into
 ``build/flow/handoff/rounding/``. Each target depends on the final database
-and GDS of its revision.
+and GDS of its revision, on its port-trace comparisons, and on the SS and FF
+extractions of its own sign-off run (``build/signoff/dfu/parasitics/`` and
+``build/signoff/dfu-rounding/parasitics/``). ``make signoff`` therefore comes
+first, and make stops with "No rule to make target" where an extraction is
+missing. The databases and sign-off folders of another run can be named with
+``HANDOFF_BASE_RESULTS``, ``HANDOFF_BASE_SIGNOFF``,
+``HANDOFF_ROUNDING_RESULTS`` and ``HANDOFF_ROUNDING_SIGNOFF``, and are then
+only read.
 
-Each folder contains the files below and a ``SHA256SUMS`` list of them.
+Each folder contains the files below, how each was made and what the hand-off
+checks on it. The last step of each target, ``scripts/check_views.py``, runs
+the checks. When one fails it removes ``SHA256SUMS`` and make stops, so an
+incomplete folder is never left with a list of sums. Every check is seen to
+fail on spoiled views in the project's check tests.
 
-=================  ===========================================================
-File               Content
-=================  ===========================================================
-``dfu.gds``        Layout of the block. The register file macro is referenced
-                   by name, since the kit gives it no layout
-``dfu.lef``        Abstract with the outline, every signal pin as placed, the
-                   M7 supply pins and obstructions over the whole outline on
-                   M1 to M7
-``dfu_slow.lib``   Timing model at SS with the extracted parasitics and the
-                   propagated clock insertion
-``dfu_fast.lib``   Timing model at FF, made in the same way
-``dfu.v``          Final Verilog netlist with the scan chains stitched, without
-                   well taps, fill or other physical-only cells
-``dfu.spef``       Parasitics of the routed block, one extraction for both
-                   corners
-``dfu_func.sdc``   Functional mode constraints
-``dfu_shift.sdc``  Scan shift mode constraints
-``dfu_pins.txt``   Pin order by edge, from the south or west end of each edge,
-                   with the layer and the pin centre in um
-=================  ===========================================================
+==========================  ===================================  ======================================
+File                        Made by                              Checked against
+==========================  ===================================  ======================================
+``dfu.gds``                 Copy of the final GDS. The register  Every LEF pin rectangle is a pin shape
+                            file macro is referenced by name,    on the same layer, and every pin label
+                            since the kit gives it no layout     lies on its pin. No other pin shape or
+                                                                 label. Outline against the LEF size
+``dfu.lef``                 ``write_abstract_lef``, in the SS    Pins against the database's
+                            session: outline, signal pins as     terminals, the GDS and the pin order
+                            placed, M7 supply pins and
+                            obstructions on M1 to M7
+``dfu_slow.lib``            ``write_timing_model`` at SS with    Library ``dfu_slow``, one cell,
+                            ``dfu_slow.spef``                    nominal 0.63 V, signal pins and their
+                                                                 directions against the LEF
+``dfu_fast.lib``            ``write_timing_model`` at FF with    Library ``dfu_fast``, one cell,
+                            ``dfu_fast.spef``                    nominal 0.77 V, pins as at SS
+``dfu.v``                   ``write_verilog`` in the SS          Ports and directions against the LEF
+                            session, without well taps, fill or
+                            other physical-only cells
+``dfu_slow.spef``           Copy of sign-off's SS extraction     Design name, ports and directions
+                                                                 against the LEF
+``dfu_fast.spef``           Copy of sign-off's FF extraction     As at SS
+``dfu_func.sdc``            Copy of the functional constraints   Sum only
+``dfu_shift.sdc``           Copy of the shift mode constraints   Sum only
+``dfu_pins.txt``            ``scripts/pin_order.py`` from the    Names, layers and pin centres against
+                            database, by edge from the south or  the LEF, order along each edge
+                            west end, layer and centre in um
+``dfu_traces_*.txt``        Port-trace comparison reports:       Sum only. A failed comparison leaves
+                            ``reference`` and ``base-netlist``   no report under this name, so the
+                            (base), ``eco-rtl`` and              target stops
+                            ``eco-netlist`` (ECO)
+``SHA256SUMS``              ``sha256sum`` of the files above     Every file listed once, every sum
+                                                                 matching
+==========================  ===================================  ======================================
+
+The sign-off run extracts the routed block once, with the kit's one rules
+file, and gives that extraction to every corner. The SS and FF files of runs
+r7 and r8 are therefore the same apart from their name, and equal the flow's
+final extraction apart from its date. Each is still handed off under its own
+corner, so that a corner-specific extraction takes its place unchanged.
 
 Each timing model is written by ``write_timing_model`` in an OpenROAD session
-that loads only its own corner, because with both corners loaded the FF model
-would take the SS clock-to-output delays and hide hold misses at the chip. The
-models are written from ``dfu_func.sdc`` without its ``set_driving_cell``,
-since ``write_timing_model`` counts an input's driving cell into every arc of
-that input and the chip times its own drivers. Case analysis holds
-``scan_mode`` at 0, so the models describe functional operation. The clock
-insertion of ``clk`` and ``hclk`` is given as clock tree path arcs, to which
-the chip's clock tree is balanced (section 4).
+that loads only its own corner and that corner's extraction, because with both
+corners loaded the FF model would take the SS clock-to-output delays and hide
+hold misses at the chip. The models are written from ``dfu_func.sdc`` without
+its ``set_driving_cell``, since ``write_timing_model`` counts an input's
+driving cell into every arc of that input and the chip times its own drivers.
+Case analysis holds ``scan_mode`` at 0, so the models describe functional
+operation. The clock insertion of ``clk`` and ``hclk`` is given as clock tree
+path arcs, to which the chip's clock tree is balanced (section 4).
 
-Note that ``write_timing_model`` leaves out the timing derates of the SDC. The
-models carry neither the 5% on-chip variation nor the 10% derate of the
-register file macro, so the chip's timing must apply its own derates to them.
-The macro has a typical view only, and every figure of the models that rests
-on it is an estimate.
 
-The pin order is written from the routed database. The hand-off stops if the
-abstract lacks a terminal of the block or has a pin that the block lacks. Both
-SDC files source ``/opt/signoff/sdc.tcl``, which places the port delays against
-the mean clock arrival at the block's registers, so they must be read where
-that file is installed.
+2.1 On-chip Variation
+---------------------
+
+``write_timing_model`` leaves out the timing derates of the SDC, so the models
+carry none. The block is signed off with 5% on cell and net delays (0.95 early,
+1.05 late) and with 10% on the delays and checks of the register file macro,
+whose view is typical only. The chip applies the 5% to each model as a whole,
+for example::
+
+    set_timing_derate -early 0.95 -late 1.05 -cell_delay [get_lib_cells dfu_slow/dfu]
+    set_timing_derate -early 0.95 -late 1.05 -cell_check [get_lib_cells dfu_slow/dfu]
+
+A model arc nets the block's data path against its clock insertion, and a
+derate of the whole arc scales only their difference. It therefore falls short
+of the block's own derates by up to a tenth of the insertion, which the SS
+model gives as 238 to 401 ps for ``clk`` (r7), so about 40 ps. Where a port
+path has less slack than that at the chip, the chip times the block flat from
+``dfu.v`` and the SPEF of its corner with the derates of ``dfu_func.sdc``, as
+the block's sign-off does.
+
+No constrained path from an input or to an output starts, ends or passes at a
+pin of a register file macro (r7 at SS, ``find_timing_paths`` on the
+hand-off's constraints and extraction), so the macro's 10% enters no model
+arc. Paths through the macros stay inside the block. Their figures, like the
+block's power and IR drop, rest on the macro's typical-only view at every
+corner and are estimates.
+
+The pin order is written from the routed database. Both SDC files source
+``/opt/signoff/sdc.tcl``, which places the port delays against the mean clock
+arrival at the block's registers, so they must be read where that file is
+installed.
 
 
 3 Pin Order

@@ -2,6 +2,7 @@
 # test_checks.py  Bad inputs for the scan, reset and layout checks
 # ============================================================================
 
+import hashlib
 import json
 import os
 import pathlib
@@ -288,3 +289,145 @@ def test_traces_fail_on_missing_record(tmp_path):
     code, output = run([sys.executable, SCRIPTS / "trace.py", "check", record, tmp_path / "absent",
                         "--expected", expected, "--comparison", "demo"])
     assert code != 0 and "record.json not found" in output, output
+
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+VIEW_PINS = [
+    # name, direction, use, layer, rectangle in um
+    ("a",   "INPUT",  "SIGNAL", "M4", (0.0, 4.0, 0.24, 4.024)),
+    ("y",   "OUTPUT", "SIGNAL", "M5", (5.0, 7.76, 5.024, 8.0)),
+    ("VDD", "INOUT",  "POWER",  "M7", (2.0, 1.0, 2.544, 7.0)),
+]
+VIEW_LAYERS = {"M4": 40, "M5": 50, "M7": 70}
+
+LAYOUT_SCRIPT = """
+import json
+import pya
+description = json.load(open(spec))
+layout = pya.Layout()
+layout.dbu = 0.001
+top = layout.create_cell("dfu")
+top.shapes(layout.layer(235, 0)).insert(pya.Box(0, 0, 10000, 8000))
+for name, number, box, label in description:
+    top.shapes(layout.layer(number, 251)).insert(pya.Box(*box))
+    top.shapes(layout.layer(number, 2)).insert(pya.Text(name, *label))
+layout.write(gds)
+"""
+
+
+def write_views(folder, pins=VIEW_PINS, labels=None):
+    folder.mkdir()
+    lef = ["VERSION 5.8 ;", "MACRO dfu", "  CLASS BLOCK ;", "  SIZE 10 BY 8 ;"]
+    for name, direction, use, layer, rect in pins:
+        lef += [f"  PIN {name}", f"    DIRECTION {direction} ;", f"    USE {use} ;", "    PORT",
+                f"      LAYER {layer} ;", "        RECT  " + " ".join(f"{value:g}" for value in rect) + " ;",
+                "    END", f"  END {name}"]
+    (folder / "dfu.lef").write_text("\n".join(lef + ["END dfu", "END LIBRARY", ""]))
+
+    shapes = []
+    for name, direction, use, layer, rect in VIEW_PINS:
+        box = [round(value * 1000) for value in rect]
+        label = (labels or {}).get(name, name)
+        shapes.append((label, VIEW_LAYERS[layer], box, [(box[0] + box[2]) // 2, (box[1] + box[3]) // 2]))
+    spec = folder.parent / "layout.json"
+    spec.write_text(json.dumps(shapes))
+    script = folder.parent / "layout.py"
+    script.write_text(LAYOUT_SCRIPT)
+    code, output = run(["klayout", "-b", "-r", script, "-rd", f"spec={spec}", "-rd", f"gds={folder / 'dfu.gds'}"])
+    assert code == 0, output
+
+    (folder / "dfu_pins.txt").write_text(
+        "# dfu pin order, pin centres in um\n"
+        "edge   order  pin                  layer         x         y\n"
+        "west       1  a                    M4        0.120     4.012\n"
+        "north      1  y                    M5        5.012     7.880\n")
+    (folder / "dfu.v").write_text("module dfu (a,\n    y);\n input a;\n output y;\nendmodule\n")
+    for corner, voltage in (("slow", 0.63), ("fast", 0.77)):
+        (folder / f"dfu_{corner}.lib").write_text(
+            f"library (dfu_{corner}) {{\n  nom_voltage : {voltage};\n  cell (\"dfu\") {{\n"
+            "    pin(\"a\") {\n      direction : input;\n    }\n"
+            "    pin(\"y\") {\n      direction : output;\n    }\n"
+            "    pin(\"VDD\") {\n      direction : input;\n    }\n  }\n}\n")
+        (folder / f"dfu_{corner}.spef").write_text(
+            '*SPEF "ieee 1481-1999"\n*DESIGN "dfu"\n\n*NAME_MAP\n*1 a\n*2 y\n\n*PORTS\n*1 I\ny O\n\n'
+            "*D_NET *1 0.1\n*CONN\n*P *1 I\n*END\n")
+    for name in ("dfu_func.sdc", "dfu_shift.sdc", "dfu_traces_demo.txt"):
+        (folder / name).write_text(f"{name}\n")
+    write_sums(folder)
+    return folder
+
+
+def write_sums(folder):
+    lines = [f"{hashlib.sha256(path.read_bytes()).hexdigest()}  {path.name}"
+             for path in sorted(folder.glob("dfu*"))]
+    (folder / "SHA256SUMS").write_text("\n".join(lines) + "\n")
+
+
+def check_views(folder):
+    return run(["klayout", "-b", "-r", SCRIPTS / "check_views.py", "-rd", f"views={folder}", "-rd", "traces=demo"])
+
+
+def test_views_pass(tmp_path):
+    code, output = check_views(write_views(tmp_path / "views"))
+    assert_pass(code, output, "check_views")
+    assert "PASS abstract and layout: outline, 3 pins, 3 shapes" in output, output
+    assert "PASS abstract and pin order: 2 pins" in output, output
+
+
+def edit(folder, name, old, new):
+    path = folder / name
+    text = path.read_text()
+    assert old in text, text
+    path.write_text(text.replace(old, new))
+
+
+def moved_pin(folder):
+    pins = [pin if pin[0] != "y" else ("y", "OUTPUT", "SIGNAL", "M5", (6.0, 7.76, 6.024, 8.0)) for pin in VIEW_PINS]
+    shutil.rmtree(folder)
+    write_views(folder, pins)
+
+
+def wrong_label(folder):
+    shutil.rmtree(folder)
+    write_views(folder, labels={"a": "b"})
+
+
+@pytest.mark.parametrize("spoil, reason", [
+    (moved_pin, "y: no M5 pin shape at (6.0, 7.76, 6.024, 8.0) in the layout"),
+    (moved_pin, "y: centre (5.012, 7.880) in the pin order, (6.012, 7.880) in the abstract"),
+    (wrong_label, "M4 label b names no abstract pin"),
+    (lambda folder: edit(folder, "dfu.lef", "SIZE 10 BY 8", "SIZE 10 BY 9"),
+     "outline (0,0;10000,8000) in dbu, abstract SIZE 10 BY 9"),
+    (lambda folder: edit(folder, "dfu_pins.txt", "a                    M4", "a                    M5"),
+     "a: layer M5 in the pin order, M4 in the abstract"),
+    (lambda folder: edit(folder, "dfu_pins.txt", "0.120     4.012", "0.120     4.100"),
+     "a: centre (0.120, 4.100) in the pin order, (0.120, 4.012) in the abstract"),
+    (lambda folder: edit(folder, "dfu_pins.txt", "north      1  y", "north      1  z"),
+     "y is missing from the pin order"),
+    (lambda folder: edit(folder, "dfu_fast.lib", "nom_voltage : 0.77", "nom_voltage : 0.63"),
+     "dfu_fast.lib: nominal voltage 0.63, 0.77 expected"),
+    (lambda folder: edit(folder, "dfu_slow.spef", "y O\n", ""), "dfu_slow.spef: y is missing"),
+    (lambda folder: edit(folder, "dfu.v", "output y", "input y"), "dfu.v: y is input, output in the abstract"),
+])
+def test_views_fail_on_mismatch(tmp_path, spoil, reason):
+    folder = write_views(tmp_path / "views")
+    spoil(folder)
+    write_sums(folder)
+    code, output = check_views(folder)
+    assert_fail(code, output, "check_views", reason)
+
+
+@pytest.mark.parametrize("spoil, reason", [
+    (lambda folder: edit(folder, "dfu.v", "endmodule", "endmodule\n"), "dfu.v does not match its sum"),
+    (lambda folder: (folder / "dfu_extra.txt").write_text("extra\n"), "dfu_extra.txt is not listed"),
+    (lambda folder: (folder / "dfu_fast.spef").unlink(), "dfu_fast.spef is missing"),
+    (lambda folder: (folder / "dfu_traces_demo.txt").unlink(), "dfu_traces_demo.txt is missing"),
+])
+def test_views_fail_on_sums(tmp_path, spoil, reason):
+    folder = write_views(tmp_path / "views")
+    spoil(folder)
+    code, output = check_views(folder)
+    assert_fail(code, output, "check_views", reason)

@@ -195,9 +195,12 @@ applies `eco/rounding.patch` to a copy of the RTL (`make eco-rtl`),
 synthesizes it (`make eco-synth`), and copies the new increment cone from that
 netlist onto the routed database.
 
-Hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC and the
-pin order): `make handoff` and `make handoff-rounding`, into
-`build/flow/handoff/`. Reports: `make timing-report-final` (setup at SS and
-hold at SS and FF by path group), `make clock-report-final` (clock arrival
-at the port registers), `make picture-final`. Port traces are recorded and
+Hand-off views (GDS, LEF, Liberty and SPEF at SS and FF, netlist, SDC, pin
+order and port-trace comparisons): `make handoff` and `make handoff-rounding`
+after `make signoff`, whose extractions they hand off, into
+`build/flow/handoff/`. `scripts/check_views.py` checks the pins and sums of
+each folder (Driftwood-DFU Integration Notes, section 2). Reports:
+`make timing-report-final` (setup at SS and hold at SS and FF by path group),
+`make clock-report-final` (clock arrival at the port registers),
+`make picture-final`. Port traces are recorded and
 compared with `scripts/trace.py record` and `scripts/trace.py compare`.
