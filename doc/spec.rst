@@ -474,6 +474,17 @@ A macro hung directly on a leaf sat at the end of up to 45 um of clock wire,
 145 ps after the leaf's registers, and the hold repair on its inputs then broke
 the select loop.
 
+The tree builder moves leaf buffers that land on a macro out to the nearest
+free rows, and in the macro rows of copy A that can be the next bank channel.
+Their flops then hang about 25 um away, behind a detour around the macro, and
+once routed their clock pins reached 145 ps of slew at TT against the 60 ps
+allowed. After the tree, every flop more than 12 um from its leaf buffer is
+moved to the nearest leaf of the same gated clock and tree level, if that leaf
+is at least 8 um nearer and drives fewer than 16 pins. A leaf buffer whose
+flops are still mostly more than 12 um away is moved beside the flop nearest
+their middle, and the first step is repeated for the flops it leaves behind.
+The scan chains are then stitched again by leaf (section 10).
+
 Timing repair is skipped while the tree is built and is made once after it,
 with a hold margin of 15 ps. The macro inputs need about 50 ps of hold at every
 corner, so the kit's hold buffers (``HB*``), which the platform bars from use,
@@ -619,8 +630,9 @@ verified RTL cycle for cycle, and no timing exception covers either loop.
 Synthesis maps every register to ``DFFHQN``, and after the floorplan each flop
 is replaced by its scan twin ``SDFH`` of the same drive and threshold, with its
 scan enable pin on ``scan_en``. A register of any other type stops the flow.
-The chains are stitched by location after global placement. There are eight
-chains, assigned as below.
+The chains are stitched by location after global placement, and stitched
+again by clock leaf once the tree is built. There are eight chains, assigned
+as below.
 
 ======  ==========  ====================================================
 Chain   Clock       Content
@@ -635,7 +647,15 @@ north, so that it starts and ends at the east edge where its ports are. Every
 ``scan_in`` and ``scan_out`` port is buffered beside its pin. No chain crosses
 between the clock domains, so no lockup latch is needed. No chain ends on the
 first stage of a synchronizer. Where one would, it changes places with the
-nearest flop before it that is not one. The scan flop has only an inverted output, so data is
+nearest flop before it that is not one.
+
+Neighbours on a chain that hang on different clock leaves see different clock
+arrivals, and hold repair buffers the link between them. After the tree, each
+domain is therefore walked leaf by leaf. The leaves are split by height into
+bands and run in the same serpentine, the flops of a leaf follow their nearest
+neighbour, and the walk is cut into chains of equal length (844 or 845 ``clk``
+flops), with the same rule for synchronizers. This takes the leaf changes
+along the chains from about 3,300 to about 640. The scan flop has only an inverted output, so data is
 inverted at every flop along a chain. A chain of odd length delivers at
 ``scan_out`` the inverse of what was shifted in.
 
