@@ -32,3 +32,6 @@ and DRC counts the deck's judged markers.
 
 The function checks of the ECO revision's RTL, before its layout, are in
 eco_rtl.rst.
+
+The survivors of the mutation draws, with the test and proofs that answer
+them, and the hand-made mutants of the ECO lines are in mutants.rst.

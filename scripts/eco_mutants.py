@@ -143,7 +143,7 @@ def run(root, program, plusargs, period, mutant, log):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Run hand-made mutants of the ECO increment lines through the ECO bench")
     parser.add_argument("--design", default="eco/design.json")
     parser.add_argument("--rtl", default="build/eco/rtl", help="the patched RTL")
     parser.add_argument("--work", default="build/mutants/eco")

@@ -1,0 +1,216 @@
+.. ============================================================================
+.. mutants.rst  Mutation survivors and their answers
+.. ============================================================================
+
+====================
+Mutation survivors
+====================
+
+Sign-off's mutation check draws 30 mutants over all modules and 20 more in
+control logic, with the draw fixed by a seed. At commit a81c31b the default
+draw left one survivor and the draw ``--seed 2`` left three. Each survivor was
+answered with a better test or a proof, or stays listed with its reason. The
+two new lines of the rounding-mode ECO were given their own hand-made mutants,
+because a draw cannot be aimed at chosen lines.
+
+
+1 Draws
+=======
+
+Every draw below was run with ``signoff run CONFIG --only
+lock,design,bench,coverage,mutants``, with ``--seed 2`` where the table says
+so. The earlier column is the bench of commit a81c31b, and the later one the
+bench of commit 0be85ad, which added the capture phase of section 2. The ECO
+figures of the earlier column are those of ``eco_rtl.rst``. Coverage stayed
+at 100% of lines and branches in every run, and every bench item passed.
+
+===========================  ====================  ===================  ==========================
+Draw                         Bench of a81c31b      Bench of 0be85ad     Survivors left
+===========================  ====================  ===================  ==========================
+Base, default, all           29 of 30              30 of 30             none
+Base, default, control       20 of 20              20 of 20             none
+Base, ``--seed 2``, all      28 of 30              29 of 30             28
+Base, ``--seed 2``, control  19 of 20              19 of 20             109
+ECO, default, all            29 of 30              30 of 30             none
+ECO, default, control        20 of 20              20 of 20             none
+===========================  ====================  ===================  ==========================
+
+The survivors of the earlier column were these.
+
+======  ======  ===============================================================
+Draw    Number  Change
+======  ======  ===============================================================
+both    11      Test enable of one clock gate stuck at 0: ``round.output_gate``
+                in the default draw, ``queue.slot[4].payload_gate`` in
+                ``--seed 2``
+seed 2  28      Bit 9 of the constant 1010 inverted in ``value >= 11'd1010``
+                of ``normalize.g_group_size[16].residue_tens`` (dfu_norm.sv
+                line 382)
+seed 2  109     ``~request_seen`` stuck at 1 in ``link | ~request_seen`` of
+                ``registers.link`` (dfu_csr.sv line 74)
+======  ======  ===============================================================
+
+Sign-off still counts 28 and 109 as survivors, because its own proof did not
+settle them. The bars are met with both of them left.
+
+
+2 Clock-gate test enable (mutant 11)
+====================================
+
+While ``scan_mode`` is 1 the clock gates are open (Driftwood-DFU
+Specification, section 8), and every functional run holds ``scan_mode`` at 0,
+so a test pin stuck at 0 could not show. The draw places the fault on one of
+the 48 gates by seed.
+
+The ``core_reset`` run now ends with a capture phase on the functional clocks,
+with ``scan_mode`` 1 and ``scan_en`` 0, which the bench drives itself after
+its final register checks. It makes two checks at the ports.
+
+- An exact product (flags 0, so alike under every rounding code) is granted,
+  and ``rst_n`` is pulsed low in the cycle in which the multiply enters the
+  normalizer. Its valid bits are cleared and ``res_data`` keeps the previous
+  result. With the gates opened, ``res_data`` must take the product's result
+  within 16 cycles. It does so after 8, one per register stage.
+- Eight multiplies that wait for their sources fill the queue. Two cycles with
+  the gates open and a new ``iss_dst`` on the issue port must rewrite every
+  payload, so after the wakeups all eight grants carry the new tag.
+
+Before the phase was committed it was run on copies of the RTL with the test
+pin of each of the two drawn gates held at 0. Both runs failed, and the
+unchanged RTL passed.
+
+.. code-block:: text
+
+   round.output_gate:           BENCH FAIL cycle 6870: capture: res_data never took c28b400d178650a074bad70ffada17da of mul_random line 0 after its valid was reset
+   queue.slot[4].payload_gate:  BENCH FAIL cycle 6925: capture: grant op 0 dst 247, expected the issue fields op 0 dst 253
+
+In both draws mutant 11 is now caught by ``test=core_reset``. The run grew
+from 6,827 to 6,993 cycles. The phase covers the gates from the normalizer to
+``res_data`` and the eight queue payload gates. A stuck test pin on any other
+gate (array, unpack, register file, repack copies, counters, AHB) is still
+unseen by the bench, so another seed may draw one.
+
+
+3 Early link flop (mutant 109)
+==============================
+
+The mutant sets the link flop in the first cycle after ``rst_n`` instead of
+once the request is seen low. ``make formal-link`` proves that it equals the
+register block at every port in functional operation. Two copies of
+``dfu_csr``, the frozen one and the mutant, take the same free inputs with the
+test enable at 0, start from one common state that is otherwise free, and have
+no reset assumed. The clock gates use the kit cell's latch model, and the
+clock toggles at every step. Every port must agree in every step, together
+with the internal state and a rule for the link: the two links may differ
+only while the frozen one is 0, the mutant's is 1 and the acknowledge is
+high, when neither copy performs an access or loads its response.
+SymbiYosys with yosys-smtbmc and yices proved this by k-induction (depth 8)
+in 2 s.
+
+.. code-block:: text
+
+   SBY [csr_link_prove] summary: engine_0 (smtbmc yices) returned pass for basecase
+   SBY [csr_link_prove] summary: engine_0 (smtbmc yices) returned pass for induction
+   SBY [csr_link_prove] summary: successful proof by k-induction.
+   SBY [csr_link_prove] DONE (PASS, rc=0)
+
+``dfu_csr`` is instantiated once and the rest of the block is common to both,
+so equality at its ports gives equality at the block's ports.
+``make formal-link-observable`` runs the same setup on the twin mutant that
+never sets the link, which answers every access with ERROR. Its port-only
+task failed at ``error`` in step 3, and the induction task failed on the link
+rule in step 1.
+
+.. code-block:: text
+
+   SBY [csr_link_ports] summary:   failed assertion csr_link_clock.proof._witness_.check_467 at csr_link.sv:116.5-116.35 step 3
+   SBY [csr_link_ports] DONE (FAIL, rc=2)
+
+The proof holds ``scan_en`` and ``scan_mode`` at 0. With ``scan_mode`` 1 the
+response gate is open, the error flop loads the inverse of the link in every
+cycle, and the mutant can show in a scan capture.
+
+
+4 Digit count under a carry (mutant 28)
+=======================================
+
+The mutant moves the lower bound of the second range from 1010 to 498, which
+changes the tens flag of group 16 only for group values 1000 to 1009. Such a
+group carries into group 17, and its digit count is used only when it is the
+leading group. ``make formal-digits`` proves a lemma with two copies of
+``dfu_norm`` from one free state of the conversion registers: when the top
+group's value before carries is below 100, the two digit counts agree. One
+step from a free state covers every held value, and the check passed in 13 s.
+The same check fails without the top-group condition, and
+``make formal-digits-observable`` shows it failing on a twin that moves the
+lower bound of the first range from 10 to 8.
+
+The step from the ports to that condition is argued, not proved. Every group
+value is non-negative and the groups hold the product exactly (a carry of 1024
+enters as 24 in its own group and 1 in the next), so group 22 holds at most
+the product divided by 1000^22, which is below 100 for two coefficients of at
+most 34 digits. That rests on the array and the first resolve stage, which the
+bench checks on its vectors and no proof covers. Mutant 28 therefore stays a
+survivor of the draw ``--seed 2``, with this reason.
+
+
+5 Increment lines of the ECO
+============================
+
+signoff draws mutants by seed from each expression's text, and a
+configuration can only keep whole modules out, so no draw can be aimed at the
+two new lines. ``make eco-mutants`` runs ``scripts/eco_mutants.py``, which
+gives the two lines the 22 hand-made mutants below, builds the ECO bench once
+on a copy of the patched RTL whose rounder picks a mutant by plusarg, and
+runs the twelve runs of ``eco/design.json`` for each. With no mutant on, all
+twelve passed. Every mutant was caught, and the table names the first run of
+the design file's order that failed.
+
+======  ==============================================  ==========================
+Number  Change                                          Caught by
+======  ==============================================  ==========================
+1       ``round_digit != 4'd0`` stuck at 0              ``test=random,seed=1``
+2       ``round_digit != 4'd0`` stuck at 1              ``test=workload``
+3       ``round_digit != 4'd0`` inverted                ``test=workload``
+4       ``round_sticky`` stuck at 0, code 5             ``test=workload``
+5       ``round_sticky`` inverted, code 5               ``test=workload``
+6       ``|`` inverted, code 5                          ``test=workload``
+7       Bit 0 of constant 0 inverted, code 5            ``test=workload``
+8       Bit 3 of constant 0 inverted, code 5            ``test=workload``
+9       Bit 0 of case item 5 inverted (4)               ``test=workload``
+10      Bit 1 of case item 5 inverted (7)               ``test=workload``
+11      ``round_digit > 4'd5`` stuck at 0               ``test=workload``
+12      ``round_digit > 4'd5`` stuck at 1               ``test=workload``
+13      ``round_digit > 4'd5`` inverted                 ``test=workload``
+14      ``round_digit == 4'd5`` inverted                ``test=workload``
+15      ``round_sticky`` stuck at 0, code 6             ``test=random,seed=1``
+16      ``round_sticky`` stuck at 1, code 6             ``test=random,seed=1``
+17      ``&`` stuck at 1, code 6                        ``test=workload``
+18      ``|`` inverted, code 6                          ``test=workload``
+19      Bit 0 of constant 5 in ``>`` inverted (4)       ``test=random,seed=1``
+20      Bit 1 of constant 5 in ``==`` inverted (7)      ``test=random,seed=1``
+21      Bit 0 of case item 6 inverted (7)               ``test=random,seed=1``
+22      Bit 1 of case item 6 inverted (4)               ``test=random,seed=1``
+======  ==============================================  ==========================
+
+Run once with a single equivalent change in place of the list (the operands
+of ``|`` swapped in code 5), the script reported it as a survivor and exited
+with status 1.
+
+
+6 Gate-level runs and what was not run
+======================================
+
+With the new bench, ``signoff run --only gatesim`` passed 24 of 24 items for
+each revision (base 293 s, ECO 244 s), on the synthesized and final netlists
+then in the flow's work folder, each run from three random starts and from
+all ones. In the netlists the capture phase is a scan capture, since
+``scan_en`` stays 0. The make targets of sections 3 to 5 were run at commit
+46ad63e with their work folder moved by ``MUTANTS_WORK``, and each gave the
+result stated.
+
+``make traces`` was not run. The capture phase prints no trace lines, but a
+tree whose RTL has no clock gates, such as the reference of commit 905931c,
+fails its checks. The phase keeps the bench's clock period, because the
+simulation has no delays, and test mode at 10 ns is timed by sign-off's
+``shift`` mode. No full sign-off was run.

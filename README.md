@@ -48,7 +48,7 @@ rest on the macros' typical-only model and are estimates.
 | Static IR drop at SS, 2 mW per macro | 3% (18.9 mV) | 12.5 mV, 2.0% (estimate) | 12.5 mV, 2.0% (estimate) | sign-off `ir` |
 | Power at SS, workload | none | 120.9 mW, 111.6 mW of it in the macros (estimate) | 120.9 mW (estimate) | sign-off `power` |
 | Coverage of lines and branches | 90% | 100% (574 lines, 199 branches) | 100% (576 lines, 201 branches) | sign-off `coverage` |
-| Mutants | 85%, 70% in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | sign-off `mutants` |
+| Mutants, default draw | 85%, 70% in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | sign-off `mutants`, bench of 0be85ad (`runs/mutants.rst`) |
 | Equivalence, RTL match, crossings, gate-level bench | pass | pass | pass, against the patched RTL | sign-off `equiv`, `rtl`, `crossings`, `gatesim` |
 | ECO: instances added or moved, new flops, frozen macros and clock tree | at most 300, at most 4 | n/a | 19 added, 0 moved (13 removed), no flop; macros, clock tree, pins and outline unchanged | sign-off `frozen`, `goals` |
 | Scan chains shifted, no unknown output after reset | pass | 8 chains, 6,005 flops; no unknown output | 8 chains, 6,005 flops; no unknown output | `make check-scan`, `make check-xprop` |
@@ -78,7 +78,9 @@ frozen RTL, and a script on the repaired routed database that replaces the
 increment cone of the rounder (`make eco-rounding`, run r8). Its RTL passes
 the bench, coverage and mutants, each revision's RTL fails the other's
 vectors, and the port traces of the two RTLs match except in the data of
-results rounded under codes 5 and 6 (`runs/eco_rtl.rst`). The ECO layout
+results rounded under codes 5 and 6 (`runs/eco_rtl.rst`). Its two new
+increment lines carry 22 hand-made mutants, and the ECO bench catches every
+one (`make eco-mutants`, `runs/mutants.rst`). The ECO layout
 (run r8) gave SIGNOFF PASS with its own configuration and the same limits,
 and its scan, reset and layout checks passed, but it has not yet come through
 a `make signoff` from a clean checkout (below). Both revisions share one LEF
@@ -99,9 +101,6 @@ Open:
   for cycle except in `res_data` before the first result (unreset
   registers) and in `scan_out` (`runs/r8-rounding-eco.rst`). The comparison
   was run by hand and is not part of `make signoff`.
-- The default mutant draw puts no mutant in the two new lines of the
-  increment decision. The cross-runs show the bench fails when the cone
-  falls back to nearest even, but no draw was run that targets those lines.
 
 CI: `.ci/run` passed on a clean clone of commit c5bfe5b with an empty HOME in
 about 20 minutes, printing 5 passed, 0 failed (model tests, the own checks' tests,
@@ -122,11 +121,16 @@ Known weaknesses:
   func mode holds it at 0 and the shift mode at 1, so no timing run checks
   its transition into capture. The bench asserts it stays 0 in every
   functional run.
-- The mutation check's survivor of the default draw holds one clock gate's
-  test enable at 0, which the functional bench cannot see. The second draw
-  (`--seed 2`) leaves 28 (a digit count under a carry that the vectors
-  cannot reach, by argument, not proof) and 109 (the AHB link flop set early,
-  which no legal handshake shows at a port).
+- The mutant draw `--seed 2` catches 29 of 30 and 19 of 20, and leaves 28
+  and 109 (`runs/mutants.rst`). Mutant 109, the AHB link flop set early, is
+  proved equal at every port in functional operation (`make formal-link`).
+  Mutant 28, a digit count under a carry, leaves the count unchanged while
+  the top group of the product stays below 100 (`make formal-digits`), and
+  that every product keeps it there is argued, not proved.
+- The capture phase of the `core_reset` run sees a stuck test enable only on
+  the clock gates from the normalizer to `res_data` and on the queue
+  payload. On any other gate it is still unseen, and a draw may place
+  mutant 11 there.
 - The bench cannot see the cycle in which an AHB access takes effect, so a
   FLAGS clear against a same-cycle set and a counter write against a
   same-cycle increment are checked only as ranges. The nominal 3.33 ns
