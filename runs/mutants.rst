@@ -209,8 +209,8 @@ all ones. In the netlists the capture phase is a scan capture, since
 46ad63e with their work folder moved by ``MUTANTS_WORK``, and each gave the
 result stated.
 
-``make traces`` was not run. The capture phase prints no trace lines, but a
-tree whose RTL has no clock gates, such as the reference of commit 905931c,
-fails its checks. The phase keeps the bench's clock period, because the
+``make traces`` was not run here. The capture phase prints no trace lines.
+The reference RTL of commit 905931c has no clock gates and fails the phase's
+checks, which the expected differences of ``make traces`` name. The phase keeps the bench's clock period, because the
 simulation has no delays, and test mode at 10 ns is timed by sign-off's
 ``shift`` mode. No full sign-off was run.
