@@ -211,6 +211,7 @@ result stated.
 
 ``make traces`` was not run here. The capture phase prints no trace lines.
 The reference RTL of commit 905931c has no clock gates and fails the phase's
-checks, which the expected differences of ``make traces`` name. The phase keeps the bench's clock period, because the
-simulation has no delays, and test mode at 10 ns is timed by sign-off's
-``shift`` mode. No full sign-off was run.
+checks, which the expected differences of ``make traces`` name. The phase
+keeps the bench's clock period, because the simulation has no delays, and
+test mode at 10 ns is timed by sign-off's ``shift`` mode. No full sign-off
+was run.
