@@ -35,3 +35,6 @@ eco_rtl.rst.
 
 The survivors of the mutation draws, with the test and proofs that answer
 them, and the hand-made mutants of the ECO lines are in mutants.rst.
+
+The port-trace comparisons of both revisions (``make traces``) are in
+traces.rst, with the summaries of its last run in ``traces/``.

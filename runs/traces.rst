@@ -1,0 +1,141 @@
+.. ============================================================================
+.. traces.rst  Port-trace comparisons of both revisions
+.. ============================================================================
+
+==========================
+Port-trace comparisons
+==========================
+
+``make traces`` ran on a fresh clone of commit 309e226, with the final
+netlists of run r7 (base, variant ``repair``) and run r8 (ECO, variant
+``rounding``) given as ``BASE_NETLIST`` and ``ECO_NETLIST``. It recorded the
+twelve bench runs on six designs, two records at a time with two Verilator
+threads each, and all four comparisons passed in 8 min 35 s. The summaries
+that ``scripts/trace.py check`` wrote are in ``runs/traces/``, and the full
+comparisons go into the hand-off views.
+
+.. code-block:: text
+
+   TRACE CHECK PASS base-netlist
+   TRACE CHECK PASS reference
+   TRACE CHECK PASS eco-rtl
+   TRACE CHECK PASS eco-netlist
+   traces: 514 s
+
+The table gives the cycles compared in each comparison and the cycles that
+the expected differences left out.
+
+=============  ========  =================  ========================================================
+Comparison     Runs      Cycles compared    Differences accepted
+=============  ========  =================  ========================================================
+reference      12        43,389             8 runs from their first differing cycle, 4 runs match
+base-netlist   12        102,055            ``res_data`` in 300 cycles, ``scan_out`` in every cycle
+eco-rtl        12        102,055            529 results, 41 copies, 36 stores, 3,040 cycles of held
+                                            ``res_data`` and 787 of held ``st_data``
+eco-netlist    12        102,055            ``res_data`` in 300 cycles, ``scan_out`` in every cycle
+=============  ========  =================  ========================================================
+
+The reference comparison counts the cycles of each differing run up to its
+first difference only.
+
+
+1 Reference
+===========
+
+The reference is the RTL of commit 905931c. That commit added the top-level
+testbench with nine runs, and a record of those nine runs with the bench of
+that commit passed all of them. Run on the present bench, the reference
+passes four runs and fails eight. The clock-gated RTL of commit
+dc41813 gave exactly the same traces in all twelve runs.
+
+To name the fix behind each difference, the two changes of commit 2b11706
+were recorded apart on the RTL of commit dc41813: once with only the queue of
+DR-10 and once with only the AHB hold-off of DR-11. With DR-10 alone, the six
+runs marked DR-10 below match the frozen RTL in full, and the two fabric
+reset runs still match the reference. With DR-11 alone it is the other way
+round. These two records were made by hand, with the bench as it was before
+commit 0be85ad added the capture phase of ``+test=core_reset``, and are not
+part of the target.
+
+================================================  =======  ====================  =====
+Run                                               Cycle    Ports                 Fix
+================================================  =======  ====================  =====
+``+test=wakeup``                                  85       gnt_valid, gnt_dst    DR-10
+``+test=random +seed=1``                          113      gnt_dst               DR-10
+``+test=rounding``                                116      gnt_dst               DR-10
+``+test=fabric_reset +seed=2 +fabric_ns=2.3``     146      hreadyout, hrdata     DR-11
+``+test=fabric_reset``                            169      hreadyout, hrdata     DR-11
+``+test=random +seed=2``                          303      gnt_valid, gnt_dst    DR-10
+``+test=backpressure``                            584      gnt_dst               DR-10
+``+test=ahb +seed=3 +fabric_ns=2.3``              1430     gnt_dst               DR-10
+================================================  =======  ====================  =====
+
+.. code-block:: text
+
+   test=wakeup
+     A fail, BENCH FAIL printed, B pass, 82 cycles compared
+     first difference, cycle 85:
+       A TRACE 85 1 0 0 00 1 1 41 2e0d94c0... 0 0 0 00 2e0d94c0... 1 0 00000000 00
+       B TRACE 85 1 1 0 fe 1 1 41 2e0d94c0... 0 0 0 00 2e0d94c0... 1 0 00000000 00
+
+The reference also fails ``+test=core_reset``, although its trace matches in
+all 6,824 cycles. The run ends with a scan capture phase that prints no trace,
+in which ``scan_mode`` opens every clock gate. The reference has load enables
+where commit dc41813 put the clock gates, so a result cut by the core reset
+never reaches ``res_data``. The record of commit dc41813 passes this run.
+The expectations name this failure with its reason.
+
+
+2 Netlists and the ECO RTL
+==========================
+
+Both netlists were simulated with cell models that the kit's Liberty gives,
+as in the scan check, and passed all twelve runs. Each matches its RTL in
+every cycle and port except two. ``res_data`` differs in cycles 4 to 28 of
+every run, before the first result in cycle 29, because its registers have no
+reset and power up at 0 in the RTL and at all ones in the netlist. The RTL
+ties ``scan_out`` low, while the netlist drives it from the chain ends. The
+check leaves ``scan_out`` out only while the RTL holds 0.
+
+The frozen RTL, run with the ECO vectors, fails every run on results rounded
+under codes 5 and 6 and on nothing else. Every differing result is one of
+those failures, and every other difference carries such a value, as a copy,
+a store or a data port that holds it. The figures equal those found by hand
+in the ECO RTL's function checks.
+
+
+3 Seen to fail
+==============
+
+A second clone of commit 309e226, with the AHB hold-off shortened from eight
+to seven ``hclk`` cycles (``HOLD_OFF`` in ``rtl/dfu_ahb.sv``), was run through
+the same target. The bench passed every run on the changed RTL and on its ECO
+copy, and the target failed in 8 min 2 s. Both netlist comparisons found the
+two fabric reset runs differing where the shorter hold-off ends:
+
+.. code-block:: text
+
+   FAIL test=fabric_reset                           DIFFER from cycle 181 in hreadyout hrdata, not expected
+   FAIL test=fabric_reset,seed=2,fabric_ns=2.3      DIFFER from cycle 162 in hreadyout hrdata, not expected
+   TRACE CHECK FAIL base-netlist: 2 problems
+   TRACE CHECK PASS reference
+   TRACE CHECK PASS eco-rtl
+   TRACE CHECK FAIL eco-netlist: 2 problems
+   make: *** [flow/traces.mk:108: traces] Error 2
+
+The reference comparison passed on this copy, because both fabric reset runs
+still first differ from the reference in cycles 169 and 146. The tests in
+``tests/test_checks.py`` make the check fail on an unexpected difference, a
+difference at another cycle, a failed run and a missing run or record.
+
+
+4 Not checked
+=============
+
+A run that differs from the reference is not compared after its first
+difference, so the reference comparison cannot see a change in that part of
+the run. The changed hold-off above was caught only because the netlists
+still hold the eight-cycle one. The scan capture phase prints no trace and is compared by none.
+Verilator builds the bench without optimization, which cuts a record of a
+netlist from over ten minutes to about three. ``make handoff`` was only
+dry-run with the new lines (``make -n``).
