@@ -342,12 +342,13 @@ SIGNOFF_OUT          := build/signoff/dfu
 SIGNOFF_ROUNDING_OUT := build/signoff/dfu-rounding
 OWN_CHECKS           := check-scan check-xprop check-layout
 ROUNDING_CHECKS      := check-scan-rounding check-xprop-rounding check-layout-rounding
+DESIGN_CHECKS        := traces mutant-answers
 
-.PHONY: signoff signoff-run signoff-run-rounding own-checks $(OWN_CHECKS) $(ROUNDING_CHECKS)
+.PHONY: signoff signoff-run signoff-run-rounding own-checks pictures $(OWN_CHECKS) $(ROUNDING_CHECKS)
 
 signoff: $(ECO_RESULTS)/6_final.gds $(ROUNDING_RESULTS)/6_final.gds
 	@failed=0; \
-	for step in signoff-run $(OWN_CHECKS) signoff-run-rounding $(ROUNDING_CHECKS); do \
+	for step in signoff-run $(OWN_CHECKS) signoff-run-rounding $(ROUNDING_CHECKS) $(DESIGN_CHECKS) pictures; do \
 	  if $(MAKE) --no-print-directory $$step; then \
 	    echo "SIGNOFF STEP $$step: PASS"; \
 	  else \
@@ -363,6 +364,9 @@ signoff-run-rounding: eco-rtl
 	signoff run signoff/dfu_rounding.toml -D flow=$(BUILD) -j $(NUM_CORES) --out $(SIGNOFF_ROUNDING_OUT)
 
 own-checks: $(OWN_CHECKS)
+
+# The layout and congestion pictures of the base revision
+pictures: picture-final congestion-picture
 
 # Every chain shifted through the final netlist
 check-scan: $(ECO_RESULTS)/6_final.odb
