@@ -756,12 +756,17 @@ Run                                             Purpose
                                                 back-to-back transfers, counters, flags and
                                                 traps under traffic
 ``+test=core_reset``                            ``rst_n`` alone in mid-traffic and during AHB
-                                                accesses, then scan capture on ``clk``
-                                                (``scan_mode`` 1, ``scan_en`` 0): a multiply
-                                                whose valid bits a reset cleared in the
-                                                normalizer must reach ``res_data``, and a full
-                                                queue must take the issue fields, because
-                                                every clock gate is open
+                                                accesses, then scan capture on both clocks
+                                                (``scan_mode`` 1, ``scan_en`` 0), in which
+                                                every clock gate is open: a multiply whose
+                                                valid bits a reset cleared in the normalizer
+                                                must reach ``res_data``, a full queue must
+                                                take the issue fields, the datapath must drain
+                                                to a zero coefficient after a finite multiply
+                                                and after two NaNs (``res_data``,
+                                                ``st_data``), the counters must count every
+                                                cycle, and the AHB crossing must take its
+                                                response and write data in every cycle
 ``+test=fabric_reset``                          ``hresetn`` alone in mid-traffic and during
                                                 AHB accesses, cutting reads and writes at
                                                 every delay

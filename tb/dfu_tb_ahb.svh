@@ -216,6 +216,10 @@
   bit           reset_edge_before    = 0;
   int           other_transfers      = 0;
 
+  // Data of the later data cycles, set by the capture phase
+  bit           capture_hwdata_on = 0;
+  logic [31:0]  capture_hwdata    = '0;
+
   logic         bus_dut_data   = 1'b0;
   logic         bus_other_data = 1'b0;
   logic         other_ready    = 1'b1;
@@ -377,6 +381,8 @@
     other_ready    <= chance(60);
     if (data_valid && data_cycles == 0 && data_phase.kind == KIND_DUT)
       hwdata <= data_phase.data;
+    else if (capture_hwdata_on)
+      hwdata <= capture_hwdata;
     else
       hwdata <= $urandom;
 

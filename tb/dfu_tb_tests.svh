@@ -1048,12 +1048,16 @@
 
   // scan_mode high with scan_en low is scan capture on the functional
   // clocks. Every clock gate is then open, so each gated register loads in
-  // every cycle. Two effects are checked at the ports: a multiply whose
-  // valid bits a core reset cleared as it entered the normalizer is still
-  // carried to res_data, and the queue payload takes the issue fields
-  // without an allocation. The phase runs last, because it leaves the
-  // register file and the counters outside the model. It keeps the bench's
-  // clock period, since a simulation without delays does not depend on it.
+  // every cycle, and each check below needs a register whose enable is low
+  // and whose D input differs from its contents. A multiply whose valid
+  // bits a core reset cleared as it entered the normalizer is still carried
+  // to res_data, the queue payload takes the issue fields without an
+  // allocation, the datapath drains to a zero coefficient after a finite
+  // multiply and after a multiply of two NaNs, the counters count every
+  // cycle, and the AHB crossing takes its response and write data in every
+  // cycle. The phase runs last, because it leaves the register file, the
+  // counters and MODE outside the model. It keeps the bench's clock period,
+  // since a simulation without delays does not depend on it.
 
   localparam logic [7:0] CAPTURE_SOURCE_A = 8'd250;
   localparam logic [7:0] CAPTURE_SOURCE_B = 8'd251;
@@ -1127,12 +1131,168 @@
     return -1;
   endfunction
 
+  // Operands of 34 digits 1001...001 fill every group of the array, and the
+  // two NaN payloads differ in their low groups
+  localparam int           CAPTURE_FLUSH      = 40;
+  localparam logic [127:0] CAPTURE_ONES       = {1'b0, 5'b01001, 12'h820, {11{10'd1}}};
+  localparam logic [127:0] CAPTURE_ZERO       = {1'b0, 5'b01000, 12'h820, 110'd0};
+  localparam logic [127:0] CAPTURE_NAN_A      = {1'b0, 5'b11111, 12'd0, 110'd1};
+  localparam logic [127:0] CAPTURE_NAN_B      = {1'b0, 5'b11111, 12'd0, 100'd0, 10'd3};
+  localparam logic [127:0] CAPTURE_NAN        = {1'b0, 5'b11111, 122'd0};
+  localparam logic [31:0]  CAPTURE_FIRST_MODE = 32'h0000_0105;
+  localparam logic [31:0]  CAPTURE_HELD_MODE  = 32'h0000_0002;
+
+  task automatic capture_read(input int word, output logic [31:0] data);
+    int id;
+    id = ahb_start(word_transfer(0, 12'(word * 4), '0));
+    ahb_wait(id);
+    data = ahb_read[id];
+    if (ahb_status[id] != AHB_DONE || ahb_error[id])
+      fail($sformatf("capture: read of register %0d status %0d error %0d", word, ahb_status[id],
+                     ahb_error[id]));
+  endtask
+
+  task automatic capture_counters(output logic [31:0] values [4]);
+    for (int index = 0; index < 4; index++)
+      capture_read(REG_MUL_COUNT + index, values[index]);
+  endtask
+
+  task automatic capture_multiply(input logic [127:0] a, input logic [127:0] b);
+    int waited;
+    capture_load(CAPTURE_SOURCE_A, a);
+    capture_load(CAPTURE_SOURCE_B, b);
+    wait_cycles(8);
+    capture_issue(CAPTURE_TARGET, 3'd0, 1'b1);
+    waited = 0;
+    while (!(res_valid && res_tag === CAPTURE_TARGET) && waited < latency + 40) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!(res_valid && res_tag === CAPTURE_TARGET))
+      fail("capture: no result of the multiply before a flush");
+    wait_cycles(4);
+  endtask
+
+  task automatic capture_store(input logic [7:0] source, input logic [127:0] data);
+    int waited;
+    iss_valid       = 1'b1;
+    iss_op          = 1'b1;
+    iss_rm          = 3'd0;
+    iss_dst         = 8'd0;
+    iss_src_a       = source;
+    iss_src_b       = source;
+    iss_src_a_ready = 1'b1;
+    iss_src_b_ready = 1'b1;
+    iss_store_id    = 6'd9;
+    waited          = 0;
+    while (!iss_ready && waited < 100) begin
+      @(negedge clk);
+      waited++;
+    end
+    @(negedge clk);
+    capture_idle_inputs();
+    waited = 0;
+    while (!st_valid && waited < 20) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!st_valid || st_data !== data)
+      fail($sformatf("capture: store of register %0d gave valid %b data %h", source, st_valid, st_data));
+    wait_cycles(4);
+  endtask
+
+  // No read is launched in the flush, so the operand registers take zero,
+  // the column sums drain to zero and st_data takes zero. res_data must show
+  // a zero coefficient under the class, sign and exponent that the array's
+  // enabled result registers kept from the last multiply. A gate left shut
+  // keeps that multiply's data in its bank, which reaches res_data as a
+  // non-zero coefficient. For a NaN operand the array multiplies by one, so
+  // the unpack registers of a multiply of two NaNs show the same way.
+  task automatic capture_flush(input string after, input logic [127:0] expected);
+    scan_mode = 1'b1;
+    repeat (CAPTURE_FLUSH) begin
+      @(negedge clk);
+      if (res_valid !== 1'b0 || st_valid !== 1'b0 || gnt_valid !== 1'b0)
+        fail($sformatf("capture: valid output in the flush after %s", after));
+    end
+    scan_mode = 1'b0;
+    if (res_data !== expected)
+      fail($sformatf("capture: res_data %h after the flush that followed %s, expected %h", res_data,
+                     after, expected));
+    if (st_data !== '0)
+      fail($sformatf("capture: st_data %h after the flush that followed %s, expected zero", st_data,
+                     after));
+  endtask
+
+  // While a read of the multiply counter waits for its handshake with the
+  // gates open, the counter counts every cycle and the response register
+  // takes it in every cycle. hrdata then trails the final count by five
+  // cycles (one hclk cycle and two register stages). A response register
+  // loaded only at the request would trail by eleven, so eight is the limit.
+  localparam int CAPTURE_RESPONSE_LAG = 8;
+
+  task automatic capture_response();
+    logic [31:0] opening;
+    logic [31:0] answered;
+    logic [31:0] closing;
+    int          start;
+    int          open_cycles;
+    int          id;
+    capture_read(REG_MUL_COUNT, opening);
+    @(negedge clk);
+    start     = cycle;
+    scan_mode = 1'b1;
+    id        = ahb_start(word_transfer(0, 12'(REG_MUL_COUNT * 4), '0));
+    ahb_wait(id);
+    scan_mode   = 1'b0;
+    open_cycles = cycle - start;
+    answered    = ahb_read[id];
+    capture_read(REG_MUL_COUNT, closing);
+    if (closing - opening != 32'(open_cycles))
+      fail($sformatf("capture: multiply count went from %0d to %0d over %0d cycles with the gates open",
+                     opening, closing, open_cycles));
+    if (answered > closing || answered + CAPTURE_RESPONSE_LAG < closing)
+      fail($sformatf("capture: multiply count %0d read with the gates open, final count %0d", answered,
+                     closing));
+  endtask
+
+  // A write right behind a read waits in HOLD until the read's acknowledge
+  // has fallen. hwdata changes after the first data cycle, and the open
+  // gate must take the new value in every hclk cycle up to the request.
+  task automatic capture_write_data();
+    transfer_t   read_transfer;
+    transfer_t   write_transfer;
+    int          read_id;
+    int          write_id;
+    logic [31:0] mode;
+    read_transfer      = word_transfer(0, 12'(REG_MODE * 4), '0);
+    write_transfer     = word_transfer(1, 12'(REG_MODE * 4), CAPTURE_FIRST_MODE);
+    read_transfer.gap  = 4'd0;
+    write_transfer.gap = 4'd0;
+    capture_hwdata     = CAPTURE_HELD_MODE;
+    capture_hwdata_on  = 1;
+    scan_mode          = 1'b1;
+    read_id            = ahb_start(read_transfer);
+    write_id           = ahb_start(write_transfer);
+    ahb_wait(write_id);
+    scan_mode          = 1'b0;
+    capture_hwdata_on  = 0;
+    if (ahb_status[read_id] != AHB_DONE || ahb_status[write_id] != AHB_DONE || ahb_error[write_id])
+      fail("capture: read and write of MODE with the gates open not both answered OKAY");
+    capture_read(REG_MODE, mode);
+    if (mode !== csr_mask(REG_MODE, CAPTURE_HELD_MODE))
+      fail($sformatf("capture: MODE %h after a write with the gates open, expected %h of the held data",
+                     mode, csr_mask(REG_MODE, CAPTURE_HELD_MODE)));
+  endtask
+
   task automatic test_capture();
     int          vector;
     int          grant;
     int          found;
     int          grants;
     logic [127:0] held;
+    logic [31:0] counts_before [4];
+    logic [31:0] counts_after [4];
 
     wait_idle(30000);
     vector = capture_vector();
@@ -1216,6 +1376,27 @@
     if (grants != QUEUE_DEPTH)
       fail($sformatf("capture: %0d grants after the wakeup, expected %0d", grants, QUEUE_DEPTH));
     wait_cycles(latency + 4);
+
+    // operand registers to res_data, st_data and the counters
+    capture_multiply(CAPTURE_ONES, CAPTURE_ONES);
+    capture_store(CAPTURE_SOURCE_A, CAPTURE_ONES);
+    capture_counters(counts_before);
+    capture_flush("a finite multiply", CAPTURE_ZERO);
+    capture_counters(counts_after);
+    for (int index = 0; index < 4; index++)
+      if (counts_after[index] - counts_before[index] != 32'(CAPTURE_FLUSH))
+        fail($sformatf("capture: counter %0d went from %0d to %0d over %0d cycles with the gates open",
+                       REG_MUL_COUNT + index, counts_before[index], counts_after[index],
+                       CAPTURE_FLUSH));
+
+    // unpack registers
+    capture_multiply(CAPTURE_NAN_A, CAPTURE_NAN_B);
+    capture_flush("a multiply of two NaNs", CAPTURE_NAN);
+
+    // response and write data registers of the crossing
+    capture_response();
+    capture_write_data();
+    wait_cycles(4);
   endtask
 
   // ==========================================================================

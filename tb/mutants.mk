@@ -8,9 +8,10 @@ SBY          ?= sby
 MUTATE       := python3 tests/formal/mutate.py
 
 .PHONY: mutant-answers formal-link formal-link-observable formal-digits \
-        formal-digits-observable eco-mutants
+        formal-digits-observable eco-mutants gate-mutants eco-gate-mutants
 
-mutant-answers: formal-link formal-link-observable formal-digits formal-digits-observable eco-mutants
+mutant-answers: formal-link formal-link-observable formal-digits formal-digits-observable eco-mutants \
+                gate-mutants eco-gate-mutants
 
 # ------------------------------------------------------------------------------
 # Link flop of the register block
@@ -72,3 +73,17 @@ formal-digits-observable:
 # get hand-made mutants, each run through the ECO bench
 eco-mutants: eco-rtl
 	python3 scripts/eco_mutants.py --rtl $(ROUNDING_RTL) --work $(MUTANTS_WORK)/eco --jobs $(MUTANTS_JOBS)
+
+# ------------------------------------------------------------------------------
+# Clock-gate test enables
+# ------------------------------------------------------------------------------
+
+# Mutant 11 of the draws holds the test enable of one clock gate at 0, and
+# the seed picks the gate, so the capture phase of core_reset is run with
+# each of the 48 gates held in turn
+gate-mutants:
+	python3 scripts/gate_mutants.py --work $(MUTANTS_WORK)/gates --jobs $(MUTANTS_JOBS)
+
+eco-gate-mutants: eco-rtl
+	python3 scripts/gate_mutants.py --design eco/design.json --rtl $(ROUNDING_RTL) \
+	  --work $(MUTANTS_WORK)/eco-gates --jobs $(MUTANTS_JOBS)
