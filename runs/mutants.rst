@@ -86,9 +86,8 @@ unchanged RTL passed.
 
 In both draws mutant 11 is now caught by ``test=core_reset``. The run grew
 from 6,827 to 6,993 cycles. The phase covers the gates from the normalizer to
-``res_data`` and the eight queue payload gates. A stuck test pin on any other
-gate (array, unpack, register file, repack copies, counters, AHB) is still
-unseen by the bench, so another seed may draw one.
+``res_data`` and the eight queue payload gates. Section 7 extends it to the
+other gates.
 
 
 3 Early link flop (mutant 109)
@@ -215,3 +214,130 @@ checks, which the expected differences of ``make traces`` name. The phase
 keeps the bench's clock period, because the simulation has no delays, and
 test mode at 10 ns is timed by sign-off's ``shift`` mode. No full sign-off
 was run.
+
+
+7 Test enable of every clock gate
+=================================
+
+The block has 48 clock gates, and mutant 11 may hold the test enable of any
+one of them at 0. Section 2 left 32 of them unseen, among them
+``normalize.resolve_gate``, whose enable is still high in the cycle of the
+reset. The capture phase of ``core_reset`` now adds four steps after the
+queue check. Each puts gated registers into a state where the enable is low
+and the D input differs from the contents, raises ``scan_mode`` and checks
+the new value at a port.
+
+- A multiply of two operands of 34 digits (1001...001, exponent 0) fills
+  every group product, column sum and retired column, and a store of one of
+  them sets ``st_data``. With no read launched the operand registers take
+  zero, so after 40 cycles with the gates open every gated bank from the
+  operand registers to ``res_data`` holds zero. ``res_data`` must then be a
+  zero coefficient under the sign, class and exponent that the array's
+  enabled result registers kept (``2208...0``), and ``st_data`` must be 0.
+- The same flush after a multiply of two quiet NaNs must give a NaN with
+  payload 0 (``7c00...0``). The array multiplies a NaN operand's payload by
+  one, so an unpack register left with its NaN shows as a payload.
+- The four counters are read before and after the first flush and must have
+  counted each of its 40 cycles.
+- A read of the multiply count with the gates open must answer a count
+  taken after the acknowledge. The clean RTL answers five below the final
+  count and a closed response gate eleven below, and the limit is eight. A
+  write of ``MODE`` right behind a read waits in HOLD, while the bench drives
+  other data on ``hwdata`` after the first data cycle. With the write data
+  gate open the register takes that data.
+
+Three gates cannot be seen at a port by any stimulus, because their
+registers are read only in the cycle after a cycle in which their enable was
+high. The load write register (``register_file.load_gate``) feeds the macros
+only when ``load_valid`` is high, which is ``load_accept`` of the previous
+cycle, and that is the gate's enable. The write data copies
+(``pack.write_a_gate``, ``pack.write_b_gate``) feed the macros only when
+``res_valid`` is high. ``res_valid`` is set from ``stage_valid[L-1]`` of the
+previous cycle, and ``transport_valid``, the gates' enable, equals
+``stage_valid[L-1]`` in every cycle, since both are shifted from the same
+grant and cleared by the same ``rst_n``. While ``scan_mode`` is 1 the macro writes are held off, so
+what these copies load in capture never reaches a macro. They are
+observable only through the scan chains of the netlist. This is an argument
+from the RTL, and no proof was run.
+
+``make gate-mutants`` runs ``scripts/gate_mutants.py``, which builds the
+bench once on a copy of the RTL whose clock gate wrapper holds the test
+enable at 0 on the instance named by ``+gate_mutant``. It lists the gates
+from the elaborated design, checks the list against the ``dfu_icg``
+instances in the RTL text, and runs ``core_reset`` unchanged and with each
+gate held. It fails when the unchanged run fails or when a gate outside the
+three above passes. ``make eco-gate-mutants`` does the same on the ECO RTL
+with the ECO vectors. The table gives the result of both, with the first
+check that failed.
+
+=====  ====================================  ==============================================
+Count  Result                                Gates
+=====  ====================================  ==============================================
+8      Caught, grant dst (section 2)         ``queue.slot[0..7].payload_gate``
+8      Caught, reset-cut multiply never      ``normalize.convert_gate``,
+       reaches ``res_data`` (section 2)      ``normalize.output_gate``, the four gates of
+                                             ``round``, ``pack.transport_gate``,
+                                             ``pack.result_gate``
+20     Caught, ``res_data`` after the        ``normalize.resolve_gate``,
+       finite flush                          ``register_file.operand_gate``,
+                                             ``array.product_row[0..11].row_gate``,
+                                             ``array.window_gate``,
+                                             ``array.retire[1..5].retire_gate``
+1      Caught, ``st_data`` after the         ``register_file.store_gate``
+       finite flush
+2      Caught, ``res_data`` after the        ``unpack_a.output_gate``,
+       NaN flush                             ``unpack_b.output_gate``
+4      Caught, count unchanged over the      ``registers.count[0..3].counter_gate``
+       flush
+1      Caught, count read 11 below the       ``registers.response_gate``
+       final count
+1      Caught, ``MODE`` holds the data of    ``bus.write_data_gate``
+       the first data cycle
+3      Pass, equivalent (above)              ``register_file.load_gate``,
+                                             ``pack.write_a_gate``, ``pack.write_b_gate``
+=====  ====================================  ==============================================
+
+Some of the failure lines of the base run follow.
+
+.. code-block:: text
+
+   array.product_row[5].row_gate:   BENCH FAIL cycle 7166: capture: res_data 260bc010040100401004010040100401 after the flush that followed a finite multiply, expected 22080000000000000000000000000000
+   array.retire[3].retire_gate:     BENCH FAIL cycle 7166: capture: res_data 22080000000000000018050000000000 after the flush that followed a finite multiply, expected 22080000000000000000000000000000
+   unpack_b.output_gate:            BENCH FAIL cycle 7329: capture: res_data 7c000030000300003000030000300003 after the flush that followed a multiply of two NaNs, expected 7c000000000000000000000000000000
+   registers.count[2].counter_gate: BENCH FAIL cycle 7255: capture: counter 5 went from 2 to 2 over 40 cycles with the gates open
+   bus.write_data_gate:             BENCH FAIL cycle 7463: capture: MODE 00000105 after a write with the gates open, expected 00000002 of the held data
+
+The unchanged RTL passed, and every gate outside the three was caught, in
+both revisions. ``make gate-mutants`` took 1 min 10 s at four threads and
+``make eco-gate-mutants``, run as the script on the ECO RTL, the same. With
+the bench of commit 67ae9b0, which has only the checks of section 2, the
+script caught 16 gates, left 29 and exited with status 1. Two RTL copies
+were also given to it as the RTL under test, with ``.test_enable`` written
+as ``1'b0`` at the row gate of ``dfu_array`` (all twelve rows) in one and at
+the response gate in the other. In both the run with no gate held failed,
+at the finite flush and at the count read, and the script exited with
+status 1.
+
+``core_reset`` grew from 6,993 to 7,467 cycles and runs in 0.2 s in
+sign-off's build. The workload run is unchanged (3,384 cycles,
+``cycles_per_multiply`` 6, ``grant_to_writeback_cycles`` 19). The draws
+below were run with the bench of commit 45abf04, and mutant 11 falls on the
+same gates as in section 2. Coverage left nothing uncovered in any of them,
+with 12 points in constant functions not counted.
+
+=============================  =============  ========  ==========  ============  =========
+Draw                           Bench          Coverage  All         Control       Mutant 11
+=============================  =============  ========  ==========  ============  =========
+Base, default (354 s)          16 of 16       3 of 3    30 of 30    20 of 20      caught
+Base, ``--seed 2`` (442 s)     16 of 16       3 of 3    29 of 30    19 of 20      caught
+ECO, default (342 s)           16 of 16       3 of 3    30 of 30    20 of 20      caught
+=============================  =============  ========  ==========  ============  =========
+
+The survivors of ``--seed 2`` are still 28 and 109 (sections 3 and 4).
+``signoff run --only gatesim`` passed 24 of 24 items for each revision (base
+244 s, ECO 306 s), on the synthesized and final netlists then in the flow's
+work folder, and ``core_reset`` passed on every netlist from every start.
+
+``make traces`` was not run. The phase prints no trace lines, and the
+reference RTL already fails it, as the expected differences state. No full
+sign-off was run.
