@@ -127,10 +127,13 @@ Known weaknesses:
   Mutant 28, a digit count under a carry, leaves the count unchanged while
   the top group of the product stays below 100 (`make formal-digits`), and
   that every product keeps it there is argued, not proved.
-- The capture phase of the `core_reset` run sees a stuck test enable only on
-  the clock gates from the normalizer to `res_data` and on the queue
-  payload. On any other gate it is still unseen, and a draw may place
-  mutant 11 there.
+- The capture phase of the `core_reset` run catches a stuck test enable on
+  45 of the 48 clock gates (`make gate-mutants`). The load and repack
+  write-data gates (`register_file.load_gate`, `pack.write_a_gate`,
+  `pack.write_b_gate`) feed macros only in the cycle after their enable was
+  high, and macro writes are held off in scan mode, so no port shows them.
+  That is argued, not proved, and only the scan chains of the netlist see
+  them.
 - The bench cannot see the cycle in which an AHB access takes effect, so a
   FLAGS clear against a same-cycle set and a counter write against a
   same-cycle increment are checked only as ranges. The nominal 3.33 ns
@@ -144,8 +147,6 @@ Known weaknesses:
   RTL, so the RTL run can hide an X; the netlist runs do not, and pass.
 - Paths through the macros, power and IR drop rest on the macros'
   typical-only model.
-- No congestion picture was made: the headless heat map of the global route
-  stayed empty. Global routing ended with no overflow at 23.8% usage.
 
 ## Layout of the repository
 
@@ -194,10 +195,16 @@ chain shifted through the final netlist), `make check-xprop` (no unknown
 control output after any reset, RTL and final netlist, four-state Icarus)
 and `make check-layout` (SLVT share, outline, a single flat level, so the
 whole run is flat timing), with `-rounding` targets for the ECO revision.
-Each stage is redone when the content of its inputs changes. The ECO stage
-applies `eco/rounding.patch` to a copy of the RTL (`make eco-rtl`),
-synthesizes it (`make eco-synth`), and copies the new increment cone from that
-netlist onto the routed database.
+It then runs `make traces` (the port traces of the twelve bench runs on the
+reference RTL of commit 905931c, the frozen RTL, the ECO RTL and both final
+netlists, compared against `tests/cases/traces/expected.toml`),
+`make mutant-answers` (the proofs and hand-made mutants behind the mutation
+figures, `runs/mutants.rst`) and `make pictures` (the layout and global-route
+congestion pictures). Each step runs even when an earlier one failed, and
+make fails if any did. Each stage is redone when the content of its inputs
+changes. The ECO stage applies `eco/rounding.patch` to a copy of the RTL
+(`make eco-rtl`), synthesizes it (`make eco-synth`), and copies the new
+increment cone from that netlist onto the routed database.
 
 Hand-off views (GDS, LEF, Liberty and SPEF at SS and FF, netlist, SDC, pin
 order and port-trace comparisons): `make handoff` and `make handoff-rounding`
@@ -206,5 +213,4 @@ after `make signoff`, whose extractions they hand off, into
 each folder (Driftwood-DFU Integration Notes, section 2). Reports:
 `make timing-report-final` (setup at SS and hold at SS and FF by path group),
 `make clock-report-final` (clock arrival at the port registers),
-`make picture-final`. Port traces are recorded and
-compared with `scripts/trace.py record` and `scripts/trace.py compare`.
+`make picture-final`, `make congestion-picture`.
