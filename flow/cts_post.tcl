@@ -255,6 +255,28 @@ utl::info FLW 940 "cts_post.tcl: $moved leaf buffers moved to their flops"
 # A moved leaf buffer leaves behind the odd flop that sat in the old channel
 set moved [dfu_nearest_leaves $leaf_groups $leaf_reach $leaf_gain $leaf_fanout]
 utl::info FLW 941 "cts_post.tcl: $moved more flops moved to a nearer leaf"
+
+# The tree's dummy loads stay where the leaf buffer was. Left in the other
+# channel, one put 22 um of detour on a moved leaf and its flops over 50 ps
+# of clock slew once routed, so each goes beside its leaf buffer.
+set moved 0
+dict for {group leaves} $leaf_groups {
+  foreach leaf $leaves {
+    lassign $leaf net driver
+    set origin [dfu_center $driver]
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {[$iterm isOutputSignal] || ![string match clkload* [$load getName]] ||
+          [dfu_distance [dfu_center $load] $origin] <= $leaf_reach} {
+        continue
+      }
+      $load setLocation {*}[$driver getLocation]
+      $load setPlacementStatus PLACED
+      incr moved
+    }
+  }
+}
+utl::info FLW 942 "cts_post.tcl: $moved dummy loads moved beside their leaf buffer"
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
