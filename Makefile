@@ -164,13 +164,14 @@ ECO_VARIANT     := repair
 ECO_RESULTS     := $(WORK)/results/asap7/dfu/$(ECO_VARIANT)
 ECO_SLEW_MARGIN := 10
 ECO_CLOCK_SLEW  := 50
+ECO_HOLD_MARGIN := 10
 
 .PHONY: eco
 
 eco: $(ECO_RESULTS)/6_final.gds
 
 $(STAMPS)/eco: $(STAMPS)/final FORCE
-	@{ cat $(STAMPS)/final; sha256sum flow/eco_repair.tcl; echo $(ECO_SLEW_MARGIN) $(ECO_CLOCK_SLEW); } \
+	@{ cat $(STAMPS)/final; sha256sum flow/eco_repair.tcl; echo $(ECO_SLEW_MARGIN) $(ECO_CLOCK_SLEW) $(ECO_HOLD_MARGIN); } \
 	  | sha256sum | cut -c1-64 > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp eco: inputs changed"; fi
 
@@ -179,6 +180,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(STAMPS)/eco $(RESULTS)/6_final.odb
 	DFU_ODB=$(RESULTS)/6_final.odb DFU_SDC=$(RESULTS)/6_final.sdc \
 	  DFU_SPEF_SLOW=$(RESULTS)/6_final.spef DFU_SPEF_FAST=$(RESULTS)/6_final.spef \
 	  DFU_ECO_DIR=$(ECO_RESULTS) DFU_SLEW_MARGIN=$(ECO_SLEW_MARGIN) DFU_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
+	  DFU_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl \
 	  RUN_LOG_NAME_STEM=6_0_eco_repair
 

@@ -14,6 +14,14 @@ set_propagated_clock [all_clocks]
 read_spef -corner slow $::env(DFU_SPEF_SLOW)
 read_spef -corner fast $::env(DFU_SPEF_FAST)
 
+# The port budgets count from a register at the mean clock arrival. The
+# flow chose it with placement parasitics after the tree, and sign-off
+# chooses it again with the extraction, so the constraints are read again
+# here to give repair the same reference.
+set ::clock_tree_built 1
+read_sdc $::env(DFU_SDC_FILE)
+set_propagated_clock [all_clocks]
+
 set block [ord::get_db_block]
 
 # ------------------------------------------------------------------------------
@@ -66,6 +74,13 @@ dict for {net_name pins} $slow_sinks {
     [llength $pins] $net_name $count {*}$location]
   incr count
 }
+
+# Hold with the final extraction. In r9 the repair after the tree and after
+# global routing had left the issue inputs into the wakeup-hold registers
+# 3.4 ps short at FF, which no earlier stage saw with its own parasitics.
+report_worst_slack -min -digits 4
+repair_timing -hold -hold_margin $::env(DFU_HOLD_MARGIN) -verbose
+report_worst_slack -min -digits 4
 
 set locked {}
 foreach inst [$block getInsts] {
