@@ -10,49 +10,53 @@ cycles, written back 19 cycles after its grant), rounds in all five IEEE 754
 directions and repacks the result to DPD. An AHB-Lite slave on the fabric clock
 holds the rounding mode, trap enables and counters.
 
-![Routed layout of dfu, run r7](runs/dfu_final.png)
+![Routed layout of dfu, run r9](runs/dfu_final.png)
 
-Routed and repaired layout of run r7, cells coloured by unit (dark: macros;
-red: issue queue; orange: register file channels; yellow: unpack; green:
-array; blue: normalizer; purple: rounder; pink: repack; cyan: AHB and
-registers; grey: cells whose flat names carry no unit).
+Routed layout of run r9, cells coloured by unit (dark: macros and their tie
+cells; red: issue queue; orange: register file channels; yellow: unpack;
+green: array; blue: normalizer; purple: rounder; pink: repack; cyan: AHB and
+registers). Cells without a unit in their name take the unit that most of
+their connected cells have; 0.1% keep none and are grey. The global-route
+congestion of the same run is in `runs/dfu_congestion.png`.
 
 ## Targets and measured results
 
-The base revision's figures come from run r7, in which `make signoff` was
-run from a clean checkout of commit 87e6332 and ended SIGNOFF PASS with every
-own check passing. Its layout and figures equal those of run r6, from which
-`runs/signoff.csv` was recorded. The RTL is that of commit 2b11706 (frozen
-at commit f596096). The ECO revision's figures come from run r8: the ECO was
-built by `make eco-rounding` at commit 78919ac on the repaired database of
-r7, and the whole `signoff run signoff/dfu_rounding.toml --record` at commit
-82a3d17 ended SIGNOFF PASS. Power, IR drop and every path through a macro
-rest on the macros' typical-only model and are estimates.
+The base revision's figures come from run r9, a `make signoff` from a clean
+checkout of commit 1acd7a5 (`runs/r9-closure.rst`). In r9 the tree stage
+keeps each flop beside its leaf buffer and stitches the scan chains again by
+leaf, global routing repairs to a 25% slew margin, and the shift mode times
+the scan enable. Its sign-off failed on hold alone, by 3.4 ps at FF on two
+endpoints behind the `iss_valid` input, and the repair stage has since gained a hold repair
+with the extraction (run r10, below). The ECO revision's
+figures are still those of run r8, the ECO on r7's layout (commit 78919ac,
+sign-off at 82a3d17), because no ECO revision on the r9 layout has passed
+sign-off yet. The RTL is that of commit 2b11706 (frozen at commit f596096).
+Power, IR drop and every path through a macro rest on the macros'
+typical-only model and are estimates.
 
-| Target | Limit | Base revision, r7 | ECO revision, r8 | Source |
+| Target | Limit | Base revision, r9 | ECO revision, r8 | Source |
 |---|---|---|---|---|
 | Multiplier groups per pass | 2 to 4 | 2 | 2 | bench `test=workload` |
 | Cycles per multiply x groups | at most 12 | 6 x 2 = 12 | 6 x 2 = 12 | bench `test=workload` |
 | Grant to write-back less passes | at most 14 | 19 - 6 = 13 | 19 - 6 = 13 | bench `test=workload` |
-| Core clock, setup at SS, func | 1111 ps, slack >= 0 | +9.2 ps (TT +123, FF +174) | +9.2 ps (TT +125, FF +173) | sign-off `slack` |
-| Hold at SS, TT and FF, both modes | slack >= 0 | +7.3 ps at FF (SS +24.6, TT +12.9) | +6.7 ps at FF (SS +24.7, TT +13.7) | sign-off `slack` |
-| Shift mode, 100 MHz, setup | slack >= 0 | +4,486 ps at SS | +4,484 ps at SS | sign-off `slack` |
-| Wakeup and select loops, setup at SS | slack >= 0, no exception | wakeup +42.4 ps, select +43.9 ps, accumulate +86.6 ps (r5) | not reported | `make timing-report-final`, run r5 |
-| Port registers near the mean clock arrival | 5% of the period (55.6 ps) | 53.8 ps (clk), insertion 297 ps at SS | 53.5 ps (clk) | sign-off `clocks` |
-| Clock-pin slew at TT | at most 60 ps | 38.0 ps | 38.0 ps | sign-off `clocks` |
+| Core clock, setup at SS, func | 1111 ps, slack >= 0 | +24.1 ps (TT +128, FF +177) | +9.2 ps (TT +125, FF +173) | sign-off `slack` |
+| Hold at SS, TT and FF, both modes | slack >= 0 | **-3.4 ps at FF, fails** (SS +5.1, TT -0.2), 2 endpoints from `iss_valid` | +6.7 ps at FF (SS +24.7, TT +13.7) | sign-off `slack` |
+| Shift mode, 100 MHz, setup | slack >= 0 | +4,369 ps at SS, scan enable timed | +4,484 ps at SS (scan enable held) | sign-off `slack` |
+| Port registers near the mean clock arrival | 5% of the period (55.6 ps) | 47.7 ps (clk), insertion 298 ps at SS | 53.5 ps (clk) | sign-off `clocks` |
+| Clock-pin slew at TT | at most 60 ps | 28.2 ps | 38.0 ps | sign-off `clocks` |
 | Slew, capacitance | Liberty, 320 ps | met at SS, TT and FF | met at SS, TT and FF | sign-off `electrical` |
-| Placed cells | about 50,000 | 54,625 (46,473 logic cells) | 54,631 standard cells | sign-off `placement`, `size` |
+| Placed cells | about 50,000 | 53,362 (46,473 logic cells) | 54,631 standard cells | sign-off `placement`, `size` |
 | Outline | about 1.6:1, 52% at start | 177.478 x 112.544 um die (19,974 um2), 1.58:1, 52.1% | same outline | `make check-layout`, doc/spec.rst section 5.1 |
 | Routing layers | M1 to M7 | M2 to M7, no router or deck violation | M2 to M7, no router or deck violation | sign-off `routing`, `drc` |
-| SLVT share | at most 32% | 4.0% (2,173 of 54,625 standard cells) | 4.0% (2,176 of 54,631) | `make check-layout` |
+| SLVT share | at most 32% | 4.1% (2,167 of 53,362 standard cells) | 4.0% (2,176 of 54,631) | `make check-layout` |
 | Static IR drop at SS, 2 mW per macro | 3% (18.9 mV) | 12.5 mV, 2.0% (estimate) | 12.5 mV, 2.0% (estimate) | sign-off `ir` |
 | Power at SS, workload | none | 120.9 mW, 111.6 mW of it in the macros (estimate) | 120.9 mW (estimate) | sign-off `power` |
 | Coverage of lines and branches | 90% | 100% (574 lines, 199 branches) | 100% (576 lines, 201 branches) | sign-off `coverage` |
-| Mutants, default draw | 85%, 70% in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | sign-off `mutants`, bench of 0be85ad (`runs/mutants.rst`) |
+| Mutants, default draw | 85%, 70% in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | sign-off `mutants`, bench of 45abf04 (`runs/mutants.rst`) |
 | Equivalence, RTL match, crossings, gate-level bench | pass | pass | pass, against the patched RTL | sign-off `equiv`, `rtl`, `crossings`, `gatesim` |
 | ECO: instances added or moved, new flops, frozen macros and clock tree | at most 300, at most 4 | n/a | 19 added, 0 moved (13 removed), no flop; macros, clock tree, pins and outline unchanged | sign-off `frozen`, `goals` |
-| Scan chains shifted, no unknown output after reset | pass | 8 chains, 6,005 flops; no unknown output | 8 chains, 6,005 flops; no unknown output | `make check-scan`, `make check-xprop` |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | SIGNOFF PASS, 29 checks passed | `make signoff` (r7), `signoff run signoff/dfu_rounding.toml` (r8) |
+| Scan chains shifted, no unknown output after reset | pass | 8 chains, 6,005 flops (`make check-scan`); reset check not yet run on r9 | 8 chains, 6,005 flops; no unknown output | `make check-scan`, `make check-xprop` |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL, 26 checks passed, `slack` failed (`signoff run --record` on the r9 layout) | SIGNOFF PASS, 29 checks passed | `signoff run` |
 
 ## Status
 
@@ -64,63 +68,72 @@ failing test, named in its commit.
 Closed: the specification, interface, design review (DR-1 to DR-11) and
 integration documents; the reference model and vectors; the RTL at G = 2
 with clock gating and scan ports; the bench (twelve runs, all passing, 100%
-line and branch coverage); the port-trace reference (commit 905931c); the
-mode constraints; the flow from synthesis to GDS with scan, clock tree,
-routing and a scripted repair stage on the routed database; the project's
-scan, reset and layout checks; the hand-off views (`make handoff`). The base
-revision is signed off: `make signoff` from a clean checkout of commit
-87e6332 (run r7) rebuilt the layout to GDS, repaired it, and gave SIGNOFF
-PASS with every own check passing, with the same figures as run r6.
+line and branch coverage, a scan capture phase that sees 45 of the 48 clock
+gates); the port-trace comparisons against the first verified RTL (commit
+905931c) and between RTL and netlists (`make traces`, `runs/traces.rst`);
+the answers to the mutation survivors (`make mutant-answers`,
+`runs/mutants.rst`); the mode constraints, with the scan enable timed in
+shift; the flow from synthesis to GDS with scan, clock tree, routing and a
+scripted repair stage on the routed database; the project's scan, reset and
+layout checks; the hand-off views with their own checks (`make handoff`,
+`make handoff-rounding`); the layout and congestion pictures.
+
+Run r7 (a clean checkout of commit 87e6332) signed off the base revision
+with SIGNOFF PASS and every own check passing, and run r8 the ECO revision
+on r7's layout. Both are kept as the last layouts that passed. Run r9 rebuilt
+the layout with the closure fixes: clock-pin slew 28.2 ps at TT (r7 38.0 ps),
+no slew or capacitance miss before repair, hold buffers 2,542 (r7 3,815),
+setup +24.1 ps (r7 +9.2 ps), 1,263 fewer cells. It fails sign-off on hold by
+3.4 ps at FF, which run r10 repairs on the routed database.
 
 The rounding-mode ECO revision (codes 5 and 6 round away from zero and to
 nearest with ties toward zero) is a patch in `eco/` applied to a copy of the
 frozen RTL, and a script on the repaired routed database that replaces the
-increment cone of the rounder (`make eco-rounding`, run r8). Its RTL passes
-the bench, coverage and mutants, each revision's RTL fails the other's
-vectors, and the port traces of the two RTLs match except in the data of
-results rounded under codes 5 and 6 (`runs/eco_rtl.rst`). Its two new
-increment lines carry 22 hand-made mutants, and the ECO bench catches every
-one (`make eco-mutants`, `runs/mutants.rst`). The ECO layout
-(run r8) gave SIGNOFF PASS with its own configuration and the same limits,
-and its scan, reset and layout checks passed, but it has not yet come through
-a `make signoff` from a clean checkout (below). Both revisions share one LEF
-and one pin order.
+increment cone of the rounder (`make eco-rounding`). Its RTL passes the
+bench, coverage and mutants, each revision's RTL fails the other's vectors,
+and the port traces of the two RTLs match except in the data of results
+rounded under codes 5 and 6 (`runs/eco_rtl.rst`, `make traces`). Its two
+new increment lines carry 22 hand-made mutants, and the ECO bench catches
+every one (`make eco-mutants`). Both revisions share one LEF and one pin
+order.
 
 No item is pending: `tb/pending` is empty, and there is no
-`signoff/pending`, because both revisions pass sign-off.
+`signoff/pending`. The hold miss of r9 is being repaired, not accepted.
 
 Open:
 
-- `make signoff` with the ECO stage has not run from a clean checkout. Run
-  r7 was a clean checkout of commit 87e6332, before the ECO was added. The
-  ECO stage of r8 ran with `make eco-rounding` in the working tree, on r7's
-  repaired database, with make told to take that database as built
-  (`-o`), and the sign-off run and own checks of the ECO revision were
-  started by hand with the commands that `make signoff` uses.
-- The port traces of the ECO netlist match those of the patched RTL cycle
-  for cycle except in `res_data` before the first result (unreset
-  registers) and in `scan_out` (`runs/r8-rounding-eco.rst`). The comparison
-  was run by hand and is not part of `make signoff`.
+- No layout of the present flow has passed sign-off. r9 fails hold by
+  3.4 ps; r10, the repair stage with hold repair on r9's routed database,
+  was routing when these figures were written.
+- The ECO revision has not passed sign-off on an r9 or r10 base. The make
+  run of r9 built it on r9's failing repair (the same 13 gates removed, 19
+  added, 32 nets routed), and its sign-off was still running when this was
+  written.
+- `runs/signoff.csv` still holds r6's figures. A new layout needs a
+  `signoff run --record`, and then a clean-checkout `make signoff` at the
+  commit that holds the record, because the `record` check compares with
+  it. Release 1.0 is that run, and it has not been made.
+- In r9 the repair stage buffered one leaf clock net, whose dummy load the
+  tree stage had left in the other channel (51.8 ps at SS against the
+  stage's 50 ps threshold; 43.6 ps at TT, within sign-off's 60 ps). The
+  tree stage now moves dummy loads too (commit 6e0c8c3), run through global
+  route only.
 
-CI: `.ci/run` passed on a clean clone of commit c5bfe5b with an empty HOME in
-about 20 minutes, printing 5 passed, 0 failed (model tests, the own checks' tests,
-lock, design, bench, coverage and mutants, the flow through global placement
-with its checks, and the early sign-off run). No [[fault]] is listed, so the
-`faults` check is N/A.
+CI: `.ci/run` passed on a clean clone of commit 67ae9b0 with an empty HOME
+and `NUM_CORES=3` in about 32 minutes, printing 5 passed, 0 failed (model
+tests, the own checks' tests, lock, design, bench, coverage and mutants, the
+flow through global placement with its checks, and the early sign-off run).
+The flow changes after it (repair stage, dummy loads) are outside what CI
+runs. No [[fault]] is listed, so the `faults` check is N/A.
 
 Known weaknesses:
 
-- Margins are thin: setup +9.2 ps (normalizer), hold +7.3 ps at FF (issue
-  inputs; +6.7 ps in the ECO revision, whose rerouting moved neighbouring
-  wires), and the port registers stand 53.8 ps from the mean clock arrival
-  against 55.6 ps allowed, after the repair's tree buffers delayed some
-  store-data registers.
-- 1,881 hold buffers after the tree, most on scan paths between clock
-  leaves. Re-stitching the chains by leaf after the tree would remove most.
-- The flow drops the setup check from `scan_en` at 900 MHz, sign-off's
-  func mode holds it at 0 and the shift mode at 1, so no timing run checks
-  its transition into capture. The bench asserts it stays 0 in every
-  functional run.
+- Hold margins are thin. In r7 the issue inputs held +7.3 ps at FF (+6.7 ps
+  in the ECO revision of r8, whose rerouting moved the registers' mean
+  clock arrival, from which the input budgets count, 1.0 ps earlier), and in
+  r9 the same paths missed by 3.4 ps.
+- About 2,500 hold buffers remain in r9, most on the issue and load inputs,
+  the macro write data and the scan links where a chain changes leaf.
 - The mutant draw `--seed 2` catches 29 of 30 and 19 of 20, and leaves 28
   and 109 (`runs/mutants.rst`). Mutant 109, the AHB link flop set early, is
   proved equal at every port in functional operation (`make formal-link`).
