@@ -24,6 +24,7 @@ r6     Repair on routed r5         2b11706        +9.2       0         +7.3     
 r7     Clean checkout, signoff     2b11706        +9.2       0         +7.3       0         0      10,903 (59%)    r7-clean-checkout.rst
 r8     Rounding ECO on r7          2b11706+eco    +9.2       0         +6.7       0         0      10,903 (59%)    r8-rounding-eco.rst
 r9     Clean checkout, closure     2b11706        +24.1      0         -3.4       0         0      10,774 (58%)    r9-closure.rst
+r10    Hold repair on routed r9    2b11706        +15.5      0         +4.1       0         0      10,774 (58%)    r10-hold-repair.rst
 =====  ==========================  =============  =========  ========  =========  ========  =====  ==============  ===========================================
 
 Area is the standard-cell and macro area, with the utilization of the core in

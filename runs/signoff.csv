@@ -3,20 +3,20 @@ dfu,bench_cycles,3384
 dfu,bench_cycles_per_multiply,6
 dfu,bench_grant_to_writeback_cycles,19
 dfu,bench_multiplier_groups,2
-dfu,cell_area_um2,7158.08
+dfu,cell_area_um2,7029.16
 dfu,core_area_um2,18697.4
 dfu,cycles_per_multiply_times_groups,12
 dfu,die_area_um2,19974.1
-dfu,excepted_endpoints,908
+dfu,excepted_endpoints,12918
 dfu,exceptions,11
-dfu,hold_slack_ns,0.007325
+dfu,hold_slack_ns,0.004066
 dfu,max_delays_ns,11.111
 dfu,period_ns,1.111
-dfu,power_mw,120.94
-dfu,setup_slack_ns,0.009239
+dfu,power_mw,120.936
+dfu,setup_slack_ns,0.015486
 dfu,synth_cells,48175
-dfu,timed_endpoints,27250
-dfu,wire_length_um,354364
+dfu,timed_endpoints,33255
+dfu,wire_length_um,357936
 dfu,writeback_latency_less_passes,13
 dfu-rounding,bench_cycles,3384
 dfu-rounding,bench_cycles_per_multiply,6
