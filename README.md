@@ -12,7 +12,7 @@ holds the rounding mode, trap enables and counters.
 
 ![Routed layout of dfu, run r9](runs/dfu_final.png)
 
-Routed layout of run r9, cells coloured by unit (dark: macros and their tie
+Routed layout of run r9 (r10 adds eight buffers to it), cells coloured by unit (dark: macros and their tie
 cells; red: issue queue; orange: register file channels; yellow: unpack;
 green: array; blue: normalizer; purple: rounder; pink: repack; cyan: AHB and
 registers). Cells without a unit in their name take the unit that most of
@@ -21,42 +21,44 @@ congestion of the same run is in `runs/dfu_congestion.png`.
 
 ## Targets and measured results
 
-The base revision's figures come from run r9, a `make signoff` from a clean
-checkout of commit 1acd7a5 (`runs/r9-closure.rst`). In r9 the tree stage
+The base revision's figures come from run r10: the layout of run r9, a
+`make signoff` from a clean checkout of commit 1acd7a5, with its repair
+stage run again at commit bec4e92 to add hold repair with the extraction
+(`runs/r9-closure.rst`, `runs/r10-hold-repair.rst`). In r9 the tree stage
 keeps each flop beside its leaf buffer and stitches the scan chains again by
 leaf, global routing repairs to a 25% slew margin, and the shift mode times
-the scan enable. Its sign-off failed on hold alone, by 3.4 ps at FF on two
-endpoints behind the `iss_valid` input, and the repair stage has since gained a hold repair
-with the extraction (run r10, below). The ECO revision's
+the scan enable. r9 failed sign-off on hold alone, by 3.4 ps at FF; r10
+passes, and `runs/signoff.csv` holds its figures. r10 was made in the
+working tree, not from a clean checkout. The ECO revision's
 figures are still those of run r8, the ECO on r7's layout (commit 78919ac,
 sign-off at 82a3d17), because no ECO revision on the r9 layout has passed
 sign-off yet. The RTL is that of commit 2b11706 (frozen at commit f596096).
 Power, IR drop and every path through a macro rest on the macros'
 typical-only model and are estimates.
 
-| Target | Limit | Base revision, r9 | ECO revision, r8 | Source |
+| Target | Limit | Base revision, r10 | ECO revision, r8 | Source |
 |---|---|---|---|---|
 | Multiplier groups per pass | 2 to 4 | 2 | 2 | bench `test=workload` |
 | Cycles per multiply x groups | at most 12 | 6 x 2 = 12 | 6 x 2 = 12 | bench `test=workload` |
 | Grant to write-back less passes | at most 14 | 19 - 6 = 13 | 19 - 6 = 13 | bench `test=workload` |
-| Core clock, setup at SS, func | 1111 ps, slack >= 0 | +24.1 ps (TT +128, FF +177) | +9.2 ps (TT +125, FF +173) | sign-off `slack` |
-| Hold at SS, TT and FF, both modes | slack >= 0 | **-3.4 ps at FF, fails** (SS +5.1, TT -0.2), 2 endpoints from `iss_valid` | +6.7 ps at FF (SS +24.7, TT +13.7) | sign-off `slack` |
+| Core clock, setup at SS, func | 1111 ps, slack >= 0 | +15.5 ps (TT +118, FF +169) | +9.2 ps (TT +125, FF +173) | sign-off `slack` |
+| Hold at SS, TT and FF, both modes | slack >= 0 | +4.1 ps at FF (SS +24.8, TT +11.3) | +6.7 ps at FF (SS +24.7, TT +13.7) | sign-off `slack` |
 | Shift mode, 100 MHz, setup | slack >= 0 | +4,369 ps at SS, scan enable timed | +4,484 ps at SS (scan enable held) | sign-off `slack` |
 | Port registers near the mean clock arrival | 5% of the period (55.6 ps) | 47.7 ps (clk), insertion 298 ps at SS | 53.5 ps (clk) | sign-off `clocks` |
 | Clock-pin slew at TT | at most 60 ps | 28.2 ps | 38.0 ps | sign-off `clocks` |
 | Slew, capacitance | Liberty, 320 ps | met at SS, TT and FF | met at SS, TT and FF | sign-off `electrical` |
-| Placed cells | about 50,000 | 53,362 (46,473 logic cells) | 54,631 standard cells | sign-off `placement`, `size` |
+| Placed cells | about 50,000 | 53,368 (46,473 logic cells) | 54,631 standard cells | sign-off `placement`, `size` |
 | Outline | about 1.6:1, 52% at start | 177.478 x 112.544 um die (19,974 um2), 1.58:1, 52.1% | same outline | `make check-layout`, doc/spec.rst section 5.1 |
 | Routing layers | M1 to M7 | M2 to M7, no router or deck violation | M2 to M7, no router or deck violation | sign-off `routing`, `drc` |
-| SLVT share | at most 32% | 4.1% (2,167 of 53,362 standard cells) | 4.0% (2,176 of 54,631) | `make check-layout` |
+| SLVT share | at most 32% | 4.1% (2,167 of 53,368 standard cells) | 4.0% (2,176 of 54,631) | `make check-layout` |
 | Static IR drop at SS, 2 mW per macro | 3% (18.9 mV) | 12.5 mV, 2.0% (estimate) | 12.5 mV, 2.0% (estimate) | sign-off `ir` |
 | Power at SS, workload | none | 120.9 mW, 111.6 mW of it in the macros (estimate) | 120.9 mW (estimate) | sign-off `power` |
 | Coverage of lines and branches | 90% | 100% (574 lines, 199 branches) | 100% (576 lines, 201 branches) | sign-off `coverage` |
 | Mutants, default draw | 85%, 70% in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | sign-off `mutants`, bench of 45abf04 (`runs/mutants.rst`) |
 | Equivalence, RTL match, crossings, gate-level bench | pass | pass | pass, against the patched RTL | sign-off `equiv`, `rtl`, `crossings`, `gatesim` |
 | ECO: instances added or moved, new flops, frozen macros and clock tree | at most 300, at most 4 | n/a | 19 added, 0 moved (13 removed), no flop; macros, clock tree, pins and outline unchanged | sign-off `frozen`, `goals` |
-| Scan chains shifted, no unknown output after reset | pass | 8 chains, 6,005 flops (`make check-scan`); reset check not yet run on r9 | 8 chains, 6,005 flops; no unknown output | `make check-scan`, `make check-xprop` |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL, 26 checks passed, `slack` failed (`signoff run --record` on the r9 layout) | SIGNOFF PASS, 29 checks passed | `signoff run` |
+| Scan chains shifted, no unknown output after reset | pass | 8 chains, 6,005 flops; no unknown output | 8 chains, 6,005 flops; no unknown output | `make check-scan`, `make check-xprop` |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (`signoff run --record`) | SIGNOFF PASS, 29 checks passed | `signoff run` |
 
 ## Status
 
@@ -80,11 +82,12 @@ layout checks; the hand-off views with their own checks (`make handoff`,
 
 Run r7 (a clean checkout of commit 87e6332) signed off the base revision
 with SIGNOFF PASS and every own check passing, and run r8 the ECO revision
-on r7's layout. Both are kept as the last layouts that passed. Run r9 rebuilt
-the layout with the closure fixes: clock-pin slew 28.2 ps at TT (r7 38.0 ps),
-no slew or capacitance miss before repair, hold buffers 2,542 (r7 3,815),
-setup +24.1 ps (r7 +9.2 ps), 1,263 fewer cells. It fails sign-off on hold by
-3.4 ps at FF, which run r10 repairs on the routed database.
+on r7's layout. Run r9 rebuilt the layout from a clean checkout with the
+closure fixes: clock-pin slew 28.2 ps at TT (r7 38.0 ps), no slew or
+capacitance miss before repair, hold buffers 2,542 (r7 3,815), 1,263 fewer
+cells. It failed sign-off on hold by 3.4 ps at FF. Run r10 repaired that on
+r9's routed database with the new hold step of the repair stage, and passes
+with every own check (setup +15.5 ps, hold +4.1 ps).
 
 The rounding-mode ECO revision (codes 5 and 6 round away from zero and to
 nearest with ties toward zero) is a patch in `eco/` applied to a copy of the
@@ -98,21 +101,22 @@ every one (`make eco-mutants`). Both revisions share one LEF and one pin
 order.
 
 No item is pending: `tb/pending` is empty, and there is no
-`signoff/pending`. The hold miss of r9 is being repaired, not accepted.
+`signoff/pending`. The hold miss of r9 was repaired in r10, not accepted.
 
 Open:
 
-- No layout of the present flow has passed sign-off. r9 fails hold by
-  3.4 ps; r10, the repair stage with hold repair on r9's routed database,
-  was routing when these figures were written.
-- The ECO revision has not passed sign-off on an r9 or r10 base. The make
-  run of r9 built it on r9's failing repair (the same 13 gates removed, 19
-  added, 32 nets routed), and its sign-off was still running when this was
-  written.
-- `runs/signoff.csv` still holds r6's figures. A new layout needs a
-  `signoff run --record`, and then a clean-checkout `make signoff` at the
-  commit that holds the record, because the `record` check compares with
-  it. Release 1.0 is that run, and it has not been made.
+- The base layout that passes (r10) was made in the working tree from r9's
+  routed database. No clean-checkout `make signoff` has yet run the present
+  flow to its end, and its tree stage has changed since r9 (dummy loads,
+  commit 6e0c8c3, run through global route only).
+- The ECO revision has not passed sign-off on the r9 or r10 layout. On r9's
+  repair, built by the make run of r9, its sign-off failed on hold
+  (-2.9 ps) and `record` alone, with `frozen` passing: the same 13 listed
+  gates removed, 19 added. On r10 it was being routed when this was written.
+- `runs/signoff.csv` holds r10's base figures and r8's ECO figures. The
+  `record` check compares a run with it, so release 1.0 needs a
+  clean-checkout `make signoff` at a commit that holds the figures of that
+  same flow. That run has not been made, and there are no release notes.
 - In r9 the repair stage buffered one leaf clock net, whose dummy load the
   tree stage had left in the other channel (51.8 ps at SS against the
   stage's 50 ps threshold; 43.6 ps at TT, within sign-off's 60 ps). The
@@ -128,10 +132,11 @@ runs. No [[fault]] is listed, so the `faults` check is N/A.
 
 Known weaknesses:
 
-- Hold margins are thin. In r7 the issue inputs held +7.3 ps at FF (+6.7 ps
-  in the ECO revision of r8, whose rerouting moved the registers' mean
-  clock arrival, from which the input budgets count, 1.0 ps earlier), and in
-  r9 the same paths missed by 3.4 ps.
+- Hold margins are thin: +4.1 ps at FF in r10, on the scan link into the
+  flop whose clock the repair stage buffered. In r7 the issue inputs held
+  +7.3 ps at FF (+6.7 ps in the ECO revision of r8, whose rerouting moved
+  the registers' mean clock arrival, from which the input budgets count,
+  1.0 ps earlier), and in r9 the same paths missed by 3.4 ps.
 - About 2,500 hold buffers remain in r9, most on the issue and load inputs,
   the macro write data and the scan links where a chain changes leaf.
 - The mutant draw `--seed 2` catches 29 of 30 and 19 of 20, and leaves 28
