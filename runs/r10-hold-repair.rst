@@ -60,5 +60,15 @@ had no extracted parasitics there, so repair saw a faster clock than
 sign-off did. The dummy-load fix of the tree stage (commit 6e0c8c3) takes
 that clock buffer away in the next full run.
 
-This layout was made in the working tree and is not a clean-checkout run.
-Its ECO revision was being routed when this record was written.
+The ECO stage (``make eco-rounding``, with make told to take r10's repaired
+database as built) then removed the same 13 gates of the old increment cone
+that ``signoff/dfu_rounding.toml`` lists, added 19 and routed 32 nets again,
+with no router violation. The whole ``signoff run
+signoff/dfu_rounding.toml --record`` ended ``SIGNOFF PASS dfu-rounding: 29
+passed`` (setup +17.4 ps at SS, hold +4.1 ps at FF, port registers 47.4 ps,
+clock-pin slew 28.2 ps, ``eco_instances`` 19, ``frozen`` passed), and wrote
+the ECO revision's rows of ``runs/signoff.csv``. ``check_scan``,
+``check_xprop`` on the netlist and ``check_layout`` passed on it.
+
+Both layouts were made in the working tree and are not a clean-checkout
+run.

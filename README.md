@@ -30,27 +30,26 @@ leaf, global routing repairs to a 25% slew margin, and the shift mode times
 the scan enable. r9 failed sign-off on hold alone, by 3.4 ps at FF; r10
 passes, and `runs/signoff.csv` holds its figures. r10 was made in the
 working tree, not from a clean checkout. The ECO revision's
-figures are still those of run r8, the ECO on r7's layout (commit 78919ac,
-sign-off at 82a3d17), because no ECO revision on the r9 layout has passed
-sign-off yet. The RTL is that of commit 2b11706 (frozen at commit f596096).
+figures come from the ECO stage run on r10's layout (`make eco-rounding`,
+same record). The RTL is that of commit 2b11706 (frozen at commit f596096).
 Power, IR drop and every path through a macro rest on the macros'
 typical-only model and are estimates.
 
-| Target | Limit | Base revision, r10 | ECO revision, r8 | Source |
+| Target | Limit | Base revision, r10 | ECO revision on r10 | Source |
 |---|---|---|---|---|
 | Multiplier groups per pass | 2 to 4 | 2 | 2 | bench `test=workload` |
 | Cycles per multiply x groups | at most 12 | 6 x 2 = 12 | 6 x 2 = 12 | bench `test=workload` |
 | Grant to write-back less passes | at most 14 | 19 - 6 = 13 | 19 - 6 = 13 | bench `test=workload` |
-| Core clock, setup at SS, func | 1111 ps, slack >= 0 | +15.5 ps (TT +118, FF +169) | +9.2 ps (TT +125, FF +173) | sign-off `slack` |
-| Hold at SS, TT and FF, both modes | slack >= 0 | +4.1 ps at FF (SS +24.8, TT +11.3) | +6.7 ps at FF (SS +24.7, TT +13.7) | sign-off `slack` |
-| Shift mode, 100 MHz, setup | slack >= 0 | +4,369 ps at SS, scan enable timed | +4,484 ps at SS (scan enable held) | sign-off `slack` |
-| Port registers near the mean clock arrival | 5% of the period (55.6 ps) | 47.7 ps (clk), insertion 298 ps at SS | 53.5 ps (clk) | sign-off `clocks` |
-| Clock-pin slew at TT | at most 60 ps | 28.2 ps | 38.0 ps | sign-off `clocks` |
+| Core clock, setup at SS, func | 1111 ps, slack >= 0 | +15.5 ps (TT +118, FF +169) | +17.4 ps (TT +116, FF +169) | sign-off `slack` |
+| Hold at SS, TT and FF, both modes | slack >= 0 | +4.1 ps at FF (SS +24.8, TT +11.3) | +4.1 ps at FF (SS +24.8, TT +11.3) | sign-off `slack` |
+| Shift mode, 100 MHz, setup | slack >= 0 | +4,369 ps at SS, scan enable timed | +4,369 ps at SS, scan enable timed | sign-off `slack` |
+| Port registers near the mean clock arrival | 5% of the period (55.6 ps) | 47.7 ps (clk), insertion 298 ps at SS | 47.4 ps (clk) | sign-off `clocks` |
+| Clock-pin slew at TT | at most 60 ps | 28.2 ps | 28.2 ps | sign-off `clocks` |
 | Slew, capacitance | Liberty, 320 ps | met at SS, TT and FF | met at SS, TT and FF | sign-off `electrical` |
-| Placed cells | about 50,000 | 53,368 (46,473 logic cells) | 54,631 standard cells | sign-off `placement`, `size` |
+| Placed cells | about 50,000 | 53,368 (46,473 logic cells) | 53,374 standard cells | sign-off `placement`, `size` |
 | Outline | about 1.6:1, 52% at start | 177.478 x 112.544 um die (19,974 um2), 1.58:1, 52.1% | same outline | `make check-layout`, doc/spec.rst section 5.1 |
 | Routing layers | M1 to M7 | M2 to M7, no router or deck violation | M2 to M7, no router or deck violation | sign-off `routing`, `drc` |
-| SLVT share | at most 32% | 4.1% (2,167 of 53,368 standard cells) | 4.0% (2,176 of 54,631) | `make check-layout` |
+| SLVT share | at most 32% | 4.1% (2,167 of 53,368 standard cells) | 4.1% (2,170 of 53,374) | `make check-layout` |
 | Static IR drop at SS, 2 mW per macro | 3% (18.9 mV) | 12.5 mV, 2.0% (estimate) | 12.5 mV, 2.0% (estimate) | sign-off `ir` |
 | Power at SS, workload | none | 120.9 mW, 111.6 mW of it in the macros (estimate) | 120.9 mW (estimate) | sign-off `power` |
 | Coverage of lines and branches | 90% | 100% (574 lines, 199 branches) | 100% (576 lines, 201 branches) | sign-off `coverage` |
@@ -58,7 +57,7 @@ typical-only model and are estimates.
 | Equivalence, RTL match, crossings, gate-level bench | pass | pass | pass, against the patched RTL | sign-off `equiv`, `rtl`, `crossings`, `gatesim` |
 | ECO: instances added or moved, new flops, frozen macros and clock tree | at most 300, at most 4 | n/a | 19 added, 0 moved (13 removed), no flop; macros, clock tree, pins and outline unchanged | sign-off `frozen`, `goals` |
 | Scan chains shifted, no unknown output after reset | pass | 8 chains, 6,005 flops; no unknown output | 8 chains, 6,005 flops; no unknown output | `make check-scan`, `make check-xprop` |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (`signoff run --record`) | SIGNOFF PASS, 29 checks passed | `signoff run` |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (`signoff run --record`) | SIGNOFF PASS, 29 checks passed (`signoff run --record`) | `signoff run` |
 
 ## Status
 
@@ -87,7 +86,8 @@ closure fixes: clock-pin slew 28.2 ps at TT (r7 38.0 ps), no slew or
 capacitance miss before repair, hold buffers 2,542 (r7 3,815), 1,263 fewer
 cells. It failed sign-off on hold by 3.4 ps at FF. Run r10 repaired that on
 r9's routed database with the new hold step of the repair stage, and passes
-with every own check (setup +15.5 ps, hold +4.1 ps).
+with every own check (setup +15.5 ps, hold +4.1 ps), as does its ECO
+revision (29 checks).
 
 The rounding-mode ECO revision (codes 5 and 6 round away from zero and to
 nearest with ties toward zero) is a patch in `eco/` applied to a copy of the
@@ -109,11 +109,9 @@ Open:
   routed database. No clean-checkout `make signoff` has yet run the present
   flow to its end, and its tree stage has changed since r9 (dummy loads,
   commit 6e0c8c3, run through global route only).
-- The ECO revision has not passed sign-off on the r9 or r10 layout. On r9's
-  repair, built by the make run of r9, its sign-off failed on hold
-  (-2.9 ps) and `record` alone, with `frozen` passing: the same 13 listed
-  gates removed, 19 added. On r10 it was being routed when this was written.
-- `runs/signoff.csv` holds r10's base figures and r8's ECO figures. The
+- On r9's failing repair, the ECO revision built by the make run of r9
+  failed sign-off on hold (-2.9 ps) as its base did. On r10 it passes.
+- `runs/signoff.csv` holds the figures of r10 and its ECO revision. The
   `record` check compares a run with it, so release 1.0 needs a
   clean-checkout `make signoff` at a commit that holds the figures of that
   same flow. That run has not been made, and there are no release notes.
