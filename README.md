@@ -121,12 +121,12 @@ Open:
   tree stage now moves dummy loads too (commit 6e0c8c3), run through global
   route only.
 
-CI: `.ci/run` passed on a clean clone of commit 67ae9b0 with an empty HOME
-and `NUM_CORES=3` in about 32 minutes, printing 5 passed, 0 failed (model
-tests, the own checks' tests, lock, design, bench, coverage and mutants, the
-flow through global placement with its checks, and the early sign-off run).
-The flow changes after it (repair stage, dummy loads) are outside what CI
-runs. No [[fault]] is listed, so the `faults` check is N/A.
+CI: `.ci/run` passed on a clean clone of commit ae5d1fa with an empty HOME
+and `NUM_CORES=4`, printing 5 passed, 0 failed (model tests, the own checks'
+tests, lock, design, bench, coverage and mutants, the flow through global
+placement with its checks, and the early sign-off run). The later commits
+change only the README, the run records and `runs/signoff.csv`. No
+[[fault]] is listed, so the `faults` check is N/A.
 
 Known weaknesses:
 
