@@ -200,7 +200,10 @@ that ``make signoff`` uses:
    check_layout: PASS (SLVT 2,167 of 53,362 standard cells, 4.1%; 52.1% at the
                  start; one flat level)
 
-Not run on r9: the sign-off of the ECO revision by ``make signoff``, the
-``record`` comparison (``runs/signoff.csv`` holds r6's figures, and the
-``--record`` run above wrote a copy outside the repository, since r9 fails
-hold), and the CI of the flow changes after 67ae9b0.
+The ECO revision's sign-off was run apart from make, from a checkout of
+6e0c8c3, on this layout: ``SIGNOFF FAIL dfu-rounding``, 27 checks passed,
+with ``frozen`` and ``goals`` passing (``eco_instances`` 19) and ``slack``
+failing on the same input paths (hold -2.9 ps at FF), besides ``record``.
+Not run on r9: the ``record`` comparison of the base (``runs/signoff.csv``
+held r6's figures, and the ``--record`` run above wrote a copy outside the
+repository, since r9 fails hold), and ``make traces`` on its netlists.

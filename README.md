@@ -119,10 +119,12 @@ Open:
   tree stage had left in the other channel (51.8 ps at SS against the
   stage's 50 ps threshold; 43.6 ps at TT, within sign-off's 60 ps). The
   tree stage now moves dummy loads too (commit 6e0c8c3), run through global
-  route only.
+  route only. r10 keeps that clock buffer.
+- `make traces` has run on the r7 and r8 netlists (`runs/traces.rst`), not
+  yet on those of r9 or r10.
 
 CI: `.ci/run` passed on a clean clone of commit ae5d1fa with an empty HOME
-and `NUM_CORES=4`, printing 5 passed, 0 failed (model tests, the own checks'
+and `NUM_CORES=4` in about 22 minutes, printing 5 passed, 0 failed (model tests, the own checks'
 tests, lock, design, bench, coverage and mutants, the flow through global
 placement with its checks, and the early sign-off run). The later commits
 change only the README, the run records and `runs/signoff.csv`. No
