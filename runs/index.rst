@@ -25,12 +25,16 @@ r7     Clean checkout, signoff     2b11706        +9.2       0         +7.3     
 r8     Rounding ECO on r7          2b11706+eco    +9.2       0         +6.7       0         0      10,903 (59%)    r8-rounding-eco.rst
 r9     Clean checkout, closure     2b11706        +24.1      0         -3.4       0         0      10,774 (58%)    r9-closure.rst
 r10    Hold repair on routed r9    2b11706        +15.5      0         +4.1       0         0      10,774 (58%)    r10-hold-repair.rst
+r11    Clean checkout, stopped     2b11706        +11.0      0         +8.4       0         n/a    10,767 (58%)    r11-release.rst
+       in repair (router error)
 =====  ==========================  =============  =========  ========  =========  ========  =====  ==============  ===========================================
 
 Area is the standard-cell and macro area, with the utilization of the core in
 parentheses. From r5 on, slack and DRC are sign-off's, with extracted
 parasitics, at the worst corner of the func mode (setup at SS, hold at FF),
-and DRC counts the deck's judged markers.
+and DRC counts the deck's judged markers. The figures of r11 are sign-off's
+on its routed database before repair, since its repair stage stopped with a
+router error and no GDS was written.
 
 The function checks of the ECO revision's RTL, before its layout, are in
 eco_rtl.rst.

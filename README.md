@@ -87,7 +87,9 @@ capacitance miss before repair, hold buffers 2,542 (r7 3,815), 1,263 fewer
 cells. It failed sign-off on hold by 3.4 ps at FF. Run r10 repaired that on
 r9's routed database with the new hold step of the repair stage, and passes
 with every own check (setup +15.5 ps, hold +4.1 ps), as does its ECO
-revision (29 checks).
+revision (29 checks). Run r11, a clean checkout of the present flow,
+confirmed the tree stage's dummy-load move: its repair stage found no clock
+pin to buffer, and the worst clock-pin slew at TT before repair was 24.3 ps.
 
 The rounding-mode ECO revision (codes 5 and 6 round away from zero and to
 nearest with ties toward zero) is a patch in `eco/` applied to a copy of the
@@ -105,23 +107,30 @@ No item is pending: `tb/pending` is empty, and there is no
 
 Open:
 
-- The base layout that passes (r10) was made in the working tree from r9's
-  routed database. No clean-checkout `make signoff` has yet run the present
-  flow to its end, and its tree stage has changed since r9 (dummy loads,
-  commit 6e0c8c3, run through global route only).
-- On r9's failing repair, the ECO revision built by the make run of r9
-  failed sign-off on hold (-2.9 ps) as its base did. On r10 it passes.
-- `runs/signoff.csv` holds the figures of r10 and its ECO revision. The
-  `record` check compares a run with it, so release 1.0 needs a
-  clean-checkout `make signoff` at a commit that holds the figures of that
-  same flow. That run has not been made, and there are no release notes.
-- In r9 the repair stage buffered one leaf clock net, whose dummy load the
-  tree stage had left in the other channel (51.8 ps at SS against the
-  stage's 50 ps threshold; 43.6 ps at TT, within sign-off's 60 ps). The
-  tree stage now moves dummy loads too (commit 6e0c8c3), run through global
-  route only. r10 keeps that clock buffer.
+- Release 1.0 is not made. Its run, r11 (`make signoff NUM_CORES=8` from a
+  fresh clone of commit 4cd2917 with an empty `build/`), stopped in the
+  repair stage: after the stage had added one slew buffer and two hold
+  buffers for its margins (none for a miss), the detailed router failed in
+  its third pass over the whole block with `DRT-1231` on the scan-in pin of
+  `array.accumulate[1].products[78]`, a flop 32 um from the nearest new
+  cell, on a net that the stage had not touched (`runs/r11-release.rst`). No sign-off step
+  ran in r11. Run again on the same
+  database with the same settings, the stage failed in the same way on the
+  same pin.
+- r11's routed database before repair, judged apart with
+  `signoff run signoff/dfu.toml -D variant=base`, passed every check but
+  `drc` and `lvs`, which had no GDS of that variant to read: setup +11.0 ps,
+  hold +8.4 ps at FF, clock-pin slew 24.3 ps at TT, port registers 50.5 ps,
+  53,291 cells, and `record` against r10's figures.
+- The base layout that passes sign-off (r10) was made in the working tree
+  from r9's routed database, not from a clean checkout. `runs/signoff.csv`
+  holds its figures and those of its ECO revision. There are no release
+  notes yet.
+- The port registers stand 47.7 ps (r10) and 50.5 ps (r11 before repair)
+  from the mean clock arrival, within the 55.6 ps allowed but not back at
+  r5's 35.8 ps.
 - `make traces` has run on the r7 and r8 netlists (`runs/traces.rst`), not
-  yet on those of r9 or r10.
+  yet on those of r9, r10 or r11.
 
 CI: `.ci/run` passed on a clean clone of commit ae5d1fa with an empty HOME
 and `NUM_CORES=4` in about 22 minutes, printing 5 passed, 0 failed (model tests, the own checks'
