@@ -109,19 +109,21 @@ Open:
 
 - Release 1.0 is not made. Its run, r11 (`make signoff NUM_CORES=8` from a
   fresh clone of commit 4cd2917 with an empty `build/`), stopped in the
-  repair stage: after the stage had added one slew buffer and two hold
-  buffers for its margins (none for a miss), the detailed router failed in
-  its third pass over the whole block with `DRT-1231` on the scan-in pin of
+  repair stage. The stage had added one slew buffer and two hold buffers
+  for its margins (none for a miss). The detailed router then failed in its
+  third pass over the whole block with `DRT-1231` on the scan-in pin of
   `array.accumulate[1].products[78]`, a flop 32 um from the nearest new
-  cell, on a net that the stage had not touched (`runs/r11-release.rst`). No sign-off step
-  ran in r11. Run again on the same
-  database with the same settings, the stage failed in the same way on the
-  same pin.
+  cell, on a net that the stage had not touched (`runs/r11-release.rst`).
+  No sign-off step ran in r11. Run again on the same database with the same
+  settings, the stage failed in the same way on the same pin. A router
+  session on the unchanged database finds about 340 violations in its first
+  pass, which is where the stage's passes over the whole block come from.
 - r11's routed database before repair, judged apart with
-  `signoff run signoff/dfu.toml -D variant=base`, passed every check but
-  `drc` and `lvs`, which had no GDS of that variant to read: setup +11.0 ps,
-  hold +8.4 ps at FF, clock-pin slew 24.3 ps at TT, port registers 50.5 ps,
-  53,291 cells, and `record` against r10's figures.
+  `signoff run signoff/dfu.toml -D variant=base` from a checkout with no
+  lock beside it (`lock` not applicable), passed every other check but
+  `drc` and `lvs`, which had no GDS of that variant to read: setup
+  +11.0 ps, hold +8.4 ps at FF, clock-pin slew 24.3 ps at TT, port
+  registers 50.5 ps, 53,291 cells, and `record` against r10's figures.
 - The base layout that passes sign-off (r10) was made in the working tree
   from r9's routed database, not from a clean checkout. `runs/signoff.csv`
   holds its figures and those of its ECO revision. There are no release
