@@ -75,7 +75,8 @@ gates); the port-trace comparisons against the first verified RTL (commit
 the answers to the mutation survivors (`make mutant-answers`,
 `runs/mutants.rst`); the mode constraints, with the scan enable timed in
 shift; the flow from synthesis to GDS with scan, clock tree, routing and a
-scripted repair stage on the routed database; the project's scan, reset and
+scripted repair stage on the routed database (which stopped with a router
+error in r11, under Open below); the project's scan, reset and
 layout checks; the hand-off views with their own checks (`make handoff`,
 `make handoff-rounding`); the layout and congestion pictures.
 
@@ -134,11 +135,12 @@ Open:
 - `make traces` has run on the r7 and r8 netlists (`runs/traces.rst`), not
   yet on those of r9, r10 or r11.
 
-CI: `.ci/run` passed on a clean clone of commit ae5d1fa with an empty HOME
-and `NUM_CORES=4` in about 22 minutes, printing 5 passed, 0 failed (model tests, the own checks'
-tests, lock, design, bench, coverage and mutants, the flow through global
-placement with its checks, and the early sign-off run). The later commits
-change only the README, the run records and `runs/signoff.csv`. No
+CI: `.ci/run` passed on a clean clone of commit 2676e35 with an empty HOME
+and `NUM_CORES=8` in 26 minutes, printing 5 passed, 0 failed (model tests,
+the own checks' tests, design, bench, coverage and mutants, the flow through
+global placement with its checks, and the early sign-off run). The clone
+had no lock beside it, so sign-off's `lock` check was not applicable there.
+The commit after 2676e35 changes only the README. No
 [[fault]] is listed, so the `faults` check is N/A.
 
 Known weaknesses:
