@@ -160,11 +160,19 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 # The last slew misses are repaired on the routed database, with its own
 # extraction, into the variant that sign-off judges. Its stamp holds the final
 # stage's stamp, the script and the margin.
+#
+# The stage reads the extraction and the constraints that sign-off reads, and
+# in r11 it saw the same worst figures as sign-off (hold +8.4 ps at FF, data
+# slew 291 ps at SS). Its margins therefore cover rounding only: 3% of the
+# 320 ps slew limit and 2 ps of hold, on top of the hold uncertainty that the
+# constraints already hold. Any change re-routes the whole block (see
+# flow/eco_repair.tcl), which in r11 stopped with a router error, so the stage
+# changes the layout only for a miss, or a near miss, against sign-off's limits.
 ECO_VARIANT     := repair
 ECO_RESULTS     := $(WORK)/results/asap7/dfu/$(ECO_VARIANT)
-ECO_SLEW_MARGIN := 10
+ECO_SLEW_MARGIN := 3
 ECO_CLOCK_SLEW  := 50
-ECO_HOLD_MARGIN := 10
+ECO_HOLD_MARGIN := 2
 
 .PHONY: eco
 
