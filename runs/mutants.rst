@@ -144,13 +144,103 @@ The same check fails without the top-group condition, and
 ``make formal-digits-observable`` shows it failing on a twin that moves the
 lower bound of the first range from 10 to 8.
 
-The step from the ports to that condition is argued, not proved. Every group
-value is non-negative and the groups hold the product exactly (a carry of 1024
-enters as 24 in its own group and 1 in the next), so group 22 holds at most
-the product divided by 1000^22, which is below 100 for two coefficients of at
-most 34 digits. That rests on the array and the first resolve stage, which the
-bench checks on its vectors and no proof covers. Mutant 28 therefore stays a
-survivor of the draw ``--seed 2``, with this reason.
+``make formal-top-group`` proves that condition for every state that the
+block reaches after a reset, with any operands. The model is ``dfu`` itself
+at G = 2, with the kit cell's latch model in every clock gate and one clock
+edge per step. The register file's two operands are cut to free inputs, so
+each operand can be any 128-bit value. The issue and wakeup ports are free,
+apart from the issue fields that the grant report does not depend on. The
+only assumption is that ``scan_en`` and ``scan_mode`` are held at 0.
+
+The proof has seven tasks in ``tests/formal/top_group.sby``. Each proves its
+property by k-induction with SymbiYosys, yosys-smtbmc and yices, and assumes
+only what the tasks above it proved. A task that starts from a bound proved
+above it has the signals behind that bound cut, so that it uses the bound
+alone. Below the queue task the grant report is cut as well. The seven
+properties are listed below, with the induction depth in steps of half a
+clock cycle. A limit of a group is 999, and 9 for group 11.
+
+========  =================================================================  =====  ======
+Task      Property                                                           Depth  Result
+========  =================================================================  =====  ======
+queue     Multiply grants are reported at least P cycles apart from the      4      PASS
+          first reset on (Driftwood-DFU Interface, section 2.1, rule 3).
+          The age order among valid entries is transitive, each slot
+          register holds at most one entry, and the bits of the
+          multiplier-free timer keep every grant that they must.
+control   The array's pass registers and the normalizer's valid bits follow  4      PASS
+          the grant pipeline. While the array reads them, the unpack groups
+          of both operands stay within their limits, and so do the
+          multiplier groups loaded for each later pass.
+products  Every registered product, sum plus carry, is at most the product   4      PASS
+          of the limits of its two groups in the pass that adds it.
+adders    In window columns 9 to 12 the product reduction and the merge      1      PASS
+          with the feedback each give the word sum of their inputs,
+          modulo 2^24.
+sums      Window columns 9 to 12 equal a word-level copy of the window that  4      PASS
+          adds each pass's products to the column two places up.
+columns   When the normalizer takes the columns, columns 19 to 22 are at     6      PASS
+          most 2,013,984, 1,015,983, 17,982 and 81.
+groups    Under those column bounds, group 22 of the first resolve stage     6      PASS
+          plus the carry out of group 21 is below 100, and group 22 before
+          carries is below 100 whenever the conversion registers hold a
+          valid multiply.
+========  =================================================================  =====  ======
+
+Only columns 19 to 22 have pieces in group 22, and the last two passes form
+them in window columns 9 to 12. Their feedback comes from the top columns,
+which start from zero in every pass, so those four columns can be followed on
+their own. The column bounds are the largest column values for two
+coefficients of 34 digits, and the normalizer proof needs nothing else about
+the lower columns. The age order needs its invariant because the age flops
+are not reset. A cycle in the order among eligible entries would grant none
+of them while ``gnt_valid`` still rises, which reports a multiply that the
+timer never saw. The seven tasks took 4 min 12 s together, most of it in
+synthesis, and no solver call took more than 9 s.
+
+.. code-block:: text
+
+   SBY [top_group_queue] DONE (PASS, rc=0)
+   SBY [top_group_columns] summary: engine_0 (smtbmc yices) returned pass for basecase
+   SBY [top_group_columns] summary: engine_0 (smtbmc yices) returned pass for induction
+   SBY [top_group_columns] DONE (PASS, rc=0)
+   SBY [top_group_groups] summary: engine_0 (smtbmc yices) returned pass for basecase
+   SBY [top_group_groups] summary: engine_0 (smtbmc yices) returned pass for induction
+   SBY [top_group_groups] DONE (PASS, rc=0)
+
+``make formal-top-group-twins`` gives each task a bounded twin, which must
+end in ``DONE (FAIL, rc=2)``. Four run on twin designs made with
+``tests/formal/mutate.py``, and three let the leading group reach 10 in the
+bound that the task assumes. The queue twin checks the grant spacing alone,
+because the helper properties name the timer's bits. All seven failed, as
+listed below, in 4 min 31 s.
+
+=========  ===========================================================  ===================
+Task       Twin                                                         Fails on, at step
+=========  ===========================================================  ===================
+queue      The multiplier-free timer keeps P - 3 grants, one too few    Grant spacing, 17
+control    Unpack decodes a large leading digit as 10 or 11             Unpack groups, 5
+products   Leading group up to 10 in the assumed unpack groups          Products, 7
+adders     The array's last 3:2 level takes the feedback sum twice      Adder sums, 0
+sums       The array keeps the old feedback in the first pass           Window copy, 1
+columns    Leading group up to 10 in the assumed product bounds         Column bounds, 17
+groups     Leading group up to 10 in the assumed column bounds          Resolve stage, 21
+=========  ===========================================================  ===================
+
+.. code-block:: text
+
+   SBY [top_group_queue_twin] summary:   failed assertion top_group_clock.proof._witness_.check_24635 at top_group.sv:411.5-411.28 step 17
+   SBY [top_group_queue_twin] DONE (FAIL, rc=2)
+   SBY [top_group_groups_relaxed] summary:   failed assertion top_group_clock.proof._witness_.check_24647 at top_group.sv:464.7-464.32 step 21
+   SBY [top_group_groups_relaxed] DONE (FAIL, rc=2)
+
+The count is loaded into ``digit_count`` only while the conversion registers
+hold a valid multiply, and in every such cycle the lemma's condition holds.
+The mutant therefore gives the design's digit count in every functional
+cycle after a reset. With ``scan_mode`` at 1 the output gate is open in every
+cycle, and a scan capture can load a count taken from any held value, so the
+mutant can show there. The proofs cover G = 2 only. Sign-off still counts
+mutant 28 as a survivor, because its own proof does not use these tasks.
 
 
 5 Increment lines of the ECO
@@ -206,7 +296,8 @@ then in the flow's work folder, each run from three random starts and from
 all ones. In the netlists the capture phase is a scan capture, since
 ``scan_en`` stays 0. The make targets of sections 3 to 5 were run at commit
 46ad63e with their work folder moved by ``MUTANTS_WORK``, and each gave the
-result stated.
+result stated. ``make formal-top-group`` and ``make formal-top-group-twins``
+were added later and were run on the RTL of commit 2d1ef29.
 
 ``make traces`` was not run here. The capture phase prints no trace lines.
 The reference RTL of commit 905931c has no clock gates and fails the phase's

@@ -8,10 +8,11 @@ SBY          ?= sby
 MUTATE       := python3 tests/formal/mutate.py
 
 .PHONY: mutant-answers formal-link formal-link-observable formal-digits \
-        formal-digits-observable eco-mutants gate-mutants eco-gate-mutants
+        formal-digits-observable formal-top-group formal-top-group-twins eco-mutants \
+        gate-mutants eco-gate-mutants
 
-mutant-answers: formal-link formal-link-observable formal-digits formal-digits-observable eco-mutants \
-                gate-mutants eco-gate-mutants
+mutant-answers: formal-link formal-link-observable formal-digits formal-digits-observable \
+                formal-top-group formal-top-group-twins eco-mutants gate-mutants eco-gate-mutants
 
 # ------------------------------------------------------------------------------
 # Link flop of the register block
@@ -64,6 +65,63 @@ formal-digits-observable:
 	cd $(MUTANTS_WORK)/digits-observable && if $(SBY) -f norm_count.sby; then \
 	  echo "formal-digits-observable: the observable mutant passed"; exit 1; fi
 	grep -q 'DONE (FAIL, rc=2)' $(MUTANTS_WORK)/digits-observable/norm_count/logfile.txt
+
+# ------------------------------------------------------------------------------
+# Top group of the product
+# ------------------------------------------------------------------------------
+
+# The digit-count lemma holds the top group below 100. The seven proofs show
+# that it is, in every state after a reset, for any operands. Each has a
+# bounded twin that must fail, either on a twin design (a multiplier-free
+# timer one cycle short, unpack with a leading digit of 10 or 11, an array
+# whose last 3:2 level takes the feedback sum twice, an array that keeps the
+# old feedback in the first pass) or with the leading group allowed to reach
+# 10 in the bound the task assumes.
+TOP_GROUP_FILES  := tb/models/ICGx2_ASAP7_75t_L.sv tb/models/fakeregfile_64x64.sv \
+                    rtl/dfu_sync.sv rtl/dfu_icg.sv rtl/dfu_rf_macro.sv rtl/dfu_rf.sv \
+                    rtl/dfu_iq.sv rtl/dfu_ahb.sv rtl/dfu_csr.sv rtl/dfu_unpack.sv \
+                    rtl/dfu_array.sv rtl/dfu_norm.sv rtl/dfu_round.sv rtl/dfu_pack.sv \
+                    rtl/dfu.sv tests/formal/top_group.sv tests/formal/top_group_clock.v \
+                    tests/formal/top_group.sby
+TOP_GROUP_PROOFS := queue control products adders sums columns groups
+TOP_GROUP_WORK   := $(MUTANTS_WORK)/top-group
+TIMER_LINE       := localparam int HISTORY = PASSES - 2;
+LEADING_LINE     := assign leading_digit = large_digit ? {3'b100, combination[0]}
+MERGE_LINE       := assign updated = carry_save(merged[0], merged[1], feedback_carry);
+FEEDBACK_LINE    := assign feedback_sum   = accumulate_first ? '0 : window_sum[column + MUL_GROUPS];
+
+formal-top-group:
+	rm -rf $(TOP_GROUP_WORK) && mkdir -p $(TOP_GROUP_WORK)
+	cp $(TOP_GROUP_FILES) $(TOP_GROUP_WORK)
+	cd $(TOP_GROUP_WORK) && $(SBY) -j 1 -f top_group.sby $(TOP_GROUP_PROOFS)
+
+# One folder per design, because sby keeps one status file per folder. sby
+# exits nonzero on the expected failure, so each log is checked for it.
+formal-top-group-twins:
+	rm -rf $(TOP_GROUP_WORK)-twins && mkdir -p $(TOP_GROUP_WORK)-twins
+	for design in relaxed queue unpack merge feedback; do \
+	  mkdir -p $(TOP_GROUP_WORK)-twins/$$design && cp $(TOP_GROUP_FILES) $(TOP_GROUP_WORK)-twins/$$design || exit 1; \
+	done
+	$(MUTATE) --keep-name rtl/dfu_iq.sv $(TOP_GROUP_WORK)-twins/queue/dfu_iq.sv \
+	  "$(TIMER_LINE)" "localparam int HISTORY = PASSES - 3;"
+	$(MUTATE) --keep-name rtl/dfu_unpack.sv $(TOP_GROUP_WORK)-twins/unpack/dfu_unpack.sv \
+	  "$(LEADING_LINE)" "assign leading_digit = large_digit ? {3'b101, combination[0]}"
+	$(MUTATE) --keep-name rtl/dfu_array.sv $(TOP_GROUP_WORK)-twins/merge/dfu_array.sv \
+	  "$(MERGE_LINE)" "assign updated = carry_save(merged[0], merged[1], feedback_sum);"
+	$(MUTATE) --keep-name rtl/dfu_array.sv $(TOP_GROUP_WORK)-twins/feedback/dfu_array.sv \
+	  "$(FEEDBACK_LINE)" "assign feedback_sum   = window_sum[column + MUL_GROUPS];"
+	cd $(TOP_GROUP_WORK)-twins/relaxed && $(SBY) -j 1 -f top_group.sby products_relaxed columns_relaxed \
+	  groups_relaxed || true
+	cd $(TOP_GROUP_WORK)-twins/queue && $(SBY) -j 1 -f top_group.sby queue_twin || true
+	cd $(TOP_GROUP_WORK)-twins/unpack && $(SBY) -j 1 -f top_group.sby control_twin || true
+	cd $(TOP_GROUP_WORK)-twins/merge && $(SBY) -j 1 -f top_group.sby adders_twin || true
+	cd $(TOP_GROUP_WORK)-twins/feedback && $(SBY) -j 1 -f top_group.sby sums_twin || true
+	for task in relaxed/top_group_products_relaxed relaxed/top_group_columns_relaxed \
+	            relaxed/top_group_groups_relaxed queue/top_group_queue_twin unpack/top_group_control_twin \
+	            merge/top_group_adders_twin feedback/top_group_sums_twin; do \
+	  grep -q 'DONE (FAIL, rc=2)' $(TOP_GROUP_WORK)-twins/$$task/logfile.txt || \
+	    { echo "formal-top-group-twins: $$task did not fail"; exit 1; }; \
+	done
 
 # ------------------------------------------------------------------------------
 # Increment lines of the rounding-mode ECO

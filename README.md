@@ -157,7 +157,8 @@ Known weaknesses:
   proved equal at every port in functional operation (`make formal-link`).
   Mutant 28, a digit count under a carry, leaves the count unchanged while
   the top group of the product stays below 100 (`make formal-digits`), and
-  that every product keeps it there is argued, not proved.
+  every state after a reset keeps it there (`make formal-top-group`), with
+  scan off.
 - The capture phase of the `core_reset` run catches a stuck test enable on
   45 of the 48 clock gates (`make gate-mutants`). The load and repack
   write-data gates (`register_file.load_gate`, `pack.write_a_gate`,
