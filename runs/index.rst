@@ -27,6 +27,8 @@ r9     Clean checkout, closure     2b11706        +24.1      0         -3.4     
 r10    Hold repair on routed r9    2b11706        +15.5      0         +4.1       0         0      10,774 (58%)    r10-hold-repair.rst
 r11    Clean checkout, stopped     2b11706        +11.0      0         +8.4       0         n/a    10,767 (58%)    r11-release.rst
        in repair (router error)
+r12    Clean checkout, release     2b11706        +11.0      0         +8.4       0         0      10,767 (58%)    r12-release.rst
+       1.0, both revisions
 =====  ==========================  =============  =========  ========  =========  ========  =====  ==============  ===========================================
 
 Area is the standard-cell and macro area, with the utilization of the core in

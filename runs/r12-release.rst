@@ -1,0 +1,231 @@
+.. ============================================================================
+.. r12-release.rst  Release run of 1.0 from a clean checkout
+.. ============================================================================
+
+=====================================
+r12 Release run of 1.0
+=====================================
+
+A fresh clone of commit 904c0c3 beside the lock, with an empty ``build/``,
+ran ``make signoff NUM_CORES=8`` from 09:32 UTC on 2026-12-21. Its checkout
+was moved forward twice while the run went on, each time before any step
+that reads a changed file:
+
+- at 09:35, during synthesis, to commit 2d1ef29, which changes only
+  ``flow/eco_rounding.tcl`` (the ECO stage runs again on router error
+  ``DRT-1231``, section 3). The ECO stage read it at 12:10.
+- at 12:02, during the repair stage, to commit 90c6d76, which adds the
+  top-group proofs to ``make mutant-answers`` (``runs/mutants.rst``,
+  section 4). Only that last step reads the new files.
+
+Every stage therefore read the files of commit 90c6d76, and the run stands
+for a clean-checkout run of that commit. Synthesis and placement are those
+of r11 (same commit of the RTL and the flow), and so is the routed base.
+
+By 15:25 the base revision had given SIGNOFF PASS with its own checks
+passing (section 4), and the ECO revision's sign-off was running.
+
+
+1 Flow to the routed base
+=========================
+
+The stages ended at these times (UTC), as the result files give them.
+
+=============================================  ==========  ==========
+Stage                                          Ended       Time
+=============================================  ==========  ==========
+Synthesis                                      09:35       2 min
+Floorplan and placement                        09:46       11 min
+Clock tree                                     09:52       6 min
+Global routing with repair                     10:04       12 min
+Detailed routing, 8 threads                    11:52       108 min
+Fill, extraction and final reports             11:54       2 min
+Repair stage and its reports                   12:01       7 min
+GDS of the repaired variant                    12:06       5 min
+=============================================  ==========  ==========
+
+Synthesis, placement, the tree and global routing gave the figures of r11.
+``cts_post.tcl`` moved 83 flops to a nearer leaf, 27 leaf buffers to their
+flops, 40 more flops after that and 20 dummy loads beside their leaf buffer,
+and removed one chain buffer from the ungated branch. Global routing needed
+five extra iterations to remove overflow and ended with none. Its repair found 33 slew violations
+(36 buffers in 21 nets) and 25 setup endpoints, and inserted 128 hold
+buffers. The detailed router ended with no violation.
+
+=============================================  ==========  ==========
+Figure (instances in the database)             r11         r12
+=============================================  ==========  ==========
+Hold buffers after the tree                    1,916       1,916
+Hold buffers after global routing              2,488       2,488
+Hold buffers in the final layout               2,488       2,488
+Cell area after global routing (um2)           7,021       7,021
+=============================================  ==========  ==========
+
+
+2 Repair stage
+==============
+
+With the margins of commit 904c0c3 (3% of the slew limit, 2 ps of hold),
+the repair stage found nothing to repair on the routed base and kept its
+routing as it was:
+
+.. code-block:: text
+
+   worst slack min 8.4096
+   [INFO RSZ-0033] No hold violations found.
+   [INFO FLW-0951] eco_repair.tcl: 0 nets routed again
+   [INFO FLW-0953] eco_repair.tcl: nothing to repair, routing kept as it was
+
+The base revision is therefore the routed base as the flow left it, with no
+cell added after the tree stage's clock buffers.
+
+
+3 Rounding-mode ECO
+===================
+
+The ECO stage ran on the repaired base as in r10: 18 gates in the old
+increment cone, the same 13 of them removed that ``signoff/dfu_rounding.toml``
+lists, 19 gates added at (168.92, 87.66) um, 13 fill cells removed and 32
+nets routed again. Its router found 404 violations in its first pass over the
+block, as a new router session does on this base (``runs/r11-release.rst``,
+section 5), and in its third pass it stopped where r11's repair stage had:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 404.
+   [INFO DRT-0195] Start 1st optimization iteration.
+   [INFO DRT-0199]   Number of violations = 350.
+   [INFO DRT-0195] Start 2nd optimization iteration.
+       Completing 50% with 346 violations.
+   [ERROR DRT-1231] Pin array.accumulate\[1\].products\[78\]$_DFF_P_/SI does not have access point
+   [INFO FLW-0977] eco_rounding.tcl: attempt 1 stopped with DRT-1231; the stage runs again, also routing the nets of: {array.accumulate\[1\].products\[78\]$_DFF_P_/SI}
+   [INFO FLW-0974] eco_rounding.tcl: attempt 2 routes _00819_ again, the net of array.accumulate\[1\].products\[78\]$_DFF_P_/SI
+
+The error is the same as in r11, on the same pin and in the same pass, on a
+net that the ECO does not touch. With the stage of commit 2d1ef29 it ran
+again from the start in a new session, with the flop's scan-in net
+``_00819_`` routed again as well. The second attempt routed 33 nets again (the 32 of the ECO and
+``_00819_``). Its router went through the same passes without the error
+and ended with no violation, 74 minutes after it began:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 404.
+   [INFO DRT-0199]   Number of violations = 350.
+   [INFO DRT-0199]   Number of violations = 345.
+   [INFO DRT-0199]   Number of violations = 3.
+   [INFO DRT-0199]   Number of violations = 0.
+
+The stage wrote the ECO revision's database at 14:32 and its GDS at 14:38,
+2 hours 22 minutes after it began, of which the first attempt took 65
+minutes. A pin named again in a later attempt would stop the stage, because
+the retry routes again only the nets of the pins that the router names.
+
+
+4 Sign-off
+==========
+
+The base revision's sign-off, ``signoff run signoff/dfu.toml`` in ``make
+signoff``, ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS dfu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its ``lock`` check compared the lock and passed, and ``record`` passed
+against r10's figures in ``runs/signoff.csv``. ``check-scan`` (eight
+chains, 6,005 flops shifted through the final netlist), ``check-xprop`` (RTL
+and netlist) and ``check-layout`` (SLVT 2,148 of 53,291 standard cells,
+4.0%) passed on it.
+
+The ECO revision's sign-off and the later steps were still running.
+
+
+5 Before and after
+==================
+
+The table compares the base revision's sign-off figures with those of r7 and
+r10, at the worst of the mode's corners unless named.
+
+=====================================  ==============  ==============  ==============
+Figure                                 r7              r10             r12
+=====================================  ==============  ==============  ==============
+Setup slack, func SS                   +9.2 ps         +15.5 ps        +11.0 ps
+Setup slack, func TT and FF            +123, +174 ps   +118, +169 ps   +113, +167 ps
+Hold slack, func FF                    +7.3 ps         +4.1 ps         +8.4 ps
+Hold slack, func SS and TT             +24.6, +12.9    +24.8, +11.3    +34.3, +21.0
+Setup slack, shift SS                  +4,486 ps       +4,369 ps       +4,373 ps
+Clock-pin slew at TT, worst            38.0 ps         28.2 ps         24.3 ps
+Port registers from the mean, SS       53.8 ps         47.7 ps         50.5 ps
+Hold buffers (instances)               3,815           2,548           2,488
+Placed cells                           54,625          53,368          53,291
+Cell area (um2)                        7,158           7,029           7,021
+Wire length (um)                       354,364         357,936         354,817
+Power at SS (estimate)                 120.94 mW       120.94 mW       120.91 mW
+=====================================  ==============  ==============  ==============
+
+
+6 Port registers
+================
+
+The port registers stand 50.5 ps from the mean clock arrival at SS,
+within the 55.6 ps allowed but not back at r5's 35.8 ps. Two registers set
+the figure, ``res_valid`` (+50.5 ps) and ``register_file.load_valid``
+(+50.0 ps). The next are ``st_id[1]`` and ``res_tag`` at +31.6 to +32.2 ps.
+
+Both outliers hang on one leaf, ``clkbuf_leaf_24_clk_regs``, which the tree
+stage moved 21.6 um to its four flops. That leaf is fed by
+``clknet_2_1__leaf_clk_regs``, a net of 310 um from (38.3, 70.1) um that
+also feeds 15 leaf buffers and 9 macro clock buffers between y = 4.5 and
+108 um. The table follows the two registers through the flow, with the
+flow's own parasitics at each stage (``flow/clock_report.tcl``).
+
+=============================================  ==========  ==========  ==========
+Figure                                         Tree        Global      Routed
+                                                           route
+=============================================  ==========  ==========  ==========
+``res_valid`` from the mean                    +34.6 ps    +46.0 ps    +50.5 ps
+Other ungated port registers, worst            +32.6 ps    +31.4 ps    +32.2 ps
+=============================================  ==========  ==========  ==========
+
+Two causes add up. The whole ungated branch stands about 30 ps after the mean
+once the tree stage is done, because the stage balances that branch against
+the mean (it removed ``delaybuf_26_clk``, leaving it +1.4 ps from the mean)
+before it hangs the 16 macro clock buffers on the branch's nets, whose load
+then delays every leaf of the branch. The routed wire to the moved leaf
+then adds about 16 ps to ``res_valid`` alone.
+
+A trial of the tree stage on r12's placed database, outside the run,
+balanced the branch after the macro clock buffers instead, with the macro
+clock pins left out of the branch's mean. It removed two chain buffers
+(``delaybuf_26_clk`` and ``delaybuf_25_clk``), leaving the branch 2.2 ps
+before the mean. Carried on through global routing:
+
+=============================================  ==========  ==========
+Figure at global route                         r12         Trial
+=============================================  ==========  ==========
+Port registers from the mean, flops            +46.0 ps    +29.1 ps
+``res_valid`` from the mean                    +46.0 ps    +19.6 ps
+Setup slack, flow's own view                   +1.34 ps    +1.06 ps
+Hold buffers inserted, tree stage (log)        1,537       1,719
+Hold buffers inserted, global route (log)      128         211
+Slew repair at global route, nets (buffers)    21 (36)     27 (51)
+=============================================  ==========  ==========
+
+The trial was not routed, so it is judged at global route only. It is not
+in the flow of this release.
+
+
+7 What r12 leaves open
+======================
+
+- The port registers stand 50.5 ps from the mean clock arrival, not at r5's
+  35.8 ps (section 6). The trial that balances the ungated branch after the
+  macro clock buffers has been judged at global route only.
+- A new router session on the routed base finds about 400 violations that
+  the flow's router did not count, and each change on the routed database
+  then routes over the whole block. The ECO stage stopped once on
+  ``DRT-1231`` because of it, and a pin named twice would stop it for good.
+  The cause inside the router was not found.
+- The figures of r7 and r8 by path group were not kept, so section 5 gives
+  them for r12 alone.
