@@ -6,21 +6,22 @@
 Port-trace comparisons
 ==========================
 
-``make traces`` ran on a fresh clone of commit 309e226, with the final
-netlists of run r7 (base, variant ``repair``) and run r8 (ECO, variant
-``rounding``) given as ``BASE_NETLIST`` and ``ECO_NETLIST``. It recorded the
-twelve bench runs on six designs, two records at a time with two Verilator
-threads each, and all four comparisons passed in 8 min 35 s. The summaries
-that ``scripts/trace.py check`` wrote are in ``runs/traces/``, and the full
-comparisons go into the hand-off views.
+``make traces`` ran as a step of ``make signoff`` in run r12, on the final
+netlists of both revisions of that run (base, variant ``repair``; ECO,
+variant ``rounding``), with the files of commit 90c6d76. It recorded the
+twelve bench runs on six designs, and all four comparisons passed in 633 s.
+The summaries that ``scripts/trace.py check`` wrote are in ``runs/traces/``,
+and the full comparisons go into the hand-off views. Earlier, on a fresh
+clone of commit 309e226 with the netlists of r7 and r8, the same four
+comparisons had passed with the same results, run by run.
 
 .. code-block:: text
 
-   TRACE CHECK PASS base-netlist
    TRACE CHECK PASS reference
    TRACE CHECK PASS eco-rtl
+   TRACE CHECK PASS base-netlist
    TRACE CHECK PASS eco-netlist
-   traces: 514 s
+   traces: 633 s
 
 The table gives the cycles compared in each comparison and the cycles that
 the expected differences left out.
