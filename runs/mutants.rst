@@ -297,7 +297,9 @@ all ones. In the netlists the capture phase is a scan capture, since
 ``scan_en`` stays 0. The make targets of sections 3 to 5 were run at commit
 46ad63e with their work folder moved by ``MUTANTS_WORK``, and each gave the
 result stated. ``make formal-top-group`` and ``make formal-top-group-twins``
-were added later and were run on the RTL of commit 2d1ef29.
+were added later, run on the RTL of commit 2d1ef29, and run again as part of
+``make mutant-answers`` in run r12, where every proof passed and every twin
+failed as required.
 
 ``make traces`` was not run here. The capture phase prints no trace lines.
 The reference RTL of commit 905931c has no clock gates and fails the phase's

@@ -22,8 +22,29 @@ Every stage therefore read the files of commit 90c6d76, and the run stands
 for a clean-checkout run of that commit. Synthesis and placement are those
 of r11 (same commit of the RTL and the flow), and so is the routed base.
 
-By 15:25 the base revision had given SIGNOFF PASS with its own checks
-passing (section 4), and the ECO revision's sign-off was running.
+Both revisions gave SIGNOFF PASS, and every step of ``make signoff``
+passed. The run ended at 16:02 with exit status 0, 6 hours 29 minutes after
+it began:
+
+.. code-block:: text
+
+   SIGNOFF STEP signoff-run: PASS
+   SIGNOFF STEP check-scan: PASS
+   SIGNOFF STEP check-xprop: PASS
+   SIGNOFF STEP check-layout: PASS
+   SIGNOFF STEP signoff-run-rounding: PASS
+   SIGNOFF STEP check-scan-rounding: PASS
+   SIGNOFF STEP check-xprop-rounding: PASS
+   SIGNOFF STEP check-layout-rounding: PASS
+   SIGNOFF STEP traces: PASS
+   SIGNOFF STEP mutant-answers: PASS
+   SIGNOFF STEP pictures: PASS
+
+Release 1.0 is made from this run at commit 90c6d76. ``make traces`` passed
+its four comparisons (``runs/traces.rst``), and ``make mutant-answers``
+passed with the seven top-group proofs and their seven failing twins
+(``runs/mutants.rst``, section 4). The layout and congestion pictures in
+``runs/`` are this run's.
 
 
 1 Flow to the routed base
@@ -138,31 +159,110 @@ chains, 6,005 flops shifted through the final netlist), ``check-xprop`` (RTL
 and netlist) and ``check-layout`` (SLVT 2,148 of 53,291 standard cells,
 4.0%) passed on it.
 
-The ECO revision's sign-off and the later steps were still running.
+The ECO revision's sign-off, ``signoff run signoff/dfu_rounding.toml`` in
+``make signoff``, ended:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS dfu-rounding: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``frozen`` found no change to ports, pins, pin order, outline, clock tree or
+placement beyond the 19 added and 13 removed instances it lists
+(``eco_instances`` 19 of the 300 allowed, no new flop). ``check-scan-rounding``,
+``check-xprop-rounding`` and ``check-layout-rounding`` (SLVT 2,151 of 53,297
+standard cells, 4.0%) passed.
+
+So that ``runs/signoff.csv`` holds the released figures, each revision was
+judged once more with ``signoff run --record``, from a second checkout of
+commit 90c6d76 beside the lock that read r12's work folder. The ECO
+revision's run gave the same figures and ``SIGNOFF PASS dfu-rounding: 29
+passed`` (``record`` is not applicable while it records).
+The base revision's run gave the same figures and ``SIGNOFF PASS dfu: 28
+passed``, and the file now holds both revisions' figures from r12.
+
+After ``make signoff``, ``make handoff handoff-rounding`` wrote the hand-off
+views of both revisions from r12's final databases and sign-off extractions
+(16:06 to 16:11), and ``scripts/check_views.py`` passed on each folder:
+
+.. code-block:: text
+
+   PASS sums: 12 files match SHA256SUMS
+   PASS abstract and layout: outline, 589 pins, 619 shapes and their labels agree
+   PASS abstract and pin order: 587 pins agree in name, layer and centre
+   PASS ports: netlist, timing models and parasitics carry the 587 signal pins
+   check_views: PASS
+
+The two revisions' LEF and pin-order files are byte-identical. Each SS
+extraction equals its FF extraction and the flow's final extraction apart
+from the date line.
 
 
 5 Before and after
 ==================
 
-The table compares the base revision's sign-off figures with those of r7 and
-r10, at the worst of the mode's corners unless named.
+The table compares sign-off's figures of both revisions with those of r7,
+r8 and r10, at the worst of the mode's corners unless named (n.k.: not
+kept in r8's record).
 
-=====================================  ==============  ==============  ==============
-Figure                                 r7              r10             r12
-=====================================  ==============  ==============  ==============
-Setup slack, func SS                   +9.2 ps         +15.5 ps        +11.0 ps
-Setup slack, func TT and FF            +123, +174 ps   +118, +169 ps   +113, +167 ps
-Hold slack, func FF                    +7.3 ps         +4.1 ps         +8.4 ps
-Hold slack, func SS and TT             +24.6, +12.9    +24.8, +11.3    +34.3, +21.0
-Setup slack, shift SS                  +4,486 ps       +4,369 ps       +4,373 ps
-Clock-pin slew at TT, worst            38.0 ps         28.2 ps         24.3 ps
-Port registers from the mean, SS       53.8 ps         47.7 ps         50.5 ps
-Hold buffers (instances)               3,815           2,548           2,488
-Placed cells                           54,625          53,368          53,291
-Cell area (um2)                        7,158           7,029           7,021
-Wire length (um)                       354,364         357,936         354,817
-Power at SS (estimate)                 120.94 mW       120.94 mW       120.91 mW
-=====================================  ==============  ==============  ==============
+==================================  ============  ============  ============  ============  ============
+Figure                              r7 base       r8 ECO        r10 base      r12 base      r12 ECO
+==================================  ============  ============  ============  ============  ============
+Setup slack, func SS                +9.2 ps       +9.2 ps       +15.5 ps      +11.0 ps      +14.2 ps
+Setup slack, func TT and FF         +123, +174    not kept      +118, +169    +113, +167    +113, +165
+Hold slack, func FF                 +7.3 ps       +6.7 ps       +4.1 ps       +8.4 ps       +8.4 ps
+Hold slack, func SS and TT          +24.6, +12.9  +24.7, n.k.   +24.8, +11.3  +34.3, +21.0  +34.7, +21.4
+Setup slack, shift SS               +4,486 ps     not kept      +4,369 ps     +4,373 ps     +4,372 ps
+Clock-pin slew at TT, worst         38.0 ps       38.0 ps       28.2 ps       24.3 ps       24.3 ps
+Port registers from the mean, SS    53.8 ps       53.5 ps       47.7 ps       50.5 ps       50.9 ps
+Hold buffers (instances)            3,815         3,815         2,548         2,488         2,488
+Placed cells                        54,625        54,631        53,368        53,291        53,297
+Cell area (um2)                     7,158         7,158         7,029         7,021         7,022
+Wire length (um)                    354,364       354,414       357,936       354,817       354,913
+Power at SS (estimate)              120.94 mW     120.94 mW     120.94 mW     120.91 mW     120.91 mW
+==================================  ============  ============  ============  ============  ============
+
+The ECO revision's setup at SS is 3.2 ps better than the base's on the same
+wakeup path (``wk_tag[0]`` to ``queue.held_wake_a``). The ECO stage's
+router worked over the whole block, so wiring outside the ECO changed too,
+and which change moved this path was not traced. Its hold at FF
+is on the same scan link as the base's, +8.36 ps against +8.41 ps, and the
+0.05 ps between them was not traced. In r8 the ECO revision's hold fell to
++6.7 ps on the issue inputs, where its rerouting moved the registers' mean
+clock arrival 1.0 ps earlier. In r12 the issue inputs hold +14.3 ps at FF
+in the ECO revision (+14.7 ps in the base).
+
+Setup and hold by path group come from ``flow/report_groups.tcl`` with the
+flow's extraction and the sign-off constraints of the func mode
+(``dfu_func.sdc`` with ``dfu_func_scan_off.sdc``). The r7 and r8 figures by
+group were not kept. The worst hold in this report equals sign-off's
+(+8.4 ps, ``pack``). The worst setup reads +20.1 ps on the wakeup input
+where sign-off reads +11.0 ps on the same path, and that difference was
+not looked into. Read paths with no hold endpoint at FF are left out.
+
+==============  ===========  ===========  ===========  ===========
+Group           Setup SS,    Setup SS,    Hold FF,     Hold FF,
+                base         ECO          base         ECO
+==============  ===========  ===========  ===========  ===========
+wakeup          +20.1        +20.3        +25.2        +24.8
+scan            +261.6       +261.6       +21.6        +21.5
+issue_inputs    +24.6        +24.9        +14.7        +14.3
+load_inputs     +28.6        +28.2        +13.5        +13.5
+ahb_inputs      +1,588.8     +1,587.5     +16.1        +16.1
+outputs         +24.1        +23.8        +35.0        +34.9
+select          +106.1       +106.8       +12.6        +12.0
+read            +521.4       +520.9       n/a          n/a
+write           +145.8       +146.3       +10.8        +10.8
+unpack          +391.0       +390.9       +15.2        +14.9
+accumulate      +80.1        +79.1        +14.5        +14.5
+normalize       +26.9        +26.9        +13.6        +14.0
+round           +102.2       +102.3       +14.6        +14.6
+pack            +591.5       +590.7       +8.4         +8.4
+control         +581.0       +581.5       +14.5        +14.4
+other           +68.9        +68.7        +13.8        +14.4
+==============  ===========  ===========  ===========  ===========
 
 
 6 Port registers

@@ -10,54 +10,53 @@ cycles, written back 19 cycles after its grant), rounds in all five IEEE 754
 directions and repacks the result to DPD. An AHB-Lite slave on the fabric clock
 holds the rounding mode, trap enables and counters.
 
-![Routed layout of dfu, run r9](runs/dfu_final.png)
+![Routed layout of dfu, run r12](runs/dfu_final.png)
 
-Routed layout of run r9 (r10 adds eight buffers to it), cells coloured by unit (dark: macros and their tie
-cells; red: issue queue; orange: register file channels; yellow: unpack;
-green: array; blue: normalizer; purple: rounder; pink: repack; cyan: AHB and
-registers). Cells without a unit in their name take the unit that most of
-their connected cells have; 0.1% keep none and are grey. The global-route
-congestion of the same run is in `runs/dfu_congestion.png`.
+Routed layout of the base revision in run r12, cells coloured by unit (dark:
+macros and their tie cells; red: issue queue; orange: register file
+channels; yellow: unpack; green: array; blue: normalizer; purple: rounder;
+pink: repack; cyan: AHB and registers). Cells without a unit in their name
+take the unit that most of their connected cells have; 0.1% keep none and
+are grey. The global-route congestion of the same run is in
+`runs/dfu_congestion.png`.
+
+Release 1.0 is made at commit 90c6d76 from run r12 (`runs/r12-release.rst`,
+release notes in doc/release-1.0.rst).
 
 ## Targets and measured results
 
-The base revision's figures come from run r10: the layout of run r9, a
-`make signoff` from a clean checkout of commit 1acd7a5, with its repair
-stage run again at commit bec4e92 to add hold repair with the extraction
-(`runs/r9-closure.rst`, `runs/r10-hold-repair.rst`). In r9 the tree stage
-keeps each flop beside its leaf buffer and stitches the scan chains again by
-leaf, global routing repairs to a 25% slew margin, and the shift mode times
-the scan enable. r9 failed sign-off on hold alone, by 3.4 ps at FF; r10
-passes, and `runs/signoff.csv` holds its figures. r10 was made in the
-working tree, not from a clean checkout. The ECO revision's
-figures come from the ECO stage run on r10's layout (`make eco-rounding`,
-same record). The RTL is that of commit 2b11706 (frozen at commit f596096).
-Power, IR drop and every path through a macro rest on the macros'
+Every figure below comes from run r12, `make signoff NUM_CORES=8` in a fresh
+clone beside the lock with an empty `build/`, whose stages read the files of
+commit 90c6d76 (the clone began at commit 904c0c3 and was moved forward
+twice, each time before the first step that reads a changed file). The base revision is the layout after the scripted repair
+stage, which found nothing to repair, and the ECO revision is the rounding
+ECO on that layout. The RTL is that of commit 2b11706 (frozen at commit
+f596096). Power, IR drop and every path through a macro rest on the macros'
 typical-only model and are estimates.
 
-| Target | Limit | Base revision, r10 | ECO revision on r10 | Source |
+| Target | Limit | Base revision | ECO revision | Source |
 |---|---|---|---|---|
 | Multiplier groups per pass | 2 to 4 | 2 | 2 | bench `test=workload` |
 | Cycles per multiply x groups | at most 12 | 6 x 2 = 12 | 6 x 2 = 12 | bench `test=workload` |
 | Grant to write-back less passes | at most 14 | 19 - 6 = 13 | 19 - 6 = 13 | bench `test=workload` |
-| Core clock, setup at SS, func | 1111 ps, slack >= 0 | +15.5 ps (TT +118, FF +169) | +17.4 ps (TT +116, FF +169) | sign-off `slack` |
-| Hold at SS, TT and FF, both modes | slack >= 0 | +4.1 ps at FF (SS +24.8, TT +11.3) | +4.1 ps at FF (SS +24.8, TT +11.3) | sign-off `slack` |
-| Shift mode, 100 MHz, setup | slack >= 0 | +4,369 ps at SS, scan enable timed | +4,369 ps at SS, scan enable timed | sign-off `slack` |
-| Port registers near the mean clock arrival | 5% of the period (55.6 ps) | 47.7 ps (clk), insertion 298 ps at SS | 47.4 ps (clk) | sign-off `clocks` |
-| Clock-pin slew at TT | at most 60 ps | 28.2 ps | 28.2 ps | sign-off `clocks` |
-| Slew, capacitance | Liberty, 320 ps | met at SS, TT and FF | met at SS, TT and FF | sign-off `electrical` |
-| Placed cells | about 50,000 | 53,368 (46,473 logic cells) | 53,374 standard cells | sign-off `placement`, `size` |
+| Core clock, setup at SS, func | 1111 ps, slack >= 0 | +11.0 ps (TT +113, FF +167) | +14.2 ps (TT +113, FF +165) | sign-off `slack` |
+| Hold at SS, TT and FF, both modes | slack >= 0 | +8.4 ps at FF (SS +34.3, TT +21.0) | +8.4 ps at FF (SS +34.7, TT +21.4) | sign-off `slack` |
+| Shift mode, 100 MHz, setup | slack >= 0 | +4,373 ps at SS, scan enable timed | +4,372 ps at SS, scan enable timed | sign-off `slack` |
+| Port registers near the mean clock arrival | 5% of the period (55.6 ps) | 50.5 ps (clk), insertion 297 ps at SS | 50.9 ps (clk) | sign-off `clocks` |
+| Clock-pin slew at TT | at most 60 ps | 24.3 ps | 24.3 ps | sign-off `clocks` |
+| Slew, capacitance | Liberty, 320 ps | met at SS, TT and FF (worst 291 ps) | met at SS, TT and FF (worst 291 ps) | sign-off `electrical` |
+| Placed cells | about 50,000 | 53,291 (46,473 logic cells) | 53,297 standard cells (46,636 logic cells) | sign-off `placement`, `size` |
 | Outline | about 1.6:1, 52% at start | 177.478 x 112.544 um die (19,974 um2), 1.58:1, 52.1% | same outline | `make check-layout`, doc/spec.rst section 5.1 |
 | Routing layers | M1 to M7 | M2 to M7, no router or deck violation | M2 to M7, no router or deck violation | sign-off `routing`, `drc` |
-| SLVT share | at most 32% | 4.1% (2,167 of 53,368 standard cells) | 4.1% (2,170 of 53,374) | `make check-layout` |
+| SLVT share | at most 32% | 4.0% (2,148 of 53,291 standard cells) | 4.0% (2,151 of 53,297) | `make check-layout` |
 | Static IR drop at SS, 2 mW per macro | 3% (18.9 mV) | 12.5 mV, 2.0% (estimate) | 12.5 mV, 2.0% (estimate) | sign-off `ir` |
 | Power at SS, workload | none | 120.9 mW, 111.6 mW of it in the macros (estimate) | 120.9 mW (estimate) | sign-off `power` |
 | Coverage of lines and branches | 90% | 100% (574 lines, 199 branches) | 100% (576 lines, 201 branches) | sign-off `coverage` |
-| Mutants, default draw | 85%, 70% in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | sign-off `mutants`, bench of 45abf04 (`runs/mutants.rst`) |
+| Mutants, default draw | 85%, 70% in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | sign-off `mutants` (`runs/mutants.rst`) |
 | Equivalence, RTL match, crossings, gate-level bench | pass | pass | pass, against the patched RTL | sign-off `equiv`, `rtl`, `crossings`, `gatesim` |
 | ECO: instances added or moved, new flops, frozen macros and clock tree | at most 300, at most 4 | n/a | 19 added, 0 moved (13 removed), no flop; macros, clock tree, pins and outline unchanged | sign-off `frozen`, `goals` |
 | Scan chains shifted, no unknown output after reset | pass | 8 chains, 6,005 flops; no unknown output | 8 chains, 6,005 flops; no unknown output | `make check-scan`, `make check-xprop` |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (`signoff run --record`) | SIGNOFF PASS, 29 checks passed (`signoff run --record`) | `signoff run` |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | SIGNOFF PASS, 30 checks passed | `signoff run` in `make signoff` |
 
 ## Status
 
@@ -72,25 +71,27 @@ with clock gating and scan ports; the bench (twelve runs, all passing, 100%
 line and branch coverage, a scan capture phase that sees 45 of the 48 clock
 gates); the port-trace comparisons against the first verified RTL (commit
 905931c) and between RTL and netlists (`make traces`, `runs/traces.rst`);
-the answers to the mutation survivors (`make mutant-answers`,
-`runs/mutants.rst`); the mode constraints, with the scan enable timed in
-shift; the flow from synthesis to GDS with scan, clock tree, routing and a
-scripted repair stage on the routed database (which stopped with a router
-error in r11, under Open below); the project's scan, reset and
-layout checks; the hand-off views with their own checks (`make handoff`,
-`make handoff-rounding`); the layout and congestion pictures.
+the answers to the mutation survivors, with mutant 28 now proved
+(`make mutant-answers`, `runs/mutants.rst`); the mode constraints, with the
+scan enable timed in shift; the flow from synthesis to GDS with scan, clock
+tree, routing and a scripted repair stage on the routed database; the
+rounding-mode ECO stage, which runs again on router error `DRT-1231`; the
+project's scan, reset and layout checks; the hand-off views with their own
+checks (`make handoff`, `make handoff-rounding`); the layout and congestion
+pictures; release 1.0.
 
-Run r7 (a clean checkout of commit 87e6332) signed off the base revision
-with SIGNOFF PASS and every own check passing, and run r8 the ECO revision
-on r7's layout. Run r9 rebuilt the layout from a clean checkout with the
-closure fixes: clock-pin slew 28.2 ps at TT (r7 38.0 ps), no slew or
-capacitance miss before repair, hold buffers 2,542 (r7 3,815), 1,263 fewer
-cells. It failed sign-off on hold by 3.4 ps at FF. Run r10 repaired that on
-r9's routed database with the new hold step of the repair stage, and passes
-with every own check (setup +15.5 ps, hold +4.1 ps), as does its ECO
-revision (29 checks). Run r11, a clean checkout of the present flow,
-confirmed the tree stage's dummy-load move: its repair stage found no clock
-pin to buffer, and the worst clock-pin slew at TT before repair was 24.3 ps.
+Run r12 made release 1.0. `make signoff` passed every step: both sign-off
+runs, the project's checks of both revisions, `make traces`,
+`make mutant-answers` and `make pictures`. Its routed base is that of r11
+(the same RTL and flow), on which r11's repair stage had stopped. The repair
+stage of commit 904c0c3 found nothing to repair on it. The ECO stage's
+router stopped once with `DRT-1231` on the pin where r11's had, and the
+stage's second attempt routed clean. `make handoff handoff-rounding` then
+built the views of both revisions from r12, and their checks passed.
+`runs/signoff.csv` holds r12's figures of both revisions, written by
+`signoff run --record` on r12's layouts from a second checkout of commit
+90c6d76, which gave the same verdicts. The trial of section 6 of the record
+is not in the release.
 
 The rounding-mode ECO revision (codes 5 and 6 round away from zero and to
 nearest with ties toward zero) is a patch in `eco/` applied to a copy of the
@@ -104,61 +105,51 @@ every one (`make eco-mutants`). Both revisions share one LEF and one pin
 order.
 
 No item is pending: `tb/pending` is empty, and there is no
-`signoff/pending`. The hold miss of r9 was repaired in r10, not accepted.
+`signoff/pending`.
 
 Open:
 
-- Release 1.0 is not made. Its run, r11 (`make signoff NUM_CORES=8` from a
-  fresh clone of commit 4cd2917 with an empty `build/`), stopped in the
-  repair stage. The stage had added one slew buffer and two hold buffers
-  for its margins (none for a miss). The detailed router then failed in its
-  third pass over the whole block with `DRT-1231` on the scan-in pin of
-  `array.accumulate[1].products[78]`, a flop 32 um from the nearest new
-  cell, on a net that the stage had not touched (`runs/r11-release.rst`).
-  No sign-off step ran in r11. Run again on the same database with the same
-  settings, the stage failed in the same way on the same pin. A router
-  session on the unchanged database finds about 340 violations in its first
-  pass, which is where the stage's passes over the whole block come from.
-- r11's routed database before repair, judged apart with
-  `signoff run signoff/dfu.toml -D variant=base` from a checkout with no
-  lock beside it (`lock` not applicable), passed every other check but
-  `drc` and `lvs`, which had no GDS of that variant to read: setup
-  +11.0 ps, hold +8.4 ps at FF, clock-pin slew 24.3 ps at TT, port
-  registers 50.5 ps, 53,291 cells, and `record` against r10's figures.
-- The base layout that passes sign-off (r10) was made in the working tree
-  from r9's routed database, not from a clean checkout. `runs/signoff.csv`
-  holds its figures and those of its ECO revision. There are no release
-  notes yet.
-- The port registers stand 47.7 ps (r10) and 50.5 ps (r11 before repair)
-  from the mean clock arrival, within the 55.6 ps allowed but not back at
-  r5's 35.8 ps.
-- `make traces` has run on the r7 and r8 netlists (`runs/traces.rst`), not
-  yet on those of r9, r10 or r11.
+- The port registers stand 50.5 ps from the mean clock arrival at SS, within
+  the 55.6 ps allowed but not back at r5's 35.8 ps. Two registers on one
+  moved leaf set the figure (`res_valid`, `register_file.load_valid`), and
+  the whole ungated branch stands about 30 ps after the mean, because the
+  tree stage balances it before hanging the macro clock buffers on it. A
+  trial that balances it afterwards gave 29.1 ps at global route
+  (`runs/r12-release.rst`, section 6). It has not been routed, and it is not
+  in the flow.
+- A new router session on the routed base finds about 400 violations that
+  the flow's own router did not count, and works through them over the whole
+  block in every change on the routed database. In r12 that stopped the ECO
+  stage's first attempt with `DRT-1231`, on a net that the ECO did not touch.
+  The cause inside the router is not known. The ECO stage routes again the
+  nets of the pins that the router names, and stops if the same pin is named
+  twice. The repair stage routes only for a miss, and has no such retry.
+- `signoff/dfu.toml`'s `rtl` check proves 20,704 of its 20,707 compare
+  points, and three (`normalize.partial_carry_q[318]`, `[334]` and `[350]`)
+  rest on 20,000 random cycles.
 
-CI: `.ci/run` passed on a clean clone of commit 2676e35 with an empty HOME
-and `NUM_CORES=8` in 26 minutes, printing 5 passed, 0 failed (model tests,
+CI: `.ci/run` passed on a clean clone of commit 2d1ef29 with an empty HOME
+and `NUM_CORES=4` in 20 minutes, printing 5 passed, 0 failed (model tests,
 the own checks' tests, design, bench, coverage and mutants, the flow through
 global placement with its checks, and the early sign-off run). The clone
 had no lock beside it, so sign-off's `lock` check was not applicable there.
-The commit after 2676e35 changes only the README. No
-[[fault]] is listed, so the `faults` check is N/A.
+The commits after 2d1ef29 add the top-group proofs to `make mutant-answers`,
+which CI does not run, and change records and documents. No [[fault]] is
+listed, so the `faults` check is N/A.
 
 Known weaknesses:
 
-- Hold margins are thin: +4.1 ps at FF in r10, on the scan link into the
-  flop whose clock the repair stage buffered. In r7 the issue inputs held
-  +7.3 ps at FF (+6.7 ps in the ECO revision of r8, whose rerouting moved
-  the registers' mean clock arrival, from which the input budgets count,
-  1.0 ps earlier), and in r9 the same paths missed by 3.4 ps.
-- About 2,500 hold buffers remain in r9, most on the issue and load inputs,
-  the macro write data and the scan links where a chain changes leaf.
-- The mutant draw `--seed 2` catches 29 of 30 and 19 of 20, and leaves 28
-  and 109 (`runs/mutants.rst`). Mutant 109, the AHB link flop set early, is
-  proved equal at every port in functional operation (`make formal-link`).
-  Mutant 28, a digit count under a carry, leaves the count unchanged while
-  the top group of the product stays below 100 (`make formal-digits`), and
-  every state after a reset keeps it there (`make formal-top-group`), with
-  scan off.
+- Hold margins are thin: +8.4 ps at FF in r12, on the scan link from
+  `normalize.g_group_size[7].value[6]` into `pack.wr_data_a[71]` (r7
+  +7.3 ps on the issue inputs, r10 +4.1 ps). The ECO revision's worst hold
+  is on the same link, +8.36 ps against the base's +8.41 ps. The 0.05 ps
+  between them was not traced. The ECO's own nets are not on that path.
+- Mutant 28 of the draw `--seed 2` (a digit count under a carry) is proved
+  equal at the ports in every functional cycle after a reset
+  (`make formal-digits`, `make formal-top-group`), with scan off and at
+  G = 2 only. In a scan capture it can show. Sign-off's own draw still counts
+  it as a survivor. Mutant 109 (the AHB link flop set early) is proved equal
+  at every port in functional operation (`make formal-link`).
 - The capture phase of the `core_reset` run catches a stuck test enable on
   45 of the 48 clock gates (`make gate-mutants`). The load and repack
   write-data gates (`register_file.load_gate`, `pack.write_a_gate`,
