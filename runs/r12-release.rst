@@ -19,8 +19,9 @@ that reads a changed file:
   section 4). Only that last step reads the new files.
 
 Every stage therefore read the files of commit 90c6d76, and the run stands
-for a clean-checkout run of that commit. Synthesis and placement are those
-of r11 (same commit of the RTL and the flow), and so is the routed base.
+for a clean-checkout run of that commit. Up to the routed base the RTL and
+the flow are those of r11, and every figure of r11's record that was
+measured again came out the same.
 
 Both revisions gave SIGNOFF PASS, and every step of ``make signoff``
 passed. The run ended at 16:02 with exit status 0, 6 hours 29 minutes after
