@@ -128,14 +128,14 @@ Open:
   points, and three (`normalize.partial_carry_q[318]`, `[334]` and `[350]`)
   rest on 20,000 random cycles.
 
-CI: `.ci/run` passed on a clean clone of commit 2d1ef29 with an empty HOME
-and `NUM_CORES=4` in 20 minutes, printing 5 passed, 0 failed (model tests,
+CI: `.ci/run` passed on a clean clone of commit e443691 with an empty HOME
+and `NUM_CORES=8` in 27 minutes, printing 5 passed, 0 failed (model tests,
 the own checks' tests, design, bench, coverage and mutants, the flow through
-global placement with its checks, and the early sign-off run). The clone
-had no lock beside it, so sign-off's `lock` check was not applicable there.
-The commits after 2d1ef29 add the top-group proofs to `make mutant-answers`,
-which CI does not run, and change records and documents. No [[fault]] is
-listed, so the `faults` check is N/A.
+global placement with its checks, and the early sign-off run), as it had on
+commit 2d1ef29 with `NUM_CORES=4` in 20 minutes. The clones had no lock
+beside them, so sign-off's `lock` check was not applicable there. The commit
+after e443691 changes only this paragraph. No [[fault]] is listed, so the
+`faults` check is N/A.
 
 Known weaknesses:
 
