@@ -4,89 +4,7 @@
 
 global dfu_macro_clock_pins
 
-# ------------------------------------------------------------------------------
-# Ungated register branch against the mean
-# ------------------------------------------------------------------------------
-
-# The tree builder delays the branch of the ungated registers by a chain of
-# buffers to match the gated branches, and overshoots. That branch holds the
-# port registers, which sign-off wants near the mean arrival of all
-# registers, and whose lateness made hold repair slow down the wakeup path.
-# Chain buffers are taken out one at a time while the branch stays later
-# than the mean by more than half the next buffer's delay.
-proc dfu_clock_arrival {pin} {
-  expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}
-}
-
-proc dfu_mean {values} {
-  expr {[tcl::mathop::+ {*}$values] / [llength $values]}
-}
-
-proc dfu_branch_sinks {net} {
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[string match BUF* [[$inst getMaster] getName]]} {
-      set sinks [concat $sinks [dfu_branch_sinks [[$inst findITerm Y] getNet]]]
-    } else {
-      lappend sinks [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
-    }
-  }
-  return $sinks
-}
-
 set block [ord::get_db_block]
-set branch_root [$block findInst clkbuf_regs_0_clk]
-if {$branch_root eq "NULL"} {
-  utl::error FLW 934 "cts_post.tcl: no root buffer of the ungated clk branch"
-}
-
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-set all_pins {}
-foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
-  if {[get_property [get_cells -of_objects $pin] ref_name] ne "fakeregfile_64x64"} {
-    lappend all_pins $pin
-  }
-}
-set branch_pins [dfu_branch_sinks [[$branch_root findITerm Y] getNet]]
-
-while {1} {
-  set all_mean    [dfu_mean [lmap pin $all_pins {dfu_clock_arrival $pin}]]
-  set branch_mean [dfu_mean [lmap pin $branch_pins {dfu_clock_arrival $pin}]]
-
-  set input_net [[$branch_root findITerm A] getNet]
-  set chain_buffer NULL
-  foreach iterm [$input_net getITerms] {
-    if {[$iterm isOutputSignal] && [string match delaybuf_* [[$iterm getInst] getName]]} {
-      set chain_buffer [$iterm getInst]
-    }
-  }
-  utl::info FLW 935 [format "cts_post.tcl: ungated branch at %.1f ps, mean of all registers %.1f ps" \
-    $branch_mean $all_mean]
-  if {$chain_buffer eq "NULL"} {
-    break
-  }
-
-  set buffer_name [$chain_buffer getName]
-  set delay [expr {[dfu_clock_arrival [sta::find_pin $buffer_name/Y]] - [dfu_clock_arrival [sta::find_pin $buffer_name/A]]}]
-  if {$branch_mean - $all_mean <= $delay / 2} {
-    break
-  }
-
-  set upstream [[$chain_buffer findITerm A] getNet]
-  [$branch_root findITerm A] disconnect
-  [$branch_root findITerm A] connect $upstream
-  odb::dbInst_destroy $chain_buffer
-  odb::dbNet_destroy $input_net
-  utl::info FLW 936 [format "cts_post.tcl: removed %s (%.1f ps) from the ungated branch" \
-    $buffer_name $delay]
-  estimate_parasitics -placement
-}
 
 # ------------------------------------------------------------------------------
 # Flops back to their nearest leaf
@@ -381,6 +299,90 @@ dict for {inst pins} $macros {
   incr count
 }
 global_connect
+
+# ------------------------------------------------------------------------------
+# Ungated register branch against the mean
+# ------------------------------------------------------------------------------
+
+# The tree builder delays the branch of the ungated registers by a chain of
+# buffers to match the gated branches, and overshoots. That branch holds the
+# port registers, which sign-off wants near the mean arrival of all
+# registers, and whose lateness made hold repair slow down the wakeup path.
+# Chain buffers are taken out one at a time while the branch stays later
+# than the mean by more than half the next buffer's delay.
+proc dfu_clock_arrival {pin} {
+  expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}
+}
+
+proc dfu_mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+}
+
+proc dfu_branch_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      set sinks [concat $sinks [dfu_branch_sinks [[$inst findITerm Y] getNet]]]
+    } elseif {![[$inst getMaster] isBlock]} {
+      lappend sinks [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  return $sinks
+}
+
+set block [ord::get_db_block]
+set branch_root [$block findInst clkbuf_regs_0_clk]
+if {$branch_root eq "NULL"} {
+  utl::error FLW 934 "cts_post.tcl: no root buffer of the ungated clk branch"
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set all_pins {}
+foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] ne "fakeregfile_64x64"} {
+    lappend all_pins $pin
+  }
+}
+set branch_pins [dfu_branch_sinks [[$branch_root findITerm Y] getNet]]
+
+while {1} {
+  set all_mean    [dfu_mean [lmap pin $all_pins {dfu_clock_arrival $pin}]]
+  set branch_mean [dfu_mean [lmap pin $branch_pins {dfu_clock_arrival $pin}]]
+
+  set input_net [[$branch_root findITerm A] getNet]
+  set chain_buffer NULL
+  foreach iterm [$input_net getITerms] {
+    if {[$iterm isOutputSignal] && [string match delaybuf_* [[$iterm getInst] getName]]} {
+      set chain_buffer [$iterm getInst]
+    }
+  }
+  utl::info FLW 935 [format "cts_post.tcl: ungated branch at %.1f ps, mean of all registers %.1f ps" \
+    $branch_mean $all_mean]
+  if {$chain_buffer eq "NULL"} {
+    break
+  }
+
+  set buffer_name [$chain_buffer getName]
+  set delay [expr {[dfu_clock_arrival [sta::find_pin $buffer_name/Y]] - [dfu_clock_arrival [sta::find_pin $buffer_name/A]]}]
+  if {$branch_mean - $all_mean <= $delay / 2} {
+    break
+  }
+
+  set upstream [[$chain_buffer findITerm A] getNet]
+  [$branch_root findITerm A] disconnect
+  [$branch_root findITerm A] connect $upstream
+  odb::dbInst_destroy $chain_buffer
+  odb::dbNet_destroy $input_net
+  utl::info FLW 936 [format "cts_post.tcl: removed %s (%.1f ps) from the ungated branch" \
+    $buffer_name $delay]
+  estimate_parasitics -placement
+}
 
 # ------------------------------------------------------------------------------
 # Scan chains by leaf
