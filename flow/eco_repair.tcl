@@ -2,6 +2,7 @@
 # eco_repair.tcl  Slew repair on the routed layout
 # ==============================================================================
 
+set script_path [file normalize [info script]]
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -115,6 +116,44 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# A new router session on the routed base reads violations that the flow's own
+# routing had not counted, and works through them over the whole block. There
+# it can stop with DRT-1231 (a pin without an access point) on a net that the
+# repair did not touch. The stage then runs again from the start in a new
+# session (attempt 2 and 3), with the net of each pin so named also routed
+# again: its pin is disconnected and connected again, so that the incremental
+# global route takes the net up, and its wire is destroyed with the others.
+# The pins are kept in the repair folder; DFU_ROUTE_RESUME=1 makes attempt 1
+# of a new make run read them as well, after a run that stopped there.
+set attempt 1
+if {[info exists ::env(DFU_ROUTE_ATTEMPT)]} {
+  set attempt $::env(DFU_ROUTE_ATTEMPT)
+}
+set max_attempts 3
+set reroute_file $::env(DFU_ECO_DIR)/eco_reroute_pins.txt
+set reroute_pins {}
+if {$attempt > 1 || ([info exists ::env(DFU_ROUTE_RESUME)] && $::env(DFU_ROUTE_RESUME) eq "1")} {
+  set stream [open $reroute_file r]
+  set reroute_pins [split [string trim [read $stream]] "\n"]
+  close $stream
+}
+foreach pin_name $reroute_pins {
+  set slash [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+  if {$slash < 0 || $inst eq "NULL"} {
+    utl::error FLW 955 "eco_repair.tcl: no instance for pin $pin_name"
+  }
+  set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    utl::error FLW 955 "eco_repair.tcl: no connected pin $pin_name"
+  }
+  set net [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  dict set changed [$net getName] $net
+  utl::info FLW 954 "eco_repair.tcl: attempt $attempt routes [$net getName] again, the net of $pin_name"
+}
+
 dict for {name net} $changed {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -127,12 +166,42 @@ global_route -end_incremental
 
 # Detailed routing visits the whole block even for one net, about 50
 # minutes, so it runs only when a net lost its wires
-if {[dict size $changed]} {
-  detailed_route -droute_end_iter 64 -verbose 1 \
-    -output_drc $::env(DFU_ECO_DIR)/eco_route_drc.rpt
-} else {
+if {![dict size $changed]} {
   close [open $::env(DFU_ECO_DIR)/eco_route_drc.rpt w]
   utl::info FLW 953 "eco_repair.tcl: nothing to repair, routing kept as it was"
+} elseif {[catch {detailed_route -droute_end_iter 64 -verbose 1 \
+                     -output_drc $::env(DFU_ECO_DIR)/eco_route_drc.rpt} message]} {
+  if {![string match *DRT-1231* $message]} {
+    error $message
+  }
+  # The pins that the router named, in this attempt and the earlier ones, from
+  # the stage's log
+  flush stdout
+  after 2000
+  set log $::env(LOG_DIR)/6_0_eco_repair.log
+  if {![file exists $log]} {
+    utl::error FLW 956 "eco_repair.tcl: DRT-1231, and no log $log to read its pin from"
+  }
+  set stream [open $log r]
+  set pins [lsort -unique [concat $reroute_pins \
+    [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $stream]]]]
+  close $stream
+  set pins [lsearch -all -inline -not -regexp $pins {DRT-1231}]
+  set stream [open $reroute_file w]
+  puts $stream [join $pins "\n"]
+  close $stream
+  if {[llength $pins] <= [llength $reroute_pins]} {
+    utl::error FLW 956 "eco_repair.tcl: DRT-1231 in attempt $attempt, with no new pin named in $log"
+  }
+  if {$attempt >= $max_attempts} {
+    utl::error FLW 956 "eco_repair.tcl: DRT-1231 in each of $max_attempts attempts (pins: $pins)"
+  }
+  utl::info FLW 957 "eco_repair.tcl: attempt $attempt stopped with DRT-1231; the stage runs again, also routing the nets of: $pins"
+  flush stdout
+  set ::env(DFU_ROUTE_ATTEMPT) [expr {$attempt + 1}]
+  set failed [catch {exec $::env(OPENROAD_EXE) -exit -no_splash -no_init -threads $::env(NUM_CORES) \
+                       $script_path >@ stdout 2>@ stderr}]
+  exit $failed
 }
 
 filler_placement $::env(FILL_CELLS)
