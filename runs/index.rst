@@ -29,6 +29,9 @@ r11    Clean checkout, stopped     2b11706        +11.0      0         +8.4     
        in repair (router error)
 r12    Clean checkout, release     2b11706        +11.0      0         +8.4       0         0      10,767 (58%)    r12-release.rst
        1.0, both revisions
+r13    Clean checkout, branch      2b11706        +9.6       0         +7.2       0         0      10,750 (58%)    r13-branch-balance.rst
+       after macros; repair
+       resumed, base revision
 =====  ==========================  =============  =========  ========  =========  ========  =====  ==============  ===========================================
 
 Area is the standard-cell and macro area, with the utilization of the core in
@@ -36,7 +39,8 @@ parentheses. From r5 on, slack and DRC are sign-off's, with extracted
 parasitics, at the worst corner of the func mode (setup at SS, hold at FF),
 and DRC counts the deck's judged markers. The figures of r11 are sign-off's
 on its routed database before repair, since its repair stage stopped with a
-router error and no GDS was written.
+router error and no GDS was written. The figures of r13 are sign-off's on
+its repaired base, the base revision; its ECO revision is not in the table.
 
 The function checks of the ECO revision's RTL, before its layout, are in
 eco_rtl.rst.

@@ -21,7 +21,12 @@ are grey. The global-route congestion of the same run is in
 `runs/dfu_congestion.png`.
 
 Release 1.0 is made at commit 90c6d76 from run r12 (`runs/r12-release.rst`,
-release notes in doc/release-1.0.rst).
+release notes in doc/release-1.0.rst). Run r13 (`runs/r13-branch-balance.rst`)
+builds the same RTL with the tree stage of commit 795cc53, which brings the
+port registers from 50.5 ps to 29.1 ps of the mean clock arrival. Its base
+revision gives SIGNOFF PASS (29 checks), but its repair stage had to be
+resumed by hand after a router stop and its ECO revision was not finished
+when this was written, so the figures below stay those of release 1.0.
 
 ## Targets and measured results
 
@@ -75,7 +80,8 @@ the answers to the mutation survivors, with mutant 28 now proved
 (`make mutant-answers`, `runs/mutants.rst`); the mode constraints, with the
 scan enable timed in shift; the flow from synthesis to GDS with scan, clock
 tree, routing and a scripted repair stage on the routed database; the
-rounding-mode ECO stage, which runs again on router error `DRT-1231`; the
+rounding-mode ECO stage; both of these stages run again on router error
+`DRT-1231` (the repair stage since commit 7bd3c4d); the
 project's scan, reset and layout checks; the hand-off views with their own
 checks (`make handoff`, `make handoff-rounding`); the layout and congestion
 pictures; release 1.0.
@@ -109,21 +115,29 @@ No item is pending: `tb/pending` is empty, and there is no
 
 Open:
 
-- The port registers stand 50.5 ps from the mean clock arrival at SS, within
-  the 55.6 ps allowed but not back at r5's 35.8 ps. Two registers on one
-  moved leaf set the figure (`res_valid`, `register_file.load_valid`), and
-  the whole ungated branch stands about 30 ps after the mean, because the
-  tree stage balances it before hanging the macro clock buffers on it. A
-  trial that balances it afterwards gave 29.1 ps at global route
-  (`runs/r12-release.rst`, section 6). It has not been routed, and it is not
-  in the flow.
+- The port-register fix of commit 795cc53 (the tree stage balances the
+  ungated branch after hanging the macro clock buffers on it) is measured in
+  run r13: 29.3 ps from the mean clock arrival at SS on the routed base
+  (sign-off `clocks`), against 50.5 ps in release 1.0 and 35.8 ps in r5,
+  and 29.1 ps on r13's repaired base, whose sign-off passed (29 checks;
+  setup +9.6 ps at SS, hold +7.2 ps at FF, clock-pin slew 25.1 ps at TT) as
+  did the project's scan, reset and layout checks run on it by their
+  scripts. r13 is not yet the closing run: its repair stage stopped on
+  `DRT-1231` and was resumed by hand from the named pin with commit
+  7bd3c4d, and its ECO revision was still routing when this was written.
+  Both revisions have still to come from one clean-checkout `make signoff`
+  of one commit; with a router stop in each of the two stages on the routed
+  base, that takes about eight hours.
 - A new router session on the routed base finds about 400 violations that
-  the flow's own router did not count, and works through them over the whole
-  block in every change on the routed database. In r12 that stopped the ECO
-  stage's first attempt with `DRT-1231`, on a net that the ECO did not touch.
-  The cause inside the router is not known. The ECO stage routes again the
-  nets of the pins that the router names, and stops if the same pin is named
-  twice. The repair stage routes only for a miss, and has no such retry.
+  the flow's own router did not count (in r13: 115 metal-spacing on M1 and
+  224 on M2 among 380), and works through them over the whole block in every
+  change on the routed database, about an hour a pass at 8 threads. In that
+  pass the router can stop with `DRT-1231` on a pin that the change did not
+  touch: the ECO stage's first attempt did in r11 and r12, and r13's repair
+  stage did on `_85519_/SI`. The cause inside the router is not known. Both
+  stages now run again in a new session with the nets of the named pins
+  routed again as well (the repair stage since commit 7bd3c4d), and stop if
+  no new pin is named. Each such retry adds about an hour and a quarter.
 - `signoff/dfu.toml`'s `rtl` check proves 20,704 of its 20,707 compare
   points, and three (`normalize.partial_carry_q[318]`, `[334]` and `[350]`)
   rest on 20,000 random cycles.
@@ -135,11 +149,16 @@ global placement with its checks, and the early sign-off run), as it had on
 commit 2d1ef29 with `NUM_CORES=4` in 20 minutes. The clones had no lock
 beside them, so sign-off's `lock` check was not applicable there. The commit
 after e443691 changes only this paragraph. No [[fault]] is listed, so the
-`faults` check is N/A.
+`faults` check is N/A. On commit 795cc53 (the tree-stage change) it passed again on
+a clean clone with an empty HOME and `NUM_CORES=4`, alongside r13's
+detailed routing, in 30 minutes (5 passed, 0 failed). The commits after
+795cc53 change `flow/eco_repair.tcl`, which CI does not run, and documents;
+CI was not run on them.
 
 Known weaknesses:
 
-- Hold margins are thin: +8.4 ps at FF in r12, on the scan link from
+- Hold margins are thin: +8.4 ps at FF in r12 (+7.2 ps on r13's base
+  revision, on `pack.transport_word[86]` into `pack.wr_data_a[86]`), on the scan link from
   `normalize.g_group_size[7].value[6]` into `pack.wr_data_a[71]` (r7
   +7.3 ps on the issue inputs, r10 +4.1 ps). The ECO revision's worst hold
   is on the same link, +8.36 ps against the base's +8.41 ps. The 0.05 ps
