@@ -3,13 +3,13 @@
 ..                         after the macro clock buffers
 .. ============================================================================
 
-=======================================================
+=========================================================
 r13 Ungated branch balanced after the macro clock buffers
-=======================================================
+=========================================================
 
 A fresh clone of commit 795cc53 beside the lock, with an empty ``build/``,
 ran ``make signoff NUM_CORES=8`` from 17:11 UTC on 2026-12-21. Its checkout
-was not changed while the run went on. Commit 795cc53 differs from the
+was not changed during that first make run. Commit 795cc53 differs from the
 release 1.0 commit 90c6d76 only in ``flow/cts_post.tcl``: the tree stage
 balances the ungated register branch against the mean clock arrival after it
 has hung the 16 macro clock buffers on that branch's nets, not before, and
@@ -21,7 +21,8 @@ The first make run stopped in the repair stage with router error
 retry, and the make run was started again in the same build at 21:05 from
 the repair stage, resumed at the pin that the router had named. The routed
 base before repair, the repaired base revision and their port registers are
-this record's results; the ECO revision's stage was still routing when this record was written (section 4).
+this record's results; the ECO revision's stage was still routing when
+this record was written (section 4).
 
 
 1 Flow to the routed base
@@ -46,8 +47,8 @@ GDS of the repaired variant                    22:12       4 min
 Rounding-mode ECO stage (began 22:13)          not ended   n/a
 =============================================  ==========  ==========
 
-Synthesis and placement are those of r12 (same RTL, same flow up to the tree
-stage). ``cts_post.tcl`` moved, as in r12, 83 flops to a nearer leaf, 27 leaf
+Synthesis and placement are those of r12: the synthesized netlist and the
+placed database are byte-identical to r12's. ``cts_post.tcl`` moved, as in r12, 83 flops to a nearer leaf, 27 leaf
 buffers to their flops, 40 more flops after that and 20 dummy loads beside
 their leaf buffer. With the macro clock buffers in place it then removed two
 chain buffers from the ungated branch, where r12 removed one:
@@ -102,8 +103,9 @@ parasitics,slack,clocks,electrical`` from a second checkout of commit
 The port registers stand 29.3 ps from the mean clock arrival at SS, against
 50.5 ps in r12 and 35.8 ps in r5, and no clock pin's slew at TT exceeds
 24.4 ps. On the repaired base (section 5.2) sign-off gives 29.1 ps on the
-same register and 25.1 ps of clock-pin slew at TT. The figure is now set by the payload registers of queue slot 6,
-behind their clock gate, and no longer by the ungated branch. The table
+same register and 25.1 ps of clock-pin slew at TT. The figure is now set by
+the payload registers of queue slot 6, behind their clock gate, and no
+longer by the ungated branch. The table
 follows the registers that set r12's figure through the stages, with the
 flow's own parasitics at each (``flow/clock_report.tcl`` at SS; global route
 with the router's estimate, the routed base with the flow's final
@@ -119,12 +121,11 @@ Figure, from the mean clock arrival at SS      Tree        Global      Routed
 Worst port flop, r13                           +30.1 ps    +29.1 ps    +29.3 ps
 =============================================  ==========  ==========  ==========
 
-The worst port flop at each stage
-is one of the queue slots' payload registers. The mean clock arrival of
-``clk`` at SS is 296.7 ps on the routed base, and the clock gates of the
-port paths stand before it by design (their clock pin is above the gated
-branch); sign-off's port-register figure counts the registers, not the
-gates.
+The worst port flop at each stage is one of the queue slots' payload
+registers. The mean clock arrival of ``clk`` at SS is 296.7 ps on the routed
+base. The clock gates of the port paths stand up to 104 ps before it, as a
+gate's clock pin lies above the branch that it gates; sign-off's figure does
+not count them (none of its 929 port registers is over 55.6 ps).
 
 
 3 Repair stage
