@@ -40,7 +40,8 @@ parasitics, at the worst corner of the func mode (setup at SS, hold at FF),
 and DRC counts the deck's judged markers. The figures of r11 are sign-off's
 on its routed database before repair, since its repair stage stopped with a
 router error and no GDS was written. The figures of r13 are sign-off's on
-its repaired base, the base revision; its ECO revision is not in the table.
+its repaired base, the base revision; its ECO revision passed as well
+(its record, section 5.3).
 
 The function checks of the ECO revision's RTL, before its layout, are in
 eco_rtl.rst.

@@ -21,8 +21,12 @@ The first make run stopped in the repair stage with router error
 retry, and the make run was started again in the same build at 21:05 from
 the repair stage, resumed at the pin that the router had named. The routed
 base before repair, the repaired base revision and their port registers are
-this record's results; the ECO revision's stage was still routing when
-this record was written (section 4).
+results of this record. The ECO stage then routed clean in its first
+attempt. Both revisions give SIGNOFF PASS (base 29 checks, ECO 30), in
+sign-off runs made beside the make run from a second checkout (section 5),
+and the project's scan, reset and layout checks pass on both, run by their
+scripts. The make run's own sign-off steps were still running when this
+record was written.
 
 
 1 Flow to the routed base
@@ -44,7 +48,8 @@ Fill, extraction and final reports             19:58       6 min
 Repair stage, first attempt (stopped)          20:56       58 min
 Repair stage, resumed                          22:08       63 min
 GDS of the repaired variant                    22:12       4 min
-Rounding-mode ECO stage (began 22:13)          not ended   n/a
+Rounding-mode ECO stage                        23:19       66 min
+GDS of the ECO revision                        23:24       5 min
 =============================================  ==========  ==========
 
 Synthesis and placement are those of r12: the synthesized netlist and the
@@ -222,15 +227,26 @@ of the ECO netlist derived again by make. It found the same cone as in r12:
    [INFO FLW-0967] eco_rounding.tcl: 32 nets routed again
 
 Its router's first pass over the block read 310 violations that the routed
-base had not shown. At 22:55 the router was still in its first pass, and the ECO
-revision's result is not in this record.
+base had not shown, and it routed them away in its first attempt, without
+``DRT-1231``, in 57 minutes:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 310.
+   [INFO DRT-0199]   Number of violations = 250.
+   [INFO DRT-0199]   Number of violations = 250.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 0.
+
+The stage wrote the ECO revision's database at 23:18 and its GDS at 23:24.
 
 
 5 Sign-off
 ==========
 
 5.1 Routed base before repair
-----------------------------
+-----------------------------
 
 While the repair stage ran, ``signoff run signoff/dfu.toml -D
 flow=<r13's work folder> -D variant=base -j 4`` judged the routed base as the
@@ -322,30 +338,61 @@ other           +68.9        +66.2        +13.8        +11.7
 The r13 report lists no hold endpoint in the wakeup group at FF (r12's
 listed one at +25.2 ps); why was not looked into.
 
+5.3 ECO revision
+----------------
+
+Once the ECO stage had written its GDS, ``signoff run
+signoff/dfu_rounding.toml -D flow=<r13's work folder> -j 6`` judged the ECO
+revision from the same second checkout into a folder of its own (23:26 to
+23:52). Its ECO RTL, which it reads from that checkout's build folder, is
+byte-identical to the one that r13's make run derived. It ended:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 263 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS dfu-rounding: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``frozen`` found no change to ports, pins, pin order, outline, clock tree or
+placement beyond the instances that ``signoff/dfu_rounding.toml`` lists, and
+no listed exception that matches no change, so its exceptions still name the
+right gates on r13's base. ``goals`` counts 19 ECO instances of the 300
+allowed. ``check_scan`` (6,005 flops), ``check_xprop`` on the final netlist
+and ``check_layout`` (SLVT 2,162 of 53,131 standard cells, 4.1%) passed on
+it, run by their scripts as for the base revision.
+
+The ECO revision's hold at FF, +7.08 ps, is on the base revision's worst
+hold path (``pack.transport_word[86]`` to ``pack.wr_data_a[86]``, +7.20 ps in
+the base). The ECO's own nets are not on it; the 0.12 ps between the two
+revisions was not traced, and comes with the ECO stage's router going over
+the whole block. Its setup at SS, +9.4 ps, is on the base revision's wakeup
+path (+9.6 ps there).
+
 
 6 Before and after
 ==================
 
-The table compares sign-off's figures of r13's base revision with those of
+The table compares sign-off's figures of r13's two revisions with those of
 r7, r8 and r12, at the worst of the mode's corners unless named (n.k.: not
-kept in r8's record). The ECO revision of r13 is not in the table (section 4).
+kept in r8's record).
 
-==================================  ============  ============  ============  ============  ============
-Figure                              r7 base       r8 ECO        r12 base      r12 ECO       r13 base
-==================================  ============  ============  ============  ============  ============
-Setup slack, func SS                +9.2 ps       +9.2 ps       +11.0 ps      +14.2 ps      +9.6 ps
-Setup slack, func TT and FF         +123, +174    not kept      +113, +167    +113, +165    +107, +162
-Hold slack, func FF                 +7.3 ps       +6.7 ps       +8.4 ps       +8.4 ps       +7.2 ps
-Hold slack, func SS and TT          +24.6, +12.9  +24.7, n.k.   +34.3, +21.0  +34.7, +21.4  +34.1, +20.8
-Setup slack, shift SS               +4,486 ps     not kept      +4,373 ps     +4,372 ps     +4,371 ps
-Clock-pin slew at TT, worst         38.0 ps       38.0 ps       24.3 ps       24.3 ps       25.1 ps
-Port registers from the mean, SS    53.8 ps       53.5 ps       50.5 ps       50.9 ps       29.1 ps
-Hold buffers (instances)            3,815         3,815         2,488         2,488         2,304
-Placed cells                        54,625        54,631        53,291        53,297        53,125
-Cell area (um2)                     7,158         7,158         7,021         7,022         7,005
-Wire length (um)                    354,364       354,414       354,817       354,913       355,347
-Power at SS (estimate)              120.94 mW     120.94 mW     120.91 mW     120.91 mW     120.90 mW
-==================================  ============  ============  ============  ============  ============
+==================================  ============  ============  ============  ============  ============  ============
+Figure                              r7 base       r8 ECO        r12 base      r12 ECO       r13 base      r13 ECO
+==================================  ============  ============  ============  ============  ============  ============
+Setup slack, func SS                +9.2 ps       +9.2 ps       +11.0 ps      +14.2 ps      +9.6 ps       +9.4 ps
+Setup slack, func TT and FF         +123, +174    not kept      +113, +167    +113, +165    +107, +162    +108, +163
+Hold slack, func FF                 +7.3 ps       +6.7 ps       +8.4 ps       +8.4 ps       +7.2 ps       +7.1 ps
+Hold slack, func SS and TT          +24.6, +12.9  +24.7, n.k.   +34.3, +21.0  +34.7, +21.4  +34.1, +20.8  +34.8, +21.0
+Setup slack, shift SS               +4,486 ps     not kept      +4,373 ps     +4,372 ps     +4,371 ps     +4,372 ps
+Clock-pin slew at TT, worst         38.0 ps       38.0 ps       24.3 ps       24.3 ps       25.1 ps       25.1 ps
+Port registers from the mean, SS    53.8 ps       53.5 ps       50.5 ps       50.9 ps       29.1 ps       29.1 ps
+Hold buffers (instances)            3,815         3,815         2,488         2,488         2,304         2,304
+Placed cells                        54,625        54,631        53,291        53,297        53,125        53,131
+Cell area (um2)                     7,158         7,158         7,021         7,022         7,005         7,006
+Wire length (um)                    354,364       354,414       354,817       354,913       355,347       355,406
+Power at SS (estimate)              120.94 mW     120.94 mW     120.91 mW     120.91 mW     120.90 mW     120.90 mW
+==================================  ============  ============  ============  ============  ============  ============
 
 The base revision's setup at SS is on the wakeup path of r12 (``wk_valid``
 to ``queue.entry_a_ready[3]``), 1.4 ps short of r12's, and its hold at FF
@@ -359,11 +406,9 @@ traced beyond the two worst.
 7 What r13 leaves open
 ======================
 
-- The ECO revision on r13's base: its stage was still routing when this record was
-  written, so its ``frozen`` exceptions, sign-off and own checks are open.
 - r13 is not one clean-checkout run: its repair stage was resumed by hand at
-  the pin that the first make run had named, and the base revision's
-  sign-off and own checks were run beside the make run, not by it. Both
+  the pin that the first make run had named, and the sign-off runs and own
+  checks of both revisions were run beside the make run, not by it. Both
   revisions still have to come from one clean-checkout ``make signoff`` of
   one commit. With a router stop in each of the repair and ECO stages, such
   a run takes about eight hours (synthesis to the routed base about 2 hours
@@ -373,5 +418,5 @@ traced beyond the two worst.
   that the flow's router did not count, and each change on the routed
   database then routes over the whole block. The cause inside the router was
   not found.
-- The by-group report and sign-off differ on the wakeup path by 6 ps in r13
+- The by-group report and sign-off differ on the wakeup path by 7.7 ps in r13
   and by 9 ps the other way in r12; not looked into.

@@ -23,10 +23,11 @@ are grey. The global-route congestion of the same run is in
 Release 1.0 is made at commit 90c6d76 from run r12 (`runs/r12-release.rst`,
 release notes in doc/release-1.0.rst). Run r13 (`runs/r13-branch-balance.rst`)
 builds the same RTL with the tree stage of commit 795cc53, which brings the
-port registers from 50.5 ps to 29.1 ps of the mean clock arrival. Its base
-revision gives SIGNOFF PASS (29 checks), but its repair stage had to be
-resumed by hand after a router stop and its ECO revision was not finished
-when this was written, so the figures below stay those of release 1.0.
+port registers from 50.5 ps to 29.1 ps of the mean clock arrival. Both of
+its revisions give SIGNOFF PASS (base 29 checks, ECO 30), but its repair
+stage had to be resumed by hand after a router stop and its sign-off runs
+were made beside the make run, so it is not a clean-checkout run and the
+figures below stay those of release 1.0.
 
 ## Targets and measured results
 
@@ -119,15 +120,17 @@ Open:
   ungated branch after hanging the macro clock buffers on it) is measured in
   run r13: 29.3 ps from the mean clock arrival at SS on the routed base
   (sign-off `clocks`), against 50.5 ps in release 1.0 and 35.8 ps in r5,
-  and 29.1 ps on r13's repaired base, whose sign-off passed (29 checks;
-  setup +9.6 ps at SS, hold +7.2 ps at FF, clock-pin slew 25.1 ps at TT) as
-  did the project's scan, reset and layout checks run on it by their
-  scripts. r13 is not yet the closing run: its repair stage stopped on
+  and 29.1 ps on r13's repaired base. In r13 both revisions give SIGNOFF
+  PASS: the base revision with 29 checks (setup +9.6 ps at SS, hold +7.2 ps
+  at FF, clock-pin slew 25.1 ps at TT) and the ECO revision with 30
+  (setup +9.4 ps, hold +7.1 ps, `frozen` passing with the same exceptions),
+  and the project's scan, reset and layout checks, run on both by their
+  scripts, pass. r13 is not yet the closing run: its repair stage stopped on
   `DRT-1231` and was resumed by hand from the named pin with commit
-  7bd3c4d, and its ECO revision was still routing when this was written.
-  Both revisions have still to come from one clean-checkout `make signoff`
-  of one commit; with a router stop in each of the two stages on the routed
-  base, that takes about eight hours.
+  7bd3c4d, and both sign-off runs were made from a second checkout beside
+  the make run. Both revisions have still to come from one clean-checkout
+  `make signoff` of one commit; with a router stop in each of the two
+  stages on the routed base, that takes about eight hours.
 - A new router session on the routed base finds about 400 violations that
   the flow's own router did not count (in r13: 115 metal-spacing on M1 and
   224 on M2 among 380), and works through them over the whole block in every
