@@ -25,8 +25,21 @@ results of this record. The ECO stage then routed clean in its first
 attempt. Both revisions give SIGNOFF PASS (base 29 checks, ECO 30), in
 sign-off runs made beside the make run from a second checkout (section 5),
 and the project's scan, reset and layout checks pass on both, run by their
-scripts. The make run's own sign-off steps were still running when this
-record was written.
+scripts. The make run's own steps then gave the same verdicts:
+
+.. code-block:: text
+
+   SIGNOFF STEP signoff-run: PASS
+   SIGNOFF STEP check-scan: PASS
+   SIGNOFF STEP check-xprop: PASS
+   SIGNOFF STEP check-layout: PASS
+   SIGNOFF STEP signoff-run-rounding: PASS
+   SIGNOFF STEP check-scan-rounding: PASS
+   SIGNOFF STEP check-xprop-rounding: PASS
+   SIGNOFF STEP check-layout-rounding: PASS
+
+Its last steps (``traces``, ``mutant-answers``, ``pictures``) were still
+running when this record was written.
 
 
 1 Flow to the routed base
@@ -408,7 +421,8 @@ traced beyond the two worst.
 
 - r13 is not one clean-checkout run: its repair stage was resumed by hand at
   the pin that the first make run had named, and the sign-off runs and own
-  checks of both revisions were run beside the make run, not by it. Both
+  checks of both revisions quoted here were run beside the make run (the
+  make run's own sign-off steps then passed too). Both
   revisions still have to come from one clean-checkout ``make signoff`` of
   one commit. With a router stop in each of the repair and ECO stages, such
   a run takes about eight hours (synthesis to the routed base about 2 hours

@@ -25,9 +25,8 @@ release notes in doc/release-1.0.rst). Run r13 (`runs/r13-branch-balance.rst`)
 builds the same RTL with the tree stage of commit 795cc53, which brings the
 port registers from 50.5 ps to 29.1 ps of the mean clock arrival. Both of
 its revisions give SIGNOFF PASS (base 29 checks, ECO 30), but its repair
-stage had to be resumed by hand after a router stop and its sign-off runs
-were made beside the make run, so it is not a clean-checkout run and the
-figures below stay those of release 1.0.
+stage had to be resumed by hand after a router stop, so it is not a
+clean-checkout run and the figures below stay those of release 1.0.
 
 ## Targets and measured results
 
@@ -127,8 +126,8 @@ Open:
   and the project's scan, reset and layout checks, run on both by their
   scripts, pass. r13 is not yet the closing run: its repair stage stopped on
   `DRT-1231` and was resumed by hand from the named pin with commit
-  7bd3c4d, and both sign-off runs were made from a second checkout beside
-  the make run. Both revisions have still to come from one clean-checkout
+  7bd3c4d. The make run's own sign-off steps and checks of both revisions
+  then passed too. Both revisions have still to come from one clean-checkout
   `make signoff` of one commit; with a router stop in each of the two
   stages on the routed base, that takes about eight hours.
 - A new router session on the routed base finds about 400 violations that
