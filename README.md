@@ -128,8 +128,8 @@ Open:
   `DRT-1231` and was resumed by hand from the named pin with commit
   7bd3c4d. The make run's own sign-off steps and checks of both revisions
   then passed too. Both revisions have still to come from one clean-checkout
-  `make signoff` of one commit; with a router stop in each of the two
-  stages on the routed base, that takes about eight hours.
+  `make signoff` of one commit; should the router stop in both stages on
+  the routed base, such a run takes about eight hours.
 - A new router session on the routed base finds about 400 violations that
   the flow's own router did not count (in r13: 115 metal-spacing on M1 and
   224 on M2 among 380), and works through them over the whole block in every
@@ -154,8 +154,10 @@ after e443691 changes only this paragraph. No [[fault]] is listed, so the
 `faults` check is N/A. On commit 795cc53 (the tree-stage change) it passed again on
 a clean clone with an empty HOME and `NUM_CORES=4`, alongside r13's
 detailed routing, in 30 minutes (5 passed, 0 failed). The commits after
-795cc53 change `flow/eco_repair.tcl`, which CI does not run, and documents;
-CI was not run on them.
+795cc53 change `flow/eco_repair.tcl`, which CI does not run, and documents.
+On commit e3edb40 it passed on a clean clone with an empty HOME and
+`NUM_CORES=4` in 24 minutes (5 passed, 0 failed); the commits after it
+change only documents.
 
 Known weaknesses:
 
