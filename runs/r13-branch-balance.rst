@@ -37,9 +37,13 @@ scripts. The make run's own steps then gave the same verdicts:
    SIGNOFF STEP check-scan-rounding: PASS
    SIGNOFF STEP check-xprop-rounding: PASS
    SIGNOFF STEP check-layout-rounding: PASS
+   SIGNOFF STEP traces: PASS
+   SIGNOFF STEP mutant-answers: PASS
+   SIGNOFF STEP pictures: PASS
 
-Its last steps (``traces``, ``mutant-answers``, ``pictures``) were still
-running when this record was written.
+The resumed make run ended at 00:34 on 2026-12-22 with exit status 0, every
+step of ``make signoff`` passing. Its pictures are not committed; those in
+``runs/`` stay release 1.0's.
 
 
 1 Flow to the routed base
@@ -421,8 +425,8 @@ traced beyond the two worst.
 
 - r13 is not one clean-checkout run: its repair stage was resumed by hand at
   the pin that the first make run had named, and the sign-off runs and own
-  checks of both revisions quoted here were run beside the make run (the
-  make run's own sign-off steps then passed too). Both
+  checks of both revisions quoted here were run beside the make run (every
+  step of the resumed make run then passed too). Both
   revisions still have to come from one clean-checkout ``make signoff`` of
   one commit. With a router stop in each of the repair and ECO stages, such
   a run takes about eight hours (synthesis to the routed base about 2 hours

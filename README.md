@@ -126,8 +126,9 @@ Open:
   and the project's scan, reset and layout checks, run on both by their
   scripts, pass. r13 is not yet the closing run: its repair stage stopped on
   `DRT-1231` and was resumed by hand from the named pin with commit
-  7bd3c4d. The make run's own sign-off steps and checks of both revisions
-  then passed too. Both revisions have still to come from one clean-checkout
+  7bd3c4d. Every step of the resumed `make signoff` then passed, both
+  sign-off runs, the checks of both revisions, `make traces`,
+  `make mutant-answers` and `make pictures`. Both revisions have still to come from one clean-checkout
   `make signoff` of one commit; should the router stop in both stages on
   the routed base, such a run takes about eight hours.
 - A new router session on the routed base finds about 400 violations that
