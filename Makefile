@@ -19,7 +19,7 @@ STAMPS  := $(WORK)/stamps
 # flops stay free, so that repair can size them after the swap.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_*
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
        FLOW_HOME=$(FLOW_HOME) \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
        WORK_HOME=$(WORK) \
@@ -347,31 +347,56 @@ clean-flow:
 
 # The machine's signoff command judges the layout of each revision, and the
 # project's own scripts measure what it does not. Each step runs even when an
-# earlier one failed.
+# earlier one failed, and its result is written as PASS or FAIL.
+#
+# With `make -j2 signoff` the steps of the base revision run while the
+# rounding ECO revision is built, and the ECO revision's synthesis runs beside
+# the base flow. Each ORFS call and each step still runs as one serial make
+# (-j1), so the parallel jobs are only these two chains. The steps of the ECO
+# revision start after those of the base, so that no two sub-makes rewrite a
+# stamp at the same time.
 SIGNOFF_OUT          := build/signoff/dfu
 SIGNOFF_ROUNDING_OUT := build/signoff/dfu-rounding
+SIGNOFF_JOBS         ?= $(NUM_CORES)
+SIGNOFF_RESULTS      := $(WORK)/signoff-steps
 OWN_CHECKS           := check-scan check-xprop check-layout
 ROUNDING_CHECKS      := check-scan-rounding check-xprop-rounding check-layout-rounding
-DESIGN_CHECKS        := traces mutant-answers
+# The port traces compare the netlists of both revisions
+BASE_STEPS           := signoff-run $(OWN_CHECKS) mutant-answers pictures
+ROUNDING_STEPS       := signoff-run-rounding $(ROUNDING_CHECKS) traces
 
-.PHONY: signoff signoff-run signoff-run-rounding own-checks pictures $(OWN_CHECKS) $(ROUNDING_CHECKS)
+.PHONY: signoff signoff-run signoff-run-rounding signoff-base-steps signoff-rounding-steps \
+    own-checks pictures $(OWN_CHECKS) $(ROUNDING_CHECKS)
 
-signoff: $(ECO_RESULTS)/6_final.gds $(ROUNDING_RESULTS)/6_final.gds
-	@failed=0; \
-	for step in signoff-run $(OWN_CHECKS) signoff-run-rounding $(ROUNDING_CHECKS) $(DESIGN_CHECKS) pictures; do \
-	  if $(MAKE) --no-print-directory $$step; then \
+# $(1) steps, $(2) file that gets the number of failed steps
+define run-steps
+	@mkdir -p $(SIGNOFF_RESULTS); rm -f $(2); failed=0; \
+	for step in $(1); do \
+	  if $(MAKE) -j1 --no-print-directory $$step; then \
 	    echo "SIGNOFF STEP $$step: PASS"; \
 	  else \
 	    failed=$$((failed + 1)); echo "SIGNOFF STEP $$step: FAIL"; \
 	  fi; \
 	done; \
-	test $$failed -eq 0
+	echo $$failed > $(2)
+endef
+
+signoff-base-steps: $(ECO_RESULTS)/6_final.gds
+	$(call run-steps,$(BASE_STEPS),$(SIGNOFF_RESULTS)/base)
+
+signoff-rounding-steps: $(ROUNDING_RESULTS)/6_final.gds | signoff-base-steps
+	$(call run-steps,$(ROUNDING_STEPS),$(SIGNOFF_RESULTS)/rounding)
+
+signoff: signoff-base-steps signoff-rounding-steps
+	@base=$$(cat $(SIGNOFF_RESULTS)/base); rounding=$$(cat $(SIGNOFF_RESULTS)/rounding); \
+	echo "SIGNOFF STEPS FAILED: base $$base, rounding $$rounding"; \
+	test "$$base" -eq 0 && test "$$rounding" -eq 0
 
 signoff-run:
-	signoff run signoff/dfu.toml -D flow=$(BUILD) -j $(NUM_CORES) --out $(SIGNOFF_OUT)
+	signoff run signoff/dfu.toml -D flow=$(BUILD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)
 
 signoff-run-rounding: eco-rtl
-	signoff run signoff/dfu_rounding.toml -D flow=$(BUILD) -j $(NUM_CORES) --out $(SIGNOFF_ROUNDING_OUT)
+	signoff run signoff/dfu_rounding.toml -D flow=$(BUILD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_ROUNDING_OUT)
 
 own-checks: $(OWN_CHECKS)
 

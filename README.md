@@ -231,7 +231,12 @@ on the placed database.
 
 The whole sign-off of both revisions, from a clean checkout:
 
-    make signoff
+    make -j2 signoff
+
+With `-j2` the base revision's steps run while the rounding-mode ECO revision
+is built, and that revision's synthesis runs beside the base flow; each flow
+stage and each step stays a serial make. `make signoff` runs the same steps
+one after another.
 
 It runs the flow to GDS (`make gds`), the repair on the routed database
 (`make eco`, variant `repair`, the base revision), the rounding-mode ECO on
