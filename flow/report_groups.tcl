@@ -7,6 +7,18 @@ source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(DFU_ODB)
 
+# Extracted parasitics, one file a corner, where the layout is routed. They
+# are read ahead of the constraints, because the constraints choose the port
+# budgets' reference register from the clock arrivals that they give, as
+# sign-off does. Read afterwards, the reference came from clock arrivals
+# without wires, and the port paths' slack differed from sign-off's (r12 and
+# r13, wakeup group).
+set extracted [env_var_exists_and_non_empty DFU_SPEF_SLOW]
+if {$extracted} {
+  read_spef -corner slow $::env(DFU_SPEF_SLOW)
+  read_spef -corner fast $::env(DFU_SPEF_FAST)
+}
+
 # Port budgets count from the built tree's mean arrival, where there is one
 if {[env_var_equals DFU_CLOCK_TREE 1]} {
   set ::clock_tree_built 1
@@ -14,11 +26,8 @@ if {[env_var_equals DFU_CLOCK_TREE 1]} {
 read_sdc $::env(DFU_SDC_FILE)
 source $::env(LAYER_PARASITICS_FILE)
 
-# Extracted parasitics, one file a corner, where the layout is routed
-if {[env_var_exists_and_non_empty DFU_SPEF_SLOW]} {
+if {$extracted} {
   set_propagated_clock [all_clocks]
-  read_spef -corner slow $::env(DFU_SPEF_SLOW)
-  read_spef -corner fast $::env(DFU_SPEF_FAST)
 } else {
   estimate_parasitics -placement
 }
