@@ -32,6 +32,8 @@ r12    Clean checkout, release     2b11706        +11.0      0         +8.4     
 r13    Clean checkout, branch      2b11706        +9.6       0         +7.2       0         0      10,750 (58%)    r13-branch-balance.rst
        after macros; repair
        resumed, base revision
+r14    Clean checkout, one make    2b11706        running    n/a       n/a        0         0      10,750 (58%)    r14-clean-run.rst
+       run of both revisions
 =====  ==========================  =============  =========  ========  =========  ========  =====  ==============  ===========================================
 
 Area is the standard-cell and macro area, with the utilization of the core in

@@ -27,6 +27,11 @@ port registers from 50.5 ps to 29.1 ps of the mean clock arrival. Both of
 its revisions give SIGNOFF PASS (base 29 checks, ECO 30), but its repair
 stage had to be resumed by hand after a router stop, so it is not a
 clean-checkout run and the figures below stay those of release 1.0.
+Run r14 (`runs/r14-clean-run.rst`) is one `make -j2 signoff` of commit
+4022624 in a clean checkout. Its databases up to the repaired base are
+byte-identical to r13's; its repair stage stopped once on `DRT-1231` and
+its automatic second attempt routed clean. It was still running (ECO stage
+and sign-off steps) when this paragraph was written.
 
 ## Targets and measured results
 
