@@ -126,7 +126,16 @@ routed again). It was routing at the time of this section.
 4 Sign-off
 ==========
 
-The base revision's sign-off steps began at 06:20.
+The base revision's sign-off steps began at 06:20, while the ECO stage
+routed. ``signoff run signoff/dfu.toml`` (6 cores) ended at 06:45:
+
+.. code-block:: text
+
+   SIGNOFF PASS dfu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF STEP signoff-run: PASS
+
+Every figure in its report equals r13's on the repaired base (the two
+reports' figures compared, all but the RTL simulation's run time).
 
 
 5 Before and after
