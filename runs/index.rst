@@ -32,8 +32,9 @@ r12    Clean checkout, release     2b11706        +11.0      0         +8.4     
 r13    Clean checkout, branch      2b11706        +9.6       0         +7.2       0         0      10,750 (58%)    r13-branch-balance.rst
        after macros; repair
        resumed, base revision
-r14    Clean checkout, one make    2b11706        running    n/a       n/a        0         0      10,750 (58%)    r14-clean-run.rst
-       run of both revisions
+r14    Clean checkout, one make    2b11706        +9.6       0         +7.2       0         0      10,750 (58%)    r14-clean-run.rst
+       run of both revisions,
+       base revision
 =====  ==========================  =============  =========  ========  =========  ========  =====  ==============  ===========================================
 
 Area is the standard-cell and macro area, with the utilization of the core in
@@ -44,6 +45,9 @@ on its routed database before repair, since its repair stage stopped with a
 router error and no GDS was written. The figures of r13 are sign-off's on
 its repaired base, the base revision; its ECO revision passed as well
 (its record, section 5.3).
+The figures of r14 are sign-off's on its repaired base, from the one make
+run that built and signed off both revisions; its ECO revision passed as
+well (its record, section 4).
 
 The function checks of the ECO revision's RTL, before its layout, are in
 eco_rtl.rst.

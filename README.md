@@ -10,55 +10,52 @@ cycles, written back 19 cycles after its grant), rounds in all five IEEE 754
 directions and repacks the result to DPD. An AHB-Lite slave on the fabric clock
 holds the rounding mode, trap enables and counters.
 
-![Routed layout of dfu, run r12](runs/dfu_final.png)
+![Routed layout of dfu, run r14](runs/dfu_final.png)
 
-Routed layout of the base revision in run r12, cells coloured by unit (dark:
+Routed layout of the base revision in run r14, cells coloured by unit (dark:
 macros and their tie cells; red: issue queue; orange: register file
 channels; yellow: unpack; green: array; blue: normalizer; purple: rounder;
 pink: repack; cyan: AHB and registers). Cells without a unit in their name
 take the unit that most of their connected cells have; 0.1% keep none and
 are grey. The global-route congestion of the same run is in
-`runs/dfu_congestion.png`.
+`runs/dfu_congestion.png`. Both pictures come from r14's `make pictures`.
 
-Release 1.0 is made at commit 90c6d76 from run r12 (`runs/r12-release.rst`,
-release notes in doc/release-1.0.rst). Run r13 (`runs/r13-branch-balance.rst`)
-builds the same RTL with the tree stage of commit 795cc53, which brings the
-port registers from 50.5 ps to 29.1 ps of the mean clock arrival. Both of
-its revisions give SIGNOFF PASS (base 29 checks, ECO 30), but its repair
-stage had to be resumed by hand after a router stop, so it is not a
-clean-checkout run and the figures below stay those of release 1.0.
 Run r14 (`runs/r14-clean-run.rst`) is one `make -j2 signoff` of commit
-4022624 in a clean checkout. Its databases up to the repaired base are
-byte-identical to r13's; its repair stage stopped once on `DRT-1231` and
-its automatic second attempt routed clean. It was still running (ECO stage
-and sign-off steps) when this paragraph was written.
+4022624 in a clean checkout with an empty build folder, from synthesis to
+the sign-off steps of both revisions, with no step started or changed by
+hand. Both revisions give SIGNOFF PASS (base 29 checks, ECO 30) and every
+one of the project's own checks passes. Its repair stage stopped once on
+router error `DRT-1231` and its automatic second attempt routed clean. It
+carries the tree stage of commit 795cc53, which brings the port registers
+to 29.1 ps from the mean clock arrival (50.5 ps in release 1.0). Release
+1.0 stays at commit 90c6d76 from run r12 (`runs/r12-release.rst`, release
+notes in doc/release-1.0.rst); no release has been cut from r14.
 
 ## Targets and measured results
 
-Every figure below comes from run r12, `make signoff NUM_CORES=8` in a fresh
-clone beside the lock with an empty `build/`, whose stages read the files of
-commit 90c6d76 (the clone began at commit 904c0c3 and was moved forward
-twice, each time before the first step that reads a changed file). The base revision is the layout after the scripted repair
-stage, which found nothing to repair, and the ECO revision is the rounding
-ECO on that layout. The RTL is that of commit 2b11706 (frozen at commit
-f596096). Power, IR drop and every path through a macro rest on the macros'
-typical-only model and are estimates.
+Every figure below comes from run r14, `make -j2 signoff NUM_CORES=8
+SIGNOFF_JOBS=6` in a fresh clone of commit 4022624 beside the lock with an
+empty `build/`. The base revision is the layout after the scripted repair
+stage, which inserted one slew buffer on a register-file write-data net,
+and the ECO revision is the rounding ECO on that layout. The RTL is that of
+commit 2b11706 (frozen at commit f596096). Power, IR drop and every path
+through a macro rest on the macros' typical-only model and are estimates.
 
 | Target | Limit | Base revision | ECO revision | Source |
 |---|---|---|---|---|
 | Multiplier groups per pass | 2 to 4 | 2 | 2 | bench `test=workload` |
 | Cycles per multiply x groups | at most 12 | 6 x 2 = 12 | 6 x 2 = 12 | bench `test=workload` |
 | Grant to write-back less passes | at most 14 | 19 - 6 = 13 | 19 - 6 = 13 | bench `test=workload` |
-| Core clock, setup at SS, func | 1111 ps, slack >= 0 | +11.0 ps (TT +113, FF +167) | +14.2 ps (TT +113, FF +165) | sign-off `slack` |
-| Hold at SS, TT and FF, both modes | slack >= 0 | +8.4 ps at FF (SS +34.3, TT +21.0) | +8.4 ps at FF (SS +34.7, TT +21.4) | sign-off `slack` |
-| Shift mode, 100 MHz, setup | slack >= 0 | +4,373 ps at SS, scan enable timed | +4,372 ps at SS, scan enable timed | sign-off `slack` |
-| Port registers near the mean clock arrival | 5% of the period (55.6 ps) | 50.5 ps (clk), insertion 297 ps at SS | 50.9 ps (clk) | sign-off `clocks` |
-| Clock-pin slew at TT | at most 60 ps | 24.3 ps | 24.3 ps | sign-off `clocks` |
-| Slew, capacitance | Liberty, 320 ps | met at SS, TT and FF (worst 291 ps) | met at SS, TT and FF (worst 291 ps) | sign-off `electrical` |
-| Placed cells | about 50,000 | 53,291 (46,473 logic cells) | 53,297 standard cells (46,636 logic cells) | sign-off `placement`, `size` |
+| Core clock, setup at SS, func | 1111 ps, slack >= 0 | +9.6 ps (TT +107, FF +162) | +9.4 ps (TT +108, FF +163) | sign-off `slack` |
+| Hold at SS, TT and FF, both modes | slack >= 0 | +7.2 ps at FF (SS +34.1, TT +20.8) | +7.1 ps at FF (SS +34.8, TT +21.0) | sign-off `slack` |
+| Shift mode, 100 MHz, setup | slack >= 0 | +4,371 ps at SS, scan enable timed | +4,372 ps at SS, scan enable timed | sign-off `slack` |
+| Port registers near the mean clock arrival | 5% of the period (55.6 ps) | 29.1 ps (clk), insertion 297 ps at SS | 29.1 ps (clk) | sign-off `clocks` |
+| Clock-pin slew at TT | at most 60 ps | 25.1 ps | 25.1 ps | sign-off `clocks` |
+| Slew, capacitance | Liberty, 320 ps | met at SS, TT and FF (worst 302 ps) | met at SS, TT and FF (worst 302 ps) | sign-off `electrical` |
+| Placed cells | about 50,000 | 53,125 (46,473 logic cells) | 53,131 standard cells (46,636 logic cells) | sign-off `placement`, `size` |
 | Outline | about 1.6:1, 52% at start | 177.478 x 112.544 um die (19,974 um2), 1.58:1, 52.1% | same outline | `make check-layout`, doc/spec.rst section 5.1 |
 | Routing layers | M1 to M7 | M2 to M7, no router or deck violation | M2 to M7, no router or deck violation | sign-off `routing`, `drc` |
-| SLVT share | at most 32% | 4.0% (2,148 of 53,291 standard cells) | 4.0% (2,151 of 53,297) | `make check-layout` |
+| SLVT share | at most 32% | 4.1% (2,159 of 53,125 standard cells) | 4.1% (2,162 of 53,131) | `make check-layout` |
 | Static IR drop at SS, 2 mW per macro | 3% (18.9 mV) | 12.5 mV, 2.0% (estimate) | 12.5 mV, 2.0% (estimate) | sign-off `ir` |
 | Power at SS, workload | none | 120.9 mW, 111.6 mW of it in the macros (estimate) | 120.9 mW (estimate) | sign-off `power` |
 | Coverage of lines and branches | 90% | 100% (574 lines, 199 branches) | 100% (576 lines, 201 branches) | sign-off `coverage` |
@@ -118,39 +115,37 @@ order.
 No item is pending: `tb/pending` is empty, and there is no
 `signoff/pending`.
 
+Run r14 closes the clock-leaf, slew, scan-order and scan-enable work in one
+clean-checkout run of both revisions: `make -j2 signoff` of commit 4022624
+passed every step, both revisions give SIGNOFF PASS, the repair stage added
+no clock buffer, and the port registers stand 29.1 ps from the mean clock
+arrival at SS (`runs/r14-clean-run.rst`).
+
 Open:
 
-- The port-register fix of commit 795cc53 (the tree stage balances the
-  ungated branch after hanging the macro clock buffers on it) is measured in
-  run r13: 29.3 ps from the mean clock arrival at SS on the routed base
-  (sign-off `clocks`), against 50.5 ps in release 1.0 and 35.8 ps in r5,
-  and 29.1 ps on r13's repaired base. In r13 both revisions give SIGNOFF
-  PASS: the base revision with 29 checks (setup +9.6 ps at SS, hold +7.2 ps
-  at FF, clock-pin slew 25.1 ps at TT) and the ECO revision with 30
-  (setup +9.4 ps, hold +7.1 ps, `frozen` passing with the same exceptions),
-  and the project's scan, reset and layout checks, run on both by their
-  scripts, pass. r13 is not yet the closing run: its repair stage stopped on
-  `DRT-1231` and was resumed by hand from the named pin with commit
-  7bd3c4d. Every step of the resumed `make signoff` then passed, both
-  sign-off runs, the checks of both revisions, `make traces`,
-  `make mutant-answers` and `make pictures`. Both revisions have still to come from one clean-checkout
-  `make signoff` of one commit; should the router stop in both stages on
-  the routed base, such a run takes about eight hours.
-- A new router session on the routed base finds about 400 violations that
-  the flow's own router did not count (in r13: 115 metal-spacing on M1 and
-  224 on M2 among 380), and works through them over the whole block in every
-  change on the routed database, about an hour a pass at 8 threads. In that
-  pass the router can stop with `DRT-1231` on a pin that the change did not
-  touch: the ECO stage's first attempt did in r11 and r12, and r13's repair
-  stage did on `_85519_/SI`. The cause inside the router is not known. Both
-  stages now run again in a new session with the nets of the named pins
-  routed again as well (the repair stage since commit 7bd3c4d), and stop if
-  no new pin is named. Each such retry adds about an hour and a quarter.
+- Each change on the routed database is routed as a full pass of the
+  router over the block: a new router session repeats pin access, reads the
+  guides of every net and repeats track assignment everywhere, then needs
+  about an hour at 8 threads (r14's record, section 2). In that pass the
+  router can stop with `DRT-1231` on a pin that the change did not touch:
+  the ECO stage's first attempt did in r11 and r12, and the repair stage's
+  did on `_85519_/SI` in r13 and r14. Both stages then run again by
+  themselves in a new session with the nets of the named pins routed again
+  as well, and stop if no new pin is named; each retry adds about an hour
+  and ten minutes. Why the router repeats the whole block was not looked
+  into in its sources.
+- `runs/signoff.csv` holds release 1.0's (r12's) figures of both
+  revisions; sign-off's `record` check passed against them in r14's runs.
+  It was not written again from r14.
 - `signoff/dfu.toml`'s `rtl` check proves 20,704 of its 20,707 compare
   points, and three (`normalize.partial_carry_q[318]`, `[334]` and `[350]`)
   rest on 20,000 random cycles.
 
-CI: `.ci/run` passed on a clean clone of commit e443691 with an empty HOME
+CI: `.ci/run` passed on clean clones of commit 4022624 (the `make -j2
+signoff` change) and of commit 74ddb33 (the by-group report's read order),
+each with an empty HOME and `NUM_CORES=4`, in 26 and 25 minutes, printing
+5 passed, 0 failed; the commits after 74ddb33 change only documents and
+run records. Earlier: `.ci/run` passed on a clean clone of commit e443691 with an empty HOME
 and `NUM_CORES=8` in 27 minutes, printing 5 passed, 0 failed (model tests,
 the own checks' tests, design, bench, coverage and mutants, the flow through
 global placement with its checks, and the early sign-off run), as it had on
@@ -167,12 +162,13 @@ change only documents.
 
 Known weaknesses:
 
-- Hold margins are thin: +8.4 ps at FF in r12 (+7.2 ps on r13's base
-  revision, on `pack.transport_word[86]` into `pack.wr_data_a[86]`), on the scan link from
-  `normalize.g_group_size[7].value[6]` into `pack.wr_data_a[71]` (r7
-  +7.3 ps on the issue inputs, r10 +4.1 ps). The ECO revision's worst hold
-  is on the same link, +8.36 ps against the base's +8.41 ps. The 0.05 ps
-  between them was not traced. The ECO's own nets are not on that path.
+- Hold margins are thin: +7.2 ps at FF in r14's base revision, on the
+  repack's link from `pack.transport_word[86]` into `pack.wr_data_a[86]`
+  (r12 +8.4 ps on the scan link from `normalize.g_group_size[7].value[6]`
+  into `pack.wr_data_a[71]`, r7 +7.3 ps on the issue inputs, r10 +4.1 ps).
+  The ECO revision's worst hold is on the same link, +7.08 ps against the
+  base's +7.20 ps. The 0.12 ps between them was not traced. The ECO's own
+  nets are not on that path.
 - Mutant 28 of the draw `--seed 2` (a digit count under a carry) is proved
   equal at the ports in every functional cycle after a reset
   (`make formal-digits`, `make formal-top-group`), with scan off and at
