@@ -144,8 +144,11 @@ Open:
 CI: `.ci/run` passed on clean clones of commit 4022624 (the `make -j2
 signoff` change) and of commit 74ddb33 (the by-group report's read order),
 each with an empty HOME and `NUM_CORES=4`, in 26 and 25 minutes, printing
-5 passed, 0 failed; the commits after 74ddb33 change only documents and
-run records. Earlier: `.ci/run` passed on a clean clone of commit e443691 with an empty HOME
+5 passed, 0 failed; the commits after 74ddb33 change only documents,
+run records and pictures. On commit a21ece2, which holds r14's record, it
+passed again on a clean clone with an empty HOME and `NUM_CORES=4` in 22
+minutes (5 passed, 0 failed); the commit after it changes only this
+paragraph. Earlier: `.ci/run` passed on a clean clone of commit e443691 with an empty HOME
 and `NUM_CORES=8` in 27 minutes, printing 5 passed, 0 failed (model tests,
 the own checks' tests, design, bench, coverage and mutants, the flow through
 global placement with its checks, and the early sign-off run), as it had on
