@@ -81,7 +81,7 @@ File                        Made by                              Checked against
 
 The sign-off run extracts the routed block once, with the kit's one rules
 file, and gives that extraction to every corner. The SS and FF files of runs
-r7, r8 and r12 are therefore the same apart from their name, and equal the flow's
+r7, r8, r12 and r15 are therefore the same apart from their name, and equal the flow's
 final extraction apart from its date. Each is still handed off under its own
 corner, so that a corner-specific extraction takes its place unchanged.
 
@@ -111,8 +111,8 @@ for example::
 A model arc nets the block's data path against its clock insertion, and a
 derate of the whole arc scales only their difference. It therefore falls short
 of the block's own derates by up to a tenth of the insertion, which the SS
-model gives as 238 to 385 ps for ``clk`` (r12, release 1.0), so about
-40 ps. Where a port
+model gives as 238 to 385 ps for ``clk`` in release 1.0 (r12) and as 239 to
+372 ps on the rising edge in release 1.1 (r15), so about 40 ps. Where a port
 path has less slack than that at the chip, the chip times the block flat from
 ``dfu.v`` and the SPEF of its corner with the derates of ``dfu_func.sdc``, as
 the block's sign-off does.

@@ -35,6 +35,9 @@ r13    Clean checkout, branch      2b11706        +9.6       0         +7.2     
 r14    Clean checkout, one make    2b11706        +9.6       0         +7.2       0         0      10,750 (58%)    r14-clean-run.rst
        run of both revisions,
        base revision
+r15    Clean checkout, release     2b11706        +9.6       0         +7.2       0         0      10,750 (58%)    r15-release.rst
+       1.1, both revisions,
+       base revision
 =====  ==========================  =============  =========  ========  =========  ========  =====  ==============  ===========================================
 
 Area is the standard-cell and macro area, with the utilization of the core in
@@ -48,6 +51,9 @@ its repaired base, the base revision; its ECO revision passed as well
 The figures of r14 are sign-off's on its repaired base, from the one make
 run that built and signed off both revisions; its ECO revision passed as
 well (its record, section 4).
+The figures of r15 are sign-off's on its repaired base; r15 ran the flow of
+r14 on a newly installed machine, gave the same figures in both revisions,
+and made release 1.1 (its record, section 2).
 
 The function checks of the ECO revision's RTL, before its layout, are in
 eco_rtl.rst.

@@ -3,38 +3,38 @@ dfu,bench_cycles,3384
 dfu,bench_cycles_per_multiply,6
 dfu,bench_grant_to_writeback_cycles,19
 dfu,bench_multiplier_groups,2
-dfu,cell_area_um2,7021.32
+dfu,cell_area_um2,7005.18
 dfu,core_area_um2,18697.4
 dfu,cycles_per_multiply_times_groups,12
 dfu,die_area_um2,19974.1
 dfu,excepted_endpoints,12918
 dfu,exceptions,11
-dfu,hold_slack_ns,0.00841
+dfu,hold_slack_ns,0.007203
 dfu,max_delays_ns,11.111
 dfu,period_ns,1.111
-dfu,power_mw,120.91
-dfu,setup_slack_ns,0.011029
+dfu,power_mw,120.901
+dfu,setup_slack_ns,0.00957
 dfu,synth_cells,48175
 dfu,timed_endpoints,33255
-dfu,wire_length_um,354817
+dfu,wire_length_um,355347
 dfu,writeback_latency_less_passes,13
 dfu-rounding,bench_cycles,3384
 dfu-rounding,bench_cycles_per_multiply,6
 dfu-rounding,bench_grant_to_writeback_cycles,19
 dfu-rounding,bench_multiplier_groups,2
-dfu-rounding,cell_area_um2,7021.66
+dfu-rounding,cell_area_um2,7005.52
 dfu-rounding,core_area_um2,18697.4
 dfu-rounding,cycles_per_multiply_times_groups,12
 dfu-rounding,die_area_um2,19974.1
 dfu-rounding,eco_instances,19
 dfu-rounding,excepted_endpoints,12918
 dfu-rounding,exceptions,11
-dfu-rounding,hold_slack_ns,0.008356
+dfu-rounding,hold_slack_ns,0.007078
 dfu-rounding,max_delays_ns,11.111
 dfu-rounding,period_ns,1.111
-dfu-rounding,power_mw,120.911
-dfu-rounding,setup_slack_ns,0.014247
+dfu-rounding,power_mw,120.901
+dfu-rounding,setup_slack_ns,0.009356
 dfu-rounding,synth_cells,48322
 dfu-rounding,timed_endpoints,33255
-dfu-rounding,wire_length_um,354913
+dfu-rounding,wire_length_um,355406
 dfu-rounding,writeback_latency_less_passes,13

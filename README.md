@@ -10,32 +10,36 @@ cycles, written back 19 cycles after its grant), rounds in all five IEEE 754
 directions and repacks the result to DPD. An AHB-Lite slave on the fabric clock
 holds the rounding mode, trap enables and counters.
 
-![Routed layout of dfu, run r14](runs/dfu_final.png)
+![Routed layout of dfu, run r15](runs/dfu_final.png)
 
-Routed layout of the base revision in run r14, cells coloured by unit (dark:
+Routed layout of the base revision in runs r14 and r15, cells coloured by unit (dark:
 macros and their tie cells; red: issue queue; orange: register file
 channels; yellow: unpack; green: array; blue: normalizer; purple: rounder;
 pink: repack; cyan: AHB and registers). Cells without a unit in their name
 take the unit that most of their connected cells have; 0.1% keep none and
 are grey. The global-route congestion of the same run is in
-`runs/dfu_congestion.png`. Both pictures come from r14's `make pictures`.
+`runs/dfu_congestion.png`. Both pictures come from r14's `make pictures`,
+and r15's `make pictures` gave byte-identical files.
 
-Run r14 (`runs/r14-clean-run.rst`) is one `make -j2 signoff` of commit
-4022624 in a clean checkout with an empty build folder, from synthesis to
-the sign-off steps of both revisions, with no step started or changed by
-hand. Both revisions give SIGNOFF PASS (base 29 checks, ECO 30) and every
-one of the project's own checks passes. Its repair stage stopped once on
-router error `DRT-1231` and its automatic second attempt routed clean. It
-carries the tree stage of commit 795cc53, which brings the port registers
-to 29.1 ps from the mean clock arrival (50.5 ps in release 1.0). Release
-1.0 stays at commit 90c6d76 from run r12 (`runs/r12-release.rst`, release
-notes in doc/release-1.0.rst); no release has been cut from r14.
+Release 1.1 is made at commit f70ab32 from run r15 (`runs/r15-release.rst`,
+release notes in doc/release-1.1.rst): one `make -j2 signoff` in a clean
+checkout with an empty build folder, from synthesis to the sign-off steps
+of both revisions, with no step started or changed by hand. Both revisions
+give SIGNOFF PASS (base 29 checks, ECO 30) and every one of the project's
+own checks passes. Its repair stage stopped once on router error `DRT-1231`
+and its automatic second attempt routed clean. It carries the tree stage of
+commit 795cc53, which brings the port registers to 29.1 ps from the mean
+clock arrival (50.5 ps in release 1.0). Run r15 repeated run r14
+(`runs/r14-clean-run.rst`, commit 4022624, the same flow) on a newly
+installed machine and gave the same figures. Release 1.0 is at commit
+90c6d76 from run r12 (`runs/r12-release.rst`, doc/release-1.0.rst).
 
 ## Targets and measured results
 
-Every figure below comes from run r14, `make -j2 signoff NUM_CORES=8
-SIGNOFF_JOBS=6` in a fresh clone of commit 4022624 beside the lock with an
-empty `build/`. The base revision is the layout after the scripted repair
+Every figure below comes from run r15, `make -j2 signoff NUM_CORES=8
+SIGNOFF_JOBS=6` in a fresh clone of commit f70ab32 beside the lock with an
+empty `build/`; run r14 (commit 4022624, the same flow) gave the same
+figures. The base revision is the layout after the scripted repair
 stage, which inserted one slew buffer on a register-file write-data net,
 and the ECO revision is the rounding ECO on that layout. The RTL is that of
 commit 2b11706 (frozen at commit f596096). Power, IR drop and every path
@@ -86,7 +90,7 @@ rounding-mode ECO stage; both of these stages run again on router error
 `DRT-1231` (the repair stage since commit 7bd3c4d); the
 project's scan, reset and layout checks; the hand-off views with their own
 checks (`make handoff`, `make handoff-rounding`); the layout and congestion
-pictures; release 1.0.
+pictures; releases 1.0 and 1.1.
 
 Run r12 made release 1.0. `make signoff` passed every step: both sign-off
 runs, the project's checks of both revisions, `make traces`,
@@ -96,10 +100,7 @@ stage of commit 904c0c3 found nothing to repair on it. The ECO stage's
 router stopped once with `DRT-1231` on the pin where r11's had, and the
 stage's second attempt routed clean. `make handoff handoff-rounding` then
 built the views of both revisions from r12, and their checks passed.
-`runs/signoff.csv` holds r12's figures of both revisions, written by
-`signoff run --record` on r12's layouts from a second checkout of commit
-90c6d76, which gave the same verdicts. The trial of section 6 of the record
-is not in the release.
+The trial of section 6 of the record is not in that release.
 
 The rounding-mode ECO revision (codes 5 and 6 round away from zero and to
 nearest with ties toward zero) is a patch in `eco/` applied to a copy of the
@@ -121,22 +122,29 @@ passed every step, both revisions give SIGNOFF PASS, the repair stage added
 no clock buffer, and the port registers stand 29.1 ps from the mean clock
 arrival at SS (`runs/r14-clean-run.rst`).
 
+Run r15 made release 1.1. `make -j2 signoff` of commit f70ab32, whose flow
+is r14's, passed every step on a newly installed machine in 2 hours 41
+minutes, with the same figures as r14 in both revisions and the repair
+stage's router stopping on the same pin. `make handoff handoff-rounding`
+then built the views of both revisions, and their checks passed.
+`runs/signoff.csv` holds r15's figures of both revisions, written by
+`signoff run --record` on r15's layouts, each revision from its own second
+checkout of commit f70ab32 beside the lock.
+
 Open:
 
 - Each change on the routed database is routed as a full pass of the
   router over the block: a new router session repeats pin access, reads the
   guides of every net and repeats track assignment everywhere, then needs
-  about an hour at 8 threads (r14's record, section 2). In that pass the
+  about an hour at 8 threads on r14's machine and 25 minutes on r15's
+  (r14's record, section 2; r15's, section 1). In that pass the
   router can stop with `DRT-1231` on a pin that the change did not touch:
   the ECO stage's first attempt did in r11 and r12, and the repair stage's
-  did on `_85519_/SI` in r13 and r14. Both stages then run again by
+  did on `_85519_/SI` in r13, r14 and r15. Both stages then run again by
   themselves in a new session with the nets of the named pins routed again
-  as well, and stop if no new pin is named; each retry adds about an hour
-  and ten minutes. Why the router repeats the whole block was not looked
+  as well, and stop if no new pin is named; each retry adds another such
+  pass. Why the router repeats the whole block was not looked
   into in its sources.
-- `runs/signoff.csv` holds release 1.0's (r12's) figures of both
-  revisions; sign-off's `record` check passed against them in r14's runs.
-  It was not written again from r14.
 - `signoff/dfu.toml`'s `rtl` check proves 20,704 of its 20,707 compare
   points, and three (`normalize.partial_carry_q[318]`, `[334]` and `[350]`)
   rest on 20,000 random cycles.
@@ -165,7 +173,7 @@ change only documents.
 
 Known weaknesses:
 
-- Hold margins are thin: +7.2 ps at FF in r14's base revision, on the
+- Hold margins are thin: +7.2 ps at FF in the base revision of r14 and r15, on the
   repack's link from `pack.transport_word[86]` into `pack.wr_data_a[86]`
   (r12 +8.4 ps on the scan link from `normalize.g_group_size[7].value[6]`
   into `pack.wr_data_a[71]`, r7 +7.3 ps on the issue inputs, r10 +4.1 ps).
