@@ -289,8 +289,11 @@ timing-report: $(RESULTS)/3_place.odb
 SPEF_SLOW ?= $(ECO_RESULTS)/6_final.spef
 SPEF_FAST ?= $(ECO_RESULTS)/6_final.spef
 
+# Setup and hold by group under the func mode of sign-off: the flow's
+# constraints, and the scan enable held at 0
 timing-report-final: $(ECO_RESULTS)/6_final.odb
 	DFU_ODB=$< DFU_CLOCK_TREE=1 DFU_SPEF_SLOW=$(abspath $(SPEF_SLOW)) DFU_SPEF_FAST=$(abspath $(SPEF_FAST)) \
+	  DFU_SDC_EXTRA=$(CURDIR)/constraints/dfu_func_scan_off.sdc \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_groups.tcl RUN_LOG_NAME_STEM=path_groups_final
 
 # Clock arrival at the port registers, SS

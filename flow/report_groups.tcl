@@ -24,6 +24,15 @@ if {[env_var_equals DFU_CLOCK_TREE 1]} {
   set ::clock_tree_built 1
 }
 read_sdc $::env(DFU_SDC_FILE)
+
+# Constraints read after the flow's, such as the case of the func mode's
+# sign-off on the scan enable (dfu_func_scan_off.sdc). Without it the scan
+# enable is timed at the core clock, as the flow times it for hold repair.
+if {[env_var_exists_and_non_empty DFU_SDC_EXTRA]} {
+  foreach file $::env(DFU_SDC_EXTRA) {
+    read_sdc $file
+  }
+}
 source $::env(LAYER_PARASITICS_FILE)
 
 if {$extracted} {
