@@ -136,6 +136,28 @@ ECO instances                       n/a                        19
 The worst port register of ``clk`` at SS is ``queue.slot[6].store_id[1]``
 in both revisions, as in r14.
 
+After the release steps (section 3), ``make timing-report-final`` and
+``make clock-report-final`` ran on r15's repaired base. At commit f70ab32
+the by-group report read the flow's constraints alone, in which the scan
+enable stays free so that the shift paths get their hold repair. Its scan
+group then read -25.4 ps at SS on 58 endpoints: the path from the
+``scan_en`` port to the scan flops' SE pins, timed at the 1111 ps core
+clock with half the period as input budget. Sign-off's func mode holds
+``scan_en`` at 0 (``dfu_func_scan_off.sdc``), and its shift mode times the
+scan enable at the 100 MHz test clock (+4,371 ps). Every other group read
+r14's figures. Commit a42cec5 makes the target read
+``dfu_func_scan_off.sdc`` after the flow's constraints, as sign-off's func
+mode does. Run again with it, the report gives the scan group +255.9 ps at
+SS, and every group's setup and hold equal r14's table (r14's record,
+section 4); the worst setup is +9.0 ps (wakeup) and the worst hold +7.2 ps
+at FF (pack). The clock report lists no port flop more than 30 ps from
+the mean clock arrival at SS. The 14 entries it lists beyond 30 ps are clock
+gates whose enables come from ports, 46.7 to 104.5 ps before the mean
+(``register_file.load_gate`` the earliest); sign-off's ``clocks`` check,
+whose worst of 929 port registers is 29.1 ps, does not count them among its
+port registers. Their enables' paths are timed in the issue and load input
+groups above (+41.8 and +135.1 ps).
+
 
 3 Release steps
 ===============
@@ -183,5 +205,4 @@ After ``make -j2 signoff``:
   not looked into in its sources.
 - The 0.6 ps between ``flow/report_groups.tcl`` and sign-off on the wakeup
   path, and the 0.12 ps of hold between the revisions, were not traced
-  (r14's record, sections 4 and 5). ``make timing-report-final`` and
-  ``make clock-report-final`` were not run on r15.
+  (r14's record, sections 4 and 5).

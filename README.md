@@ -275,6 +275,7 @@ order and port-trace comparisons): `make handoff` and `make handoff-rounding`
 after `make signoff`, whose extractions they hand off, into
 `build/flow/handoff/`. `scripts/check_views.py` checks the pins and sums of
 each folder (Driftwood-DFU Integration Notes, section 2). Reports:
-`make timing-report-final` (setup at SS and hold at SS and FF by path group),
+`make timing-report-final` (setup at SS and hold at SS and FF by path group,
+under the func mode of sign-off, with the scan enable held at 0),
 `make clock-report-final` (clock arrival at the port registers),
 `make picture-final`, `make congestion-picture`.
