@@ -149,27 +149,17 @@ Open:
   points, and three (`normalize.partial_carry_q[318]`, `[334]` and `[350]`)
   rest on 20,000 random cycles.
 
-CI: `.ci/run` passed on clean clones of commit 4022624 (the `make -j2
-signoff` change) and of commit 74ddb33 (the by-group report's read order),
-each with an empty HOME and `NUM_CORES=4`, in 26 and 25 minutes, printing
-5 passed, 0 failed; the commits after 74ddb33 change only documents,
-run records and pictures. On commit a21ece2, which holds r14's record, it
-passed again on a clean clone with an empty HOME and `NUM_CORES=4` in 22
-minutes (5 passed, 0 failed); the commit after it changes only this
-paragraph. Earlier: `.ci/run` passed on a clean clone of commit e443691 with an empty HOME
-and `NUM_CORES=8` in 27 minutes, printing 5 passed, 0 failed (model tests,
-the own checks' tests, design, bench, coverage and mutants, the flow through
-global placement with its checks, and the early sign-off run), as it had on
-commit 2d1ef29 with `NUM_CORES=4` in 20 minutes. The clones had no lock
-beside them, so sign-off's `lock` check was not applicable there. The commit
-after e443691 changes only this paragraph. No [[fault]] is listed, so the
-`faults` check is N/A. On commit 795cc53 (the tree-stage change) it passed again on
-a clean clone with an empty HOME and `NUM_CORES=4`, alongside r13's
-detailed routing, in 30 minutes (5 passed, 0 failed). The commits after
-795cc53 change `flow/eco_repair.tcl`, which CI does not run, and documents.
-On commit e3edb40 it passed on a clean clone with an empty HOME and
-`NUM_CORES=4` in 24 minutes (5 passed, 0 failed); the commits after it
-change only documents.
+CI: `.ci/run` passed on a clean clone of commit 10c0526 with an empty HOME
+and `NUM_CORES=4` in 12 minutes on r15's machine, printing 5 passed, 0
+failed (model tests, the own checks' tests, design, bench, coverage and
+mutants, the flow through global placement with its checks, and the early
+sign-off run); the commit after it changes only this paragraph. It passed
+the same way on commit f70ab32, the release 1.1 commit, in 12 minutes on the
+same machine, and earlier on commits a21ece2, 74ddb33, 4022624 (22 to 26
+minutes) and e443691, 2d1ef29, 795cc53 and e3edb40 on the earlier machine
+(`NUM_CORES=8` for e443691, 4 for the rest). The clones had no lock beside
+them, so sign-off's `lock` check was not applicable there. No [[fault]] is
+listed, so the `faults` check is N/A.
 
 Known weaknesses:
 
