@@ -40,7 +40,8 @@ changed in three places (``git diff 90c6d76 f70ab32``):
 
 Both revisions gave SIGNOFF PASS in r15, the base revision with 29 checks
 passed and the ECO revision with 30, and every step of ``make signoff``
-passed. The run is recorded in ``runs/r15-release.rst``. Its sign-off
+passed. Run again with sign-off's release bars (``signoff run --release``),
+both revisions gave SIGNOFF PASS with the same counts. The run is recorded in ``runs/r15-release.rst``. Its sign-off
 figures equal those of run r14 (``runs/r14-clean-run.rst``), which ran the
 same flow at commit 4022624 on another machine.
 

@@ -192,6 +192,16 @@ After ``make -j2 signoff``:
   those of the runs within ``make``. ``runs/signoff.csv`` now holds the
   base revision's rows from the first checkout and the ECO revision's from
   the second: both revisions' figures from r15, in place of r12's.
+- Each revision was then judged with ``signoff run --release`` from the
+  same checkouts, each with its own ``--out`` and 6 cores (18:13 to
+  18:26), so that an open item would fail. Both passed with the release bars
+  applied (``release`` true in each report), and ``record`` compared each
+  run with the figures just written:
+
+  .. code-block:: text
+
+     SIGNOFF PASS dfu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+     SIGNOFF PASS dfu-rounding: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 
 4 What r15 leaves open

@@ -129,7 +129,8 @@ stage's router stopping on the same pin. `make handoff handoff-rounding`
 then built the views of both revisions, and their checks passed.
 `runs/signoff.csv` holds r15's figures of both revisions, written by
 `signoff run --record` on r15's layouts, each revision from its own second
-checkout of commit f70ab32 beside the lock.
+checkout of commit f70ab32 beside the lock, and `signoff run --release` then
+gave SIGNOFF PASS for both revisions with the release bars applied.
 
 Open:
 
