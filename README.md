@@ -154,13 +154,13 @@ CI: `.ci/run` passed on a clean clone of commit 10c0526 with an empty HOME
 and `NUM_CORES=4` in 12 minutes on r15's machine, printing 5 passed, 0
 failed (model tests, the own checks' tests, design, bench, coverage and
 mutants, the flow through global placement with its checks, and the early
-sign-off run); the commit after it changes only this paragraph. It passed
-the same way on commit f70ab32, the release 1.1 commit, in 12 minutes on the
-same machine, and earlier on commits a21ece2, 74ddb33, 4022624 (22 to 26
-minutes) and e443691, 2d1ef29, 795cc53 and e3edb40 on the earlier machine
-(`NUM_CORES=8` for e443691, 4 for the rest). The clones had no lock beside
-them, so sign-off's `lock` check was not applicable there. No [[fault]] is
-listed, so the `faults` check is N/A.
+sign-off run); the commits after it change only documents and run records.
+It passed the same way on commit f70ab32, the release 1.1 commit, in 12
+minutes on the same machine, and earlier on commits a21ece2, 74ddb33,
+4022624 (22 to 26 minutes) and e443691, 2d1ef29, 795cc53 and e3edb40 on the
+earlier machine (`NUM_CORES=8` for e443691, 4 for the rest). The clones had
+no lock beside them, so sign-off's `lock` check was not applicable there. No
+[[fault]] is listed, so the `faults` check is N/A.
 
 Known weaknesses:
 
