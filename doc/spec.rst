@@ -455,7 +455,7 @@ SS. Registers on port paths are held within 30 ps of their mean clock arrival,
 from which the port budgets count, so the port constraints are applied again
 once the tree is built. Clock gates are ICG cells behind ``dfu_icg``, placed
 beside the registers they drive. Their test enable is ``scan_en`` or
-``scan_mode``.
+``scan_mode``, except at the macro gates below.
 
 The tree builder delays the branch of the ungated registers by a chain of
 buffers to match the gated branches, and overshoots by about one buffer. The
@@ -464,15 +464,55 @@ a time, while the branch is later than the mean of all registers by more than
 half a buffer delay. Left in, the late capture registers drew hold buffers of
 60 to 90 ps onto the wakeup and issue input paths.
 
-The macro clock pins (``rclk`` and ``wclk``, both on ``clk``) are taken off the
-clock net before the tree is built, so that no separate macro tree is made.
-Each macro then gets a buffer of the leaf level in its bank channel, beside its
-clock pins, fed from the net that feeds the nearest leaf buffer of the register
-tree that reaches ``clk`` through buffers alone. The macros are therefore
-clocked at about the arrival of the registers, and no clock gate stops them.
-A macro hung directly on a leaf sat at the end of up to 45 um of clock wire,
-145 ps after the leaf's registers, and the hold repair on its inputs then broke
-the select loop.
+The register file macros are clocked through gates of their own. Each bank of
+each read copy has a read gate and a write gate, and each gate clocks the pins
+of one kind (``rclk`` or ``wclk``) of the bank's two macros. A macro is
+therefore clocked only in a cycle in which it reads or writes. The gates and
+their enables are listed below.
+
+==============  ===========  ==============================================  ===========
+Gate            Clocks       Enable                                          Test enable
+==============  ===========  ==============================================  ===========
+``read_gate``   ``rclk``     Read enable of the copy and bank, from the      Tied low
+                             select in the grant cycle, and not
+                             ``scan_mode``
+``write_gate``  ``wclk``     Write enable of the bank, from the write        Tied low
+                             registers, which holds ``scan_mode`` off
+==============  ===========  ==============================================  ===========
+
+Each enable is exactly the macros' own read or write enable in func, so no read
+or write loses its edge, and the macros' ``ren_in`` and ``wen_in`` pins keep the
+same enables. A macro that takes no edge holds its read data, as it does when
+it takes an edge without a read, so the read data stays valid until the next
+read of that bank. The read enable reaches its gate from the select in the
+grant cycle, and no enable is formed a cycle early. An issue accepted into an
+empty queue in one cycle and granted in the next is therefore read with its
+own edge. Scan mode keeps both gates closed, so the macros take no clock in
+shift or capture. Their test enables are tied low, because no register behind
+them is shifted.
+
+The gates were added after RTL freeze for power. Release 1.1 (run r15) drew
+120.9 mW at SS on the workload, 111.6 mW of it in the 16 macros, and the
+macro's Liberty view charges 1.345 pJ on every edge of either clock pin,
+whether the macro reads or writes or not. About 94% of those edges fell in
+cycles without a read or write (estimate, typical-only macro model). Gating per
+bank costs no more than gating per macro, because the bank's two macros share
+their enables and face each other across the bank channel. Gating per copy and
+port would leave about 63 mW.
+
+The macro gates' clock pins are taken off the clock net before the tree is
+built, so that no separate branch is made for them. Each gate is then placed
+in its bank channel, between the two clock pins that it clocks, beside a
+buffer of the leaf level that drives both pins. The gate is fed from the net
+one level above the nearest leaf buffer of the register tree that reaches
+``clk`` through buffers alone, so that gate and buffer stand in for a leaf
+buffer and the buffer above it, and the macros are clocked at about the
+arrival of the registers. Driving the two pins (52 fF) itself, the gate gave
+them 320 ps of slew and clocked them 170 ps after the registers. Fed at the
+level of the leaf buffers, gate and buffer clocked the macros about 35 ps
+late, and hold repair on the macro inputs then put hold buffers into the
+select loop. A macro hung directly on a leaf sat at the end of up to 45 um of
+clock wire, 145 ps after the leaf's registers.
 
 The tree builder moves leaf buffers that land on a macro out to the nearest
 free rows, and in the macro rows of copy A that can be the next bank channel.
@@ -559,7 +599,7 @@ The flow leaves ``scan_en`` free in func, so that the shift paths get their
 hold repair, and sign-off holds it at 0. In shift it is left free, so that its
 switch between shift and capture is timed at 10 ns (Driftwood-DFU Integration
 Notes, section 5). While ``scan_mode`` is 1 the macro write enables are held
-off and the clock gates are open.
+off, the macro gates are closed and the register clock gates are open.
 
 
 9 Timing Budgets

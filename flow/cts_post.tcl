@@ -2,7 +2,7 @@
 # cts_post.tcl  Macro clocks, port budgets and repair after the tree
 # ==============================================================================
 
-global dfu_macro_clock_pins
+global dfu_macro_gates
 
 set block [ord::get_db_block]
 
@@ -198,11 +198,11 @@ utl::info FLW 942 "cts_post.tcl: $moved dummy loads moved beside their leaf buff
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
-# Macro clock pins on the register tree
+# Macro clock gates on the register tree
 # ------------------------------------------------------------------------------
 
 # Leaves are tree buffers that clock scan flops and reach clk through buffers
-# alone, so that no clock gate stops the macros
+# alone, so that the macro gates sit at the level of those registers
 set leaves {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} {
@@ -250,22 +250,31 @@ if {![llength $leaves]} {
   utl::error FLW 932 "cts_post.tcl: no ungated leaf of the clk tree"
 }
 
-# Each macro gets a buffer of the leaf level beside its clock pins, fed from
-# the net that feeds the nearest leaf. Hung on a leaf itself, the pins sat at
-# the end of up to 45 um of clock wire, 145 ps after the leaf's registers,
-# and hold repair on the macro inputs then broke the select loop.
-set macros {}
-foreach entry $dfu_macro_clock_pins {
-  lassign $entry inst pin
-  dict lappend macros $inst $pin
-}
-
+# Each macro clock gate goes into its bank channel, between the clock pins of
+# the two macros that it clocks, and drives a buffer of the leaf level beside
+# it, which drives the two pins. Driving the 52 fF of the pins itself, the
+# gate gave them 320 ps of slew and clocked them 170 ps after the registers.
+# Hung on a leaf, a macro clock pin sat at the end of up to 45 um of clock
+# wire, and hold repair on the macro inputs then broke the select loop.
 set core  [$block getCoreArea]
 set count 0
-dict for {inst pins} $macros {
-  set pin_box [[$inst findITerm [lindex $pins 0]] getBBox]
-  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+foreach gate $dfu_macro_gates {
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set pins {}
+  foreach iterm [$gated_net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend pins $iterm
+    }
+  }
+  set x 0
+  set y 0
+  foreach iterm $pins {
+    set box [$iterm getBBox]
+    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set x [expr {$x / [llength $pins]}]
+  set y [expr {$y / [llength $pins]}]
 
   set nearest ""
   set nearest_distance 0
@@ -278,24 +287,43 @@ dict for {inst pins} $macros {
     }
   }
 
-  # The pin edge faces the bank channel, so the buffer goes into it
-  set master [$nearest getMaster]
-  set step   [expr {[$pin_box xMin] > ([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2 ? 1 : -1}]
-  set buffer [odb::dbInst_create $block $master "macro_clock_buffer_$count"]
-  set buffer_x [expr {$x + $step * 2 * [$master getWidth] - ($step < 0 ? [$master getWidth] : 0)}]
-  set buffer_y [expr {min(max($y - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
-  $buffer setLocation $buffer_x $buffer_y
-  $buffer setPlacementStatus PLACED
-
-  set net [odb::dbNet_create $block "macro_clock_$count"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
-  [$buffer findITerm Y] connect $net
-  foreach pin $pins {
-    [$inst findITerm $pin] connect $net
+  # Read gates and their buffers left of the middle, write gates right of it
+  set master      [$nearest getMaster]
+  set gate_width  [[$gate getMaster] getWidth]
+  set row_y       [expr {min(max($y - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  if {[string match *read_gate* [$gate getName]]} {
+    set buffer_x [expr {$x - [$master getWidth]}]
+    set gate_x   [expr {$buffer_x - $gate_width}]
+  } else {
+    set buffer_x $x
+    set gate_x   [expr {$x + [$master getWidth]}]
   }
-  utl::info FLW 933 [format "cts_post.tcl: %s clocked by %s beside it, fed as %s" \
-    [$inst getName] [$buffer getName] [$nearest getName]]
+
+  set buffer [odb::dbInst_create $block $master "macro_clock_buffer_$count"]
+  $buffer setLocation $buffer_x $row_y
+  $buffer setPlacementStatus PLACED
+  $gate setLocation $gate_x $row_y
+  $gate setPlacementStatus PLACED
+
+  set net [odb::dbNet_create $block "macro_gate_clock_$count"]
+  $net setSigType CLOCK
+  [$gate findITerm GCLK] disconnect
+  [$gate findITerm GCLK] connect $net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $gated_net
+  $gated_net setSigType CLOCK
+  # Fed one level above the nearest leaf, gate and buffer stand in for two
+  # tree buffers. Fed at the leaf's level, they clocked the macros 35 ps late
+  # and hold repair put buffers into the select loop.
+  set tap [[$nearest findITerm A] getNet]
+  foreach iterm [$tap getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set tap [[[$iterm getInst] findITerm A] getNet]
+    }
+  }
+  [$gate findITerm CLK] connect $tap
+  utl::info FLW 933 [format "cts_post.tcl: %s and %s beside %d macro clock pins, fed from %s" \
+    [$gate getName] [$buffer getName] [llength $pins] [$tap getName]]
   incr count
 }
 global_connect

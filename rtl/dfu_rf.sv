@@ -106,8 +106,33 @@ module dfu_rf (
     logic [127:0]            bank_data;
 
     for (genvar bank = 0; bank < BANKS; bank++) begin : bank_pair
+      // Each bank of a copy has a read gate and a write gate, which clock its
+      // two macros only in a cycle in which they read or write. The enables
+      // are the macros' own: the read enable comes from the select in the
+      // grant cycle and the write enable from the write registers. Scan mode
+      // keeps both gates closed, so the macros take no clock in shift or
+      // capture; the test enables are tied low for that reason. A macro that
+      // takes no edge holds its read data, as it does when not enabled.
+      logic read_clk;
+      logic write_clk;
+
+      dfu_icg read_gate (
+        .clk         (clk),
+        .enable      (read_bank[copy][bank] & ~scan_mode),
+        .test_enable (1'b0),
+        .gated_clk   (read_clk)
+      );
+
+      dfu_icg write_gate (
+        .clk         (clk),
+        .enable      (write_bank[bank]),
+        .test_enable (1'b0),
+        .gated_clk   (write_clk)
+      );
+
       dfu_rf_macro lower (
-        .clk          (clk),
+        .read_clk     (read_clk),
+        .write_clk    (write_clk),
         .read_enable  (read_bank[copy][bank]),
         .read_row     (read_row[copy]),
         .read_data    (read_data[bank][63:0]),
@@ -117,7 +142,8 @@ module dfu_rf (
       );
 
       dfu_rf_macro upper (
-        .clk          (clk),
+        .read_clk     (read_clk),
+        .write_clk    (write_clk),
         .read_enable  (read_bank[copy][bank]),
         .read_row     (read_row[copy]),
         .read_data    (read_data[bank][127:64]),

@@ -3,7 +3,8 @@
 // ============================================================================
 
 module dfu_rf_macro (
-  input  logic        clk,
+  input  logic        read_clk,
+  input  logic        write_clk,
   input  logic        read_enable,
   input  logic [5:0]  read_row,
   output logic [63:0] read_data,
@@ -13,8 +14,8 @@ module dfu_rf_macro (
 );
 
   fakeregfile_64x64 regfile (
-    .rclk      (clk),
-    .wclk      (clk),
+    .rclk      (read_clk),
+    .wclk      (write_clk),
     .ren_in    (read_enable),
     .raddr_in  (read_row),
     .rdata_out (read_data),

@@ -23,6 +23,15 @@ odb   = "$flow/results/asap7/dfu/$variant/6_final.odb"
 gds   = "$flow/results/asap7/dfu/$variant/6_final.gds"
 
 # ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+# Workload power at SS with the macro clocks gated (release 1.1: 120.9 mW)
+[[goal]]
+figure = "power_mw"
+max    = 55.0
+
+# ------------------------------------------------------------------------------
 # Register file macro
 # ------------------------------------------------------------------------------
 

@@ -39,6 +39,15 @@ value  = "cells_added + cells_moved"
 max    = 300
 
 # ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+# Workload power at SS with the macro clocks gated (release 1.1: 120.9 mW)
+[[goal]]
+figure = "power_mw"
+max    = 55.0
+
+# ------------------------------------------------------------------------------
 # Register file macro
 # ------------------------------------------------------------------------------
 
