@@ -34,8 +34,8 @@ set_timing_derate -late  1.10 -cell_check [get_lib_cells */fakeregfile_64x64]
 # Test controls
 # ------------------------------------------------------------------------------
 
-# Scan mode stays high through shift and capture, so the clock gates are
-# forced open and the macro write enables are held off. The scan enable is
+# Scan mode stays high through shift and capture, so the register clock
+# gates are forced open and the macro clock gates are held closed. The scan enable is
 # left free, so that its switch between shift and capture and the capture
 # cycle's functional paths are timed at the test clock.
 set_case_analysis 1 [get_ports scan_mode]

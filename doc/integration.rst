@@ -177,7 +177,7 @@ Driftwood-DFU Interface, section 3.
 The block has eight scan chains, from ``scan_in[k]`` to ``scan_out[k]``.
 Chains 0 to 6 are on ``clk`` and chain 7 is on ``hclk``, and no chain crosses
 between them. Test runs both clocks at 10 ns with ``scan_mode`` at 1, which
-holds the macro write enables off and opens the clock gates. ``scan_mode`` must
+opens the register clock gates and stops the macro clocks. ``scan_mode`` must
 be 0 in operation. The chains are stitched after placement, so their lengths
 are those of the delivered netlist. Every scan flop has an inverted output, so
 a chain of odd length delivers the inverse of the data shifted in.

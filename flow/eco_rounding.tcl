@@ -146,6 +146,12 @@ while {$grew} {
 }
 utl::info FLW 962 "eco_rounding.tcl: [llength $cone] gates in the old cone, [dict size $removed] of them removed"
 
+# The frozen table's exceptions are these names
+set stream [open $::env(DFU_ECO_DIR)/eco_removed.txt w]
+puts $stream [join [lsort -dictionary [dict keys $removed]] "\n"]
+close $stream
+utl::info FLW 978 "eco_rounding.tcl: removed [lsort -dictionary [dict keys $removed]]"
+
 # A gate that stays may feed other logic only through a net that the RTL
 # names, whose function the ECO does not change
 foreach inst $cone {

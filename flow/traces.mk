@@ -8,6 +8,8 @@ endif
 
 TRACES_WORK      ?= $(CURDIR)/build/traces
 TRACES_REFERENCE ?= 905931c
+TRACES_FROZEN    ?= 2b11706
+TRACES_MONITOR   ?= tests/unit/read_gate_monitor.sv
 TRACES_EXPECTED  ?= tests/cases/traces/expected.toml
 TRACES_LIBERTY   ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
 BASE_NETLIST     ?= $(ECO_RESULTS)/6_final.v
@@ -22,13 +24,18 @@ TRACE_BENCH  := $(shell python3 -c 'import json, sys; print(" ".join(json.load(o
                 $(wildcard tb/*.sv tb/*.svh tb/models/*.sv tests/cases/*.hex tests/cases/eco/*.hex) \
                 design.json eco/design.json scripts/trace.py
 
-TRACE_RECORDS = $(addprefix $(TRACES_WORK)/,eco-netlist/record.json base-netlist/record.json \
-                  reference-$(TRACES_REFERENCE)/record.json base-rtl/record.json \
-                  base-rtl-eco/record.json eco-rtl/record.json)
+TRACE_RTL_RECORDS = $(addprefix $(TRACES_WORK)/,reference-$(TRACES_REFERENCE)/record.json \
+                      frozen-$(TRACES_FROZEN)/record.json base-rtl/record.json \
+                      base-rtl-eco/record.json eco-rtl/record.json)
 
-TRACE_REPORTS = $(addprefix $(TRACES_WORK)/,base-netlist.txt eco-netlist.txt reference.txt eco-rtl.txt)
+TRACE_RECORDS = $(addprefix $(TRACES_WORK)/,eco-netlist/record.json base-netlist/record.json) \
+                $(TRACE_RTL_RECORDS)
 
-.PHONY: traces traces-records
+TRACE_RTL_REPORTS = $(addprefix $(TRACES_WORK)/,reference.txt frozen.txt read-gate.txt eco-rtl.txt)
+
+TRACE_REPORTS = $(addprefix $(TRACES_WORK)/,base-netlist.txt eco-netlist.txt) $(TRACE_RTL_REPORTS)
+
+.PHONY: traces traces-rtl traces-records
 
 # The final stage writes the netlist beside its database
 $(ECO_RESULTS)/6_final.v $(ROUNDING_RESULTS)/6_final.v: %/6_final.v: %/6_final.odb
@@ -46,8 +53,16 @@ $(TRACES_WORK)/reference-$(TRACES_REFERENCE)/record.json: $(TRACE_BENCH)
 	git archive $(TRACES_REFERENCE) design.json rtl | tar -x -C $(@D)/tree
 	-$(TRACE_RECORD) --rtl $(@D)/tree --bench $(CURDIR) --keep-partial > $(@D)/record.txt 2>&1
 
-$(TRACES_WORK)/base-rtl/record.json: $(TRACE_BENCH)
-	-$(TRACE_RECORD) --rtl $(CURDIR) > $(@D)/record.txt 2>&1
+# Every run of the frozen RTL must pass on the present bench
+$(TRACES_WORK)/frozen-$(TRACES_FROZEN)/record.json: $(TRACE_BENCH)
+	rm -rf $(@D)/tree
+	mkdir -p $(@D)/tree
+	git archive $(TRACES_FROZEN) design.json rtl | tar -x -C $(@D)/tree
+	-$(TRACE_RECORD) --rtl $(@D)/tree --bench $(CURDIR) > $(@D)/record.txt 2>&1
+
+# The case monitor is bound into this record only, and changes no port
+$(TRACES_WORK)/base-rtl/record.json: $(TRACE_BENCH) $(TRACES_MONITOR)
+	-$(TRACE_RECORD) --rtl $(CURDIR) --monitor $(TRACES_MONITOR) > $(@D)/record.txt 2>&1
 
 # The base RTL fails every code 5 and 6 result of the ECO vectors
 $(TRACES_WORK)/base-rtl-eco/record.json: $(TRACE_BENCH)
@@ -90,6 +105,16 @@ $(TRACES_WORK)/reference.txt: $(TRACES_WORK)/reference-$(TRACES_REFERENCE)/recor
     $(TRACES_WORK)/base-rtl/record.json $(TRACES_EXPECTED)
 	$(call trace-check,reference,reference-$(TRACES_REFERENCE),base-rtl)
 
+$(TRACES_WORK)/frozen.txt: $(TRACES_WORK)/frozen-$(TRACES_FROZEN)/record.json \
+    $(TRACES_WORK)/base-rtl/record.json $(TRACES_EXPECTED)
+	$(call trace-check,frozen,frozen-$(TRACES_FROZEN),base-rtl)
+
+$(TRACES_WORK)/read-gate.txt: $(TRACES_WORK)/base-rtl/record.json $(TRACES_EXPECTED)
+	python3 scripts/trace.py cases $(TRACES_WORK)/base-rtl --expected $(TRACES_EXPECTED) \
+	  --comparison read-gate --summary $@.new \
+	  || { mv $@.new $(TRACES_WORK)/read-gate.failed.txt; false; }
+	mv $@.new $@
+
 $(TRACES_WORK)/base-netlist.txt: $(TRACES_WORK)/base-netlist/record.json $(TRACES_WORK)/base-rtl/record.json \
     $(TRACES_EXPECTED)
 	$(call trace-check,base-netlist,base-rtl,base-netlist)
@@ -108,4 +133,11 @@ traces: $(BASE_NETLIST) $(ECO_NETLIST) $(ROUNDING_RTL)/.patched
 	@started=$$(date +%s); \
 	$(MAKE) --no-print-directory -k -j $(TRACES_PARALLEL) $(TRACE_RECORDS) $(TRACE_REPORTS); status=$$?; \
 	echo "traces: $$(( $$(date +%s) - started )) s"; \
+	exit $$status
+
+# The comparisons that need no netlist
+traces-rtl: $(ROUNDING_RTL)/.patched
+	@started=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -j $(TRACES_PARALLEL) $(TRACE_RTL_RECORDS) $(TRACE_RTL_REPORTS); status=$$?; \
+	echo "traces-rtl: $$(( $$(date +%s) - started )) s"; \
 	exit $$status

@@ -434,3 +434,91 @@ work folder, and ``core_reset`` passed on every netlist from every start.
 ``make traces`` was not run. The phase prints no trace lines, and the
 reference RTL already fails it, as the expected differences state. No full
 sign-off was run.
+
+
+8 Macro clock gates
+===================
+
+The RTL now clocks each bank's two macros through a read gate and a write
+gate of its own, 16 gates over both copies, so the block has 64 clock gates.
+Their test enables are tied to 0, because scan mode keeps the macro clocks
+stopped. ``signoff run signoff/dfu.toml --only
+lock,design,bench,coverage,mutants -j 4`` passed every check on the
+RTL of commit 0cdca3b, and the draw ``--seed 2`` was run
+without the lock check. Coverage stayed at 100% of lines (574 of 574) and
+branches (199 of 199) in both.
+
+=============================  ========  ============  ============  ===================
+Draw                           Bench     All           Control       Survivors left
+=============================  ========  ============  ============  ===================
+Base, default (241 s)          16 of 16  28 of 30      20 of 20      none (4, 5 below)
+Base, ``--seed 2`` (266 s)     16 of 16  29 of 30      19 of 20      28 (95 below)
+=============================  ========  ============  ============  ===================
+
+Five mutants of the two draws fell on the new lines. Mutant 8 of the default
+draw (``write_clk`` stuck at 1 at a macro's ``wclk``) and mutants 10 (bit 5
+of ``write_row`` stuck at 0 at a macro) and 93 (``~scan_mode`` stuck at 0 at
+a read gate) of ``--seed 2`` were caught by ``test=backpressure``. Three
+survived.
+
+======  ======  ==============================================================  ==============================
+Draw    Number  Change                                                          Answer
+======  ======  ==============================================================  ==============================
+seed 1  4       ``scan_mode`` stuck at 0 in the read gate enable of copy A,     ``make rf-scan-read``
+                bank 1
+seed 2  95      ``~scan_mode`` stuck at 1 in the read gate enable of copy A,    ``make rf-scan-read``
+                bank 2
+seed 1  5       Clock inverted at the write gate of copy A, bank 1              ``make formal-write-clock``
+======  ======  ==============================================================  ==============================
+
+Mutants 4 and 95 open one read gate in scan mode. No run of the bench
+launches a read while ``scan_mode`` is 1, so the operands never show them.
+The unit bench of the register file (``tests/unit/rf_tb.sv``) raises
+``scan_mode`` in 3% of its cycles and launches reads in them, and it now
+expects such a read to return the word last read from that bank, as no macro
+takes a clock. It counted 300 of them that would otherwise return other
+data. ``make rf-unit`` runs it on the RTL, which passed. ``make
+rf-scan-read`` runs it on a copy with each mutant, which must fail, and the
+copies failed with 351 and 513 errors. The RTL of commit 2b11706, whose
+macros read in scan mode, fails the same bench with 1,551 errors.
+
+Mutant 5 moves the writes of that bank to the falling clock edge, half a
+cycle early. Only a read of the register in its write cycle could see that,
+and the core never launches one (Driftwood-DFU Interface, section 2.1, rule
+9). ``make formal-write-clock`` proves that the bank's read data are equal in
+two copies of ``dfu_rf``, the frozen one and the mutant, in every step. Their
+inputs are free, but change only with the rising clock, as each comes from a
+register or a port of the ``clk`` domain, and no read is launched of the
+register written in the same cycle. The proof follows one free row, held for
+the whole trace, with the load write register. The clock gates use the kit
+cell's latch model, and the clock toggles at every step. SymbiYosys with
+yosys-smtbmc and yices proved it by k-induction (depth 6) in 3 s. ``make
+formal-write-clock-observable`` checks the same property on the same mutant
+with such reads allowed, which failed in step 3, and on a twin whose read
+gate runs on the inverted clock and so loses every read launched alone,
+which failed in step 1.
+
+.. code-block:: text
+
+   SBY [rf_write_clock_prove] summary: successful proof by k-induction.
+   SBY [rf_write_clock_prove] DONE (PASS, rc=0)
+   SBY [rf_write_clock_unruled] DONE (FAIL, rc=2)
+   SBY [rf_write_clock_twin] DONE (FAIL, rc=2)
+
+The unit bench also fails mutant 5, but only because it changes its inputs
+at the falling clock edge, which no register of the block does, so that
+failure is not taken as an answer. Sign-off still counts mutants 4, 5 and 95
+as survivors, because its own proof does not use these targets.
+
+``make gate-mutants`` now classifies each gate from its ``.test_enable``
+connection in the RTL text. A gate connected to the module's
+``test_enable`` must be caught unless it is one of the three equivalent
+gates of section 7. A gate tied to ``1'b0`` is listed as tied, and its run
+must pass, since holding a tied pin changes nothing. Any other connection
+stops the script with status 1. Run with ``MUTANTS_WORK`` moved, the script
+elaborated 64 gates: 45 caught, 3 equivalent and 16 tied (the read and write
+gates of both copies and four banks). The reach is therefore 45 of the 48
+gates with a functional test enable, as before. ``make eco-gate-mutants``
+gave the same counts on the ECO RTL. They took 1 min 2 s and 1 min 9 s. A
+copy with ``.test_enable (scan_mode)`` at the read gate stopped the script
+with status 1 (``cannot classify 8 gates``).

@@ -140,3 +140,85 @@ still hold the eight-cycle one. The scan capture phase prints no trace and is co
 Verilator builds the bench without optimization, which cuts a record of a
 netlist from over ten minutes to about three. ``make handoff`` was only
 dry-run with the new lines (``make -n``).
+
+
+5 Macro clock gates
+===================
+
+The RTL now gates the read and write clocks of every macro bank. ``make
+traces`` gained two checks for it. The comparison ``frozen`` records the RTL
+of commit 2b11706 on the present bench and compares it with the RTL of this
+checkout over all twelve runs, with no difference accepted and every run of
+both records required to pass. The case check ``read-gate`` counts each
+multiply with both sources ready that is accepted into an empty queue in
+cycle t - 1 and granted in cycle t. A monitor bound into the record of this
+checkout's RTL (``tests/unit/read_gate_monitor.sv``) checks that the read
+clocks every bank that the grant reads and that each copy's read data equal
+the register's contents, which the monitor keeps from the write port. The
+check fails when a run does not reach the case, when the monitor reports a
+failure and when a run gives no count.
+
+Only the records of RTL were made, with the new target ``make traces-rtl``,
+on the RTL of commit 0cdca3b. All four comparisons of RTL
+passed in 241 s. The netlist records and the two netlist comparisons need
+the flow and were not run.
+
+.. code-block:: text
+
+   TRACE CHECK PASS reference
+   TRACE CHECK PASS frozen
+   CASE CHECK PASS read-gate
+   TRACE CHECK PASS eco-rtl
+   traces-rtl: 241 s
+
+The frozen comparison matched all 102,055 cycles of the twelve runs. The
+case was reached 33 times, in every run, as the table below shows. Eight runs
+reach it once only, at their first multiply.
+
+================================================  ===========
+Run                                               Occurrences
+================================================  ===========
+``+test=workload``                                2
+``+test=random +seed=1``                          9
+``+test=special``                                 1
+``+test=rounding``                                1
+``+test=backpressure``                            1
+``+test=wakeup``                                  1
+``+test=ahb``                                     1
+``+test=core_reset``                              7
+``+test=fabric_reset``                            1
+``+test=fabric_reset +seed=2 +fabric_ns=2.3``     1
+``+test=ahb +seed=3 +fabric_ns=2.3``              1
+``+test=random +seed=2``                          7
+================================================  ===========
+
+Four copies of the RTL were recorded as bad inputs. With the AHB hold-off
+shortened from eight to seven ``hclk`` cycles, the bench passed every run
+and the frozen comparison failed on both fabric reset runs, which the
+reference comparison cannot see. With each read gate's enable delayed by one
+register, every run failed from cycle 29 in ``res_data``. With the enable
+formed a cycle early from the queue's registers (the banks of every valid
+entry not granted), the case check failed in every run at its first
+multiply. A copy whose gates open in the grant cycle and in the cycle after
+it matched the frozen RTL in every cycle, because an edge without a read
+enable changes no read data.
+
+.. code-block:: text
+
+   FAIL test=fabric_reset                           DIFFER from cycle 181 in hreadyout hrdata, not expected
+   FAIL test=fabric_reset,seed=2,fabric_ns=2.3      DIFFER from cycle 162 in hreadyout hrdata, not expected
+   TRACE CHECK FAIL frozen: 2 problems
+
+   FAIL test=workload: CASE FAIL read_gate edge 11: copy 0 bank 0001 took no read clock
+   FAIL test=workload: CASE FAIL read_gate edge 11: copy 0 register 12 read 00000000000000000000000000000000, expected 22810000000000a78efdc4038976b9a6
+   CASE CHECK FAIL read-gate: 72 problems
+
+The tests in ``tests/test_checks.py`` make the frozen comparison fail on one
+field changed in one cycle, and the case check fail on a run that does not
+reach the case, a failure of the monitor, a run without a count and a
+missing run. One of them records the workload run of the early enable and
+requires the case check to fail.
+
+The monitor names RTL signals, so it is bound into the RTL record only, and
+the netlists are held to that record by their own comparisons. The case is
+not counted on the ECO RTL.

@@ -19,6 +19,11 @@ EQUIVALENT = {
     "pack.write_b_gate":       "write data copy B, written to a macro only in the cycle after its load",
 }
 
+# Gates whose test enable the RTL ties low, so that holding it at 0 changes
+# nothing. Each must be connected as below in the RTL text.
+TIED = "1'b0"
+TIED_REASON = "test enable tied to 1'b0 in the RTL, as scan mode keeps the macro clocks stopped"
+
 SE_LINE = "    .SE   (test_enable),\n"
 
 # ------------------------------------------------------------------------------
@@ -48,13 +53,43 @@ def selectable_gate(text):
 
 
 def declared_gates(files):
-    """Instance names of dfu_icg in the RTL text, as module.instance."""
-    names = []
+    """Test enable connection of each dfu_icg in the RTL text, by module.instance"""
+    gates = {}
     for path in files:
         module = path.stem
-        for instance in re.findall(r"^\s*dfu_icg\s+(\w+)\s*\(", path.read_text(), re.M):
-            names.append(f"{module}.{instance}")
-    return names
+        for found in re.finditer(r"^\s*dfu_icg\s+(\w+)\s*\((.*?)\);", path.read_text(), re.M | re.S):
+            connection = re.search(r"\.test_enable\s*\(\s*([^()]*?)\s*\)", found.group(2))
+            gates[f"{module}.{found.group(1)}"] = connection.group(1) if connection else None
+    return gates
+
+
+def instances(files):
+    """Submodule instances of each module in the RTL text, as name to module"""
+    modules = {path.stem for path in files}
+    found = {}
+    for path in files:
+        text = path.read_text()
+        pattern = r"^\s*(\w+)\s*(?:#\s*\((?:[^()]|\([^()]*\))*\))?\s*(\w+)\s*\("
+        found[path.stem] = {name: kind for kind, name in re.findall(pattern, text, re.M) if kind in modules}
+    return found
+
+
+def declaring_gate(path, top, hierarchy):
+    """module.instance of an elaborated gate path, walking the instances below the top"""
+    module = top
+    parts = re.sub(r"^.*?\.dut\.", "", path).split(".")
+    for part in parts[:-1]:
+        name = re.sub(r"\[\d+\]$", "", part)
+        module = hierarchy.get(module, {}).get(name, module)
+    return f"{module}.{parts[-1]}"
+
+
+def classify(connection):
+    if connection == "test_enable":
+        return "functional"
+    if connection == TIED:
+        return "tied"
+    return None
 
 
 # ------------------------------------------------------------------------------
@@ -129,14 +164,27 @@ def main():
     paths = [line.split()[1] for line in output.splitlines() if line.startswith("GATE ")]
     paths = list(dict.fromkeys(paths))
     short = {path: re.sub(r"^.*?\.dut\.", "", path) for path in paths}
-    declared = declared_gates([root / arguments.rtl / pathlib.Path(name).name for name in design["files"]])
-    elaborated = {path.rsplit(".", 1)[1] for path in paths}
-    unmatched = [name for name in declared if name.split(".")[1] not in elaborated]
+    files = [root / arguments.rtl / pathlib.Path(name).name for name in design["files"]]
+    declared = declared_gates(files)
+    hierarchy = instances(files)
+    declaring = {path: declaring_gate(path, design["top"], hierarchy) for path in paths}
+    unmatched = sorted(set(declared) - set(declaring.values()))
     if not paths or unmatched:
         sys.exit(f"gate_mutants: {len(paths)} gates elaborated, declared but not elaborated: {unmatched}")
     for name in EQUIVALENT:
         if name not in short.values():
             sys.exit(f"gate_mutants: gate {name} named as equivalent is not in the design")
+
+    # every gate is classified from its test enable connection in the text
+    kind = {path: classify(declared.get(declaring[path])) for path in paths}
+    unclassified = [f"{short[path]} ({declaring[path]}, test enable {declared.get(declaring[path])})"
+                    for path in paths if kind[path] is None]
+    if unclassified:
+        sys.exit(f"gate_mutants: cannot classify {len(unclassified)} gates: {', '.join(unclassified)}")
+    for name in EQUIVALENT:
+        path = next(path for path in paths if short[path] == name)
+        if kind[path] != "functional":
+            sys.exit(f"gate_mutants: gate {name} named as equivalent has no functional test enable")
 
     jobs = {}
     with concurrent.futures.ThreadPoolExecutor(arguments.jobs) as pool:
@@ -146,28 +194,36 @@ def main():
                                      work / "runs" / f"{index:02d}.log")
     verdict = {key: job.result() for key, job in jobs.items()}
 
+    # A tied gate is run as well, and must pass, as holding a tied pin
+    # cannot change the design
     rows = ["gate,verdict,first failure"]
-    survivors = []
+    states = {}
     for path in paths:
         passed, failure, _ = verdict[path]
         name = short[path]
-        if passed and name in EQUIVALENT:
+        if kind[path] == "tied":
+            state, failure = ("tied", TIED_REASON) if passed else ("tied but failed", failure)
+        elif passed and name in EQUIVALENT:
             state, failure = "equivalent", EQUIVALENT[name]
         elif passed:
             state = "survived"
-            survivors.append(name)
         else:
             state = "caught"
+        states[name] = state
         rows.append(f"{name},{state},\"{failure}\"")
     (work / "gates.csv").write_text("\n".join(rows) + "\n")
     print("\n".join(rows))
 
     clean_passed, clean_failure, _ = verdict["clean"]
-    caught = sum(1 for row in rows[1:] if ",caught," in row)
+    count = {state: sum(1 for value in states.values() if value == state)
+             for state in ("caught", "equivalent", "tied", "survived", "tied but failed")}
     print(f"control: {'passed' if clean_passed else 'FAILED ' + clean_failure}")
-    print(f"gates: {len(paths)} elaborated, {caught} caught, {len(survivors)} survived, "
-          f"{len(paths) - caught - len(survivors)} equivalent")
-    return 0 if clean_passed and not survivors else 1
+    print(f"gates: {len(paths)} elaborated, {count['caught']} caught, {count['survived']} survived, "
+          f"{count['equivalent']} equivalent, {count['tied']} tied to 0, {count['tied but failed']} tied but failed")
+    held = len(paths) - count["tied"] - count["tied but failed"]
+    print(f"reach: {count['caught']} of {held} gates with a functional test enable shown at a port, "
+          f"{count['equivalent']} equivalent; {count['tied'] + count['tied but failed']} gates have it tied to 0")
+    return 0 if clean_passed and not count["survived"] and not count["tied but failed"] else 1
 
 
 if __name__ == "__main__":

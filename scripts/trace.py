@@ -32,6 +32,11 @@ MODULE_PATTERN  = re.compile(r"^\s*(?:module|primitive)\s+(\w+)", re.MULTILINE)
 # lines the simulator adds after the testbench's own last line
 SIMULATOR_REPORT = re.compile(r"^- (S i m u l a t i o n|Verilator:|\S+:\d+: Verilog \$finish)")
 
+# lines of a bound case monitor, its count printed after the bench's verdict
+CASE_LINE    = re.compile(r"^CASE ")
+CASE_SUMMARY = re.compile(r"^CASE (\w+) (\d+) reached, (\d+) failed$")
+CASE_FAILURE = re.compile(r"^CASE FAIL (\w+) ")
+
 # verdict of a run that failed checks but ran to its end
 COMPLETED_FAIL = re.compile(r"^BENCH FAIL \d+ errors$")
 
@@ -162,10 +167,15 @@ def build(tree, design, bench_tree, bench, files, work, log_path, jobs):
 # Record
 # ----------------------------------------------------------------------------
 
+def bench_lines(output):
+    """Lines of the testbench itself"""
+    return [line.strip() for line in output.splitlines()
+            if line.strip() and not SIMULATOR_REPORT.match(line) and not CASE_LINE.match(line)]
+
+
 def run_failure(returncode, output, trace_lines):
     """Reason a run cannot give a trace, or None."""
-    lines = [line.strip() for line in output.splitlines()
-             if line.strip() and not SIMULATOR_REPORT.match(line)]
+    lines = bench_lines(output)
     if isinstance(returncode, str):
         return returncode
     if returncode != 0:
@@ -183,10 +193,26 @@ def run_failure(returncode, output, trace_lines):
 
 def ran_to_end(returncode, output, trace_lines):
     """True for a failing run that still reached its own verdict."""
-    lines = [line.strip() for line in output.splitlines()
-             if line.strip() and not SIMULATOR_REPORT.match(line)]
+    lines = bench_lines(output)
     return (returncode == 0 and bool(trace_lines) and bool(lines)
             and COMPLETED_FAIL.match(lines[-1]) is not None)
+
+
+def case_counts(output):
+    """Counts and first failures of each case monitor in one run"""
+    cases = {}
+    for line in output.splitlines():
+        summary = CASE_SUMMARY.match(line.strip())
+        failure = CASE_FAILURE.match(line.strip())
+        if summary:
+            case = cases.setdefault(summary.group(1), {"failures": []})
+            case["reached"] = int(summary.group(2))
+            case["failed"]  = int(summary.group(3))
+        elif failure:
+            case = cases.setdefault(failure.group(1), {"failures": []})
+            if len(case["failures"]) < 5:
+                case["failures"].append(line.strip())
+    return cases
 
 
 def record(options):
@@ -202,16 +228,24 @@ def record(options):
         stale.unlink(missing_ok=True)
 
     cells = options.cells
+    if options.monitor and options.netlist:
+        raise TraceError("a case monitor names RTL signals and cannot be bound into a netlist")
     if options.netlist and options.liberty_dir:
         cells = cells + kit_cells(pathlib.Path(options.netlist).resolve(), options.liberty_dir, out)
     files  = sources(tree, design, bench_tree, bench, options.netlist, cells)
+    for monitor in options.monitor:
+        path = pathlib.Path(monitor).resolve()
+        if not path.is_file():
+            raise TraceError(f"{path} not found")
+        files.append(path)
     period = design["clocks"][0]["period_ns"]
 
     if options.work:
         work_folder = pathlib.Path(options.work).resolve()
     else:
         work_folder = pathlib.Path(tempfile.mkdtemp(prefix="trace-"))
-    runs = {}
+    runs  = {}
+    cases = {}
     try:
         binary   = build(tree, design, bench_tree, bench, files, work_folder, out / "build.log", options.jobs)
         failures = 0
@@ -229,6 +263,8 @@ def record(options):
 
             trace_lines = [line.strip() for line in output.splitlines() if line.startswith("TRACE ")]
             (out / f"{name}.log").write_text(output)
+            if options.monitor:
+                cases[name] = case_counts(output)
             reason = run_failure(returncode, output, trace_lines)
             if reason is None:
                 runs[name] = "pass"
@@ -255,6 +291,7 @@ def record(options):
         "netlist": str(pathlib.Path(options.netlist).resolve()) if options.netlist else None,
         "sources": [str(path) for path in files],
         "runs":    runs,
+        "cases":   cases,
     }, indent=2) + "\n")
 
     if failures:
@@ -656,6 +693,76 @@ def check(options):
 
 
 # ----------------------------------------------------------------------------
+# Case counts of a bound monitor
+# ----------------------------------------------------------------------------
+
+def load_case(path, name):
+    with open(path, "rb") as handle:
+        expected = tomllib.load(handle)
+    if name not in expected:
+        raise TraceError(f"{path} has no case [{name}]")
+    section = expected[name]
+    if not section.get("case") or not isinstance(section.get("runs"), int):
+        raise TraceError(f"{path} [{name}]: case and runs needed")
+    if not isinstance(section.get("reached"), list) or not section["reached"]:
+        raise TraceError(f"{path} [{name}]: reached must list the runs that reach the case")
+    return section
+
+
+def cases(options):
+    section = load_case(options.expected, options.comparison)
+    folder  = pathlib.Path(options.record).resolve()
+    status  = read_record(folder)
+    counts  = json.loads((folder / "record.json").read_text()).get("cases") or {}
+    case    = section["case"]
+    title   = section.get("title", options.comparison)
+
+    summary, problems = [f"{title}", f"Written by scripts/trace.py cases, checkout {checkout_commit()}",
+                         f"Record  {describe_record(folder)}", ""], []
+    if len(status) != section["runs"]:
+        problems.append(f"runs: {len(status)} recorded, {section['runs']} expected")
+    for name in sorted(set(section["reached"]) - set(status)):
+        problems.append(f"{name}: listed in reached but not recorded")
+
+    total = 0
+    for name in sorted(status):
+        entry  = (counts.get(name) or {}).get(case)
+        needed = name in section["reached"]
+        if status[name] != "pass":
+            problems.append(f"{name}: {status[name]}")
+        if entry is None or "reached" not in entry:
+            line = f"{name:42s}  no count of {case}, the monitor was not built or the run stopped early"
+            problems.append(line)
+            summary.append(line)
+            continue
+        total += entry["reached"]
+        line = f"{name:42s}  {entry['reached']:6d} reached, {entry['failed']} failed"
+        if needed:
+            line += ", must be reached"
+        summary.append(line)
+        if entry["failed"]:
+            problems.append(f"{name}: {entry['failed']} failed")
+            problems.extend(f"{name}: {failure}" for failure in entry["failures"])
+        if needed and entry["reached"] == 0:
+            problems.append(f"{name}: case not reached")
+
+    summary.append("")
+    summary.append(f"{total} occurrences in {len(status)} runs")
+    if total == 0:
+        problems.append(f"{case}: reached in no run")
+    for problem in problems:
+        summary.append(f"FAIL {problem}")
+    summary.append(f"CASE CHECK FAIL {options.comparison}: {len(problems)} problems" if problems
+                   else f"CASE CHECK PASS {options.comparison}")
+
+    text = "\n".join(summary) + "\n"
+    print(text, end="")
+    if options.summary:
+        pathlib.Path(options.summary).write_text(text)
+    return 1 if problems else 0
+
+
+# ----------------------------------------------------------------------------
 # Command line
 # ----------------------------------------------------------------------------
 
@@ -680,6 +787,7 @@ def main(arguments):
     recorder.add_argument("--plusargs", nargs="*", default=[], help="arguments added to every run")
     recorder.add_argument("--liberty-dir", help="make the netlist's cell models from this Liberty folder")
     recorder.add_argument("--jobs", type=int, default=4, help="Verilator threads")
+    recorder.add_argument("--monitor", nargs="*", default=[], help="case monitors bound into the RTL")
 
     comparer = commands.add_parser("compare", help="compare two trace folders run by run")
     comparer.add_argument("a")
@@ -694,12 +802,18 @@ def main(arguments):
     checker.add_argument("--summary", help="summary, written whatever the verdict")
     checker.add_argument("--report", help="summary and every difference left out, written whatever the verdict")
 
+    counter = commands.add_parser("cases", help="check the case counts of a record made with a monitor")
+    counter.add_argument("record")
+    counter.add_argument("--expected", required=True, help="file of expected differences and cases")
+    counter.add_argument("--comparison", required=True, help="its section for this case")
+    counter.add_argument("--summary", help="summary, written whatever the verdict")
+
     options = parser.parse_args(arguments)
     if options.command == "record" and options.cells and not options.netlist:
         parser.error("--cells needs --netlist")
 
     try:
-        commands = {"record": record, "compare": compare, "check": check}
+        commands = {"record": record, "compare": compare, "check": check, "cases": cases}
         return commands[options.command](options)
     except TraceError as error:
         print(f"error: {error}", file=sys.stderr)

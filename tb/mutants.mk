@@ -9,10 +9,12 @@ MUTATE       := python3 tests/formal/mutate.py
 
 .PHONY: mutant-answers formal-link formal-link-observable formal-digits \
         formal-digits-observable formal-top-group formal-top-group-twins eco-mutants \
-        gate-mutants eco-gate-mutants
+        gate-mutants eco-gate-mutants rf-unit rf-scan-read formal-write-clock \
+        formal-write-clock-observable
 
 mutant-answers: formal-link formal-link-observable formal-digits formal-digits-observable \
-                formal-top-group formal-top-group-twins eco-mutants gate-mutants eco-gate-mutants
+                formal-top-group formal-top-group-twins eco-mutants gate-mutants eco-gate-mutants \
+                rf-unit rf-scan-read formal-write-clock formal-write-clock-observable
 
 # ------------------------------------------------------------------------------
 # Link flop of the register block
@@ -138,10 +140,79 @@ eco-mutants: eco-rtl
 
 # Mutant 11 of the draws holds the test enable of one clock gate at 0, and
 # the seed picks the gate, so the capture phase of core_reset is run with
-# each of the 48 gates held in turn
+# each of the 64 gates held in turn. The 16 macro gates have the pin tied
+# to 0 in the RTL, and the script finds them there.
 gate-mutants:
 	python3 scripts/gate_mutants.py --work $(MUTANTS_WORK)/gates --jobs $(MUTANTS_JOBS)
 
 eco-gate-mutants: eco-rtl
 	python3 scripts/gate_mutants.py --design eco/design.json --rtl $(ROUNDING_RTL) \
 	  --work $(MUTANTS_WORK)/eco-gates --jobs $(MUTANTS_JOBS)
+
+# ------------------------------------------------------------------------------
+# Macro clock gates of the register file
+# ------------------------------------------------------------------------------
+
+# Survivor 4 of the default draw opens the read gate of copy A, bank 1 in
+# scan mode, and survivor 95 of the draw --seed 2 that of bank 2. The unit
+# bench of the register file launches reads in scan mode, and each mutant
+# must fail it.
+RF_FILES       := tb/models/ICGx2_ASAP7_75t_L.sv tb/models/fakeregfile_64x64.sv rtl/dfu_icg.sv \
+                  rtl/dfu_rf_macro.sv
+RF_BENCH        = verilator --binary --timing -Wno-fatal -j $(MUTANTS_JOBS) --top-module rf_tb
+SCAN_READ_LINE := .enable      (read_bank[copy][bank] & ~scan_mode),
+
+rf-unit:
+	rm -rf $(MUTANTS_WORK)/rf && mkdir -p $(MUTANTS_WORK)/rf
+	$(RF_BENCH) -Mdir $(MUTANTS_WORK)/rf/obj $(RF_FILES) rtl/dfu_rf.sv tests/unit/rf_tb.sv \
+	  > $(MUTANTS_WORK)/rf/build.log 2>&1
+	$(MUTANTS_WORK)/rf/obj/Vrf_tb > $(MUTANTS_WORK)/rf/run.log
+	grep -v '^- ' $(MUTANTS_WORK)/rf/run.log
+	grep -q '^RF PASS' $(MUTANTS_WORK)/rf/run.log
+
+rf-scan-read:
+	rm -rf $(MUTANTS_WORK)/rf-scan-read
+	for bank in 1 2; do \
+	  folder=$(MUTANTS_WORK)/rf-scan-read/bank$$bank; \
+	  mkdir -p $$folder && \
+	  $(MUTATE) --keep-name rtl/dfu_rf.sv $$folder/dfu_rf.sv "$(SCAN_READ_LINE)" \
+	    ".enable      (read_bank[copy][bank] & ~(scan_mode & !(copy == 0 && bank == $$bank)))," && \
+	  $(RF_BENCH) -Mdir $$folder/obj $(RF_FILES) $$folder/dfu_rf.sv tests/unit/rf_tb.sv > $$folder/build.log 2>&1 && \
+	  $$folder/obj/Vrf_tb > $$folder/run.log || exit 1; \
+	  echo "bank $$bank: $$(grep '^RF ' $$folder/run.log)"; \
+	  grep -q '^RF FAIL' $$folder/run.log || { echo "rf-scan-read: the mutant of bank $$bank passed"; exit 1; }; \
+	done
+
+# Survivor 5 clocks the write gate of the same bank on the inverted clock,
+# so its writes land half a cycle early. Only a read of the register in its
+# write cycle could see that, which the core never launches. The proof
+# compares that bank's read data, and both observable cases must fail: the
+# same mutant with such reads allowed, and the bank's read gate inverted.
+WRITE_CLOCK_FILES := tb/models/ICGx2_ASAP7_75t_L.sv tb/models/fakeregfile_64x64.sv rtl/dfu_icg.sv \
+                     rtl/dfu_rf_macro.sv rtl/dfu_rf.sv tests/formal/rf_write_clock.sv \
+                     tests/formal/rf_write_clock_clock.v tests/formal/rf_write_clock.sby
+WRITE_GATE_LINES  := $$'dfu_icg write_gate (\n        .clk         (clk),'
+READ_GATE_LINES   := $$'dfu_icg read_gate (\n        .clk         (clk),'
+INVERTED_WRITE    := $$'dfu_icg write_gate (\n        .clk         (copy == 0 && bank == 1 ? ~clk : clk),'
+INVERTED_READ     := $$'dfu_icg read_gate (\n        .clk         (copy == 0 && bank == 1 ? ~clk : clk),'
+
+formal-write-clock:
+	rm -rf $(MUTANTS_WORK)/write-clock && mkdir -p $(MUTANTS_WORK)/write-clock
+	cp $(WRITE_CLOCK_FILES) $(MUTANTS_WORK)/write-clock
+	$(MUTATE) rtl/dfu_rf.sv $(MUTANTS_WORK)/write-clock/dfu_rf_mutant.sv $(WRITE_GATE_LINES) $(INVERTED_WRITE)
+	cd $(MUTANTS_WORK)/write-clock && $(SBY) -f rf_write_clock.sby prove
+
+formal-write-clock-observable:
+	rm -rf $(MUTANTS_WORK)/write-clock-observable && mkdir -p $(MUTANTS_WORK)/write-clock-observable/twin
+	cp $(WRITE_CLOCK_FILES) $(MUTANTS_WORK)/write-clock-observable
+	cp $(WRITE_CLOCK_FILES) $(MUTANTS_WORK)/write-clock-observable/twin
+	$(MUTATE) rtl/dfu_rf.sv $(MUTANTS_WORK)/write-clock-observable/dfu_rf_mutant.sv $(WRITE_GATE_LINES) \
+	  $(INVERTED_WRITE)
+	$(MUTATE) rtl/dfu_rf.sv $(MUTANTS_WORK)/write-clock-observable/twin/dfu_rf_mutant.sv $(READ_GATE_LINES) \
+	  $(INVERTED_READ)
+	cd $(MUTANTS_WORK)/write-clock-observable && $(SBY) -f rf_write_clock.sby unruled || true
+	cd $(MUTANTS_WORK)/write-clock-observable/twin && $(SBY) -f rf_write_clock.sby twin || true
+	for task in rf_write_clock_unruled twin/rf_write_clock_twin; do \
+	  grep -q 'DONE (FAIL, rc=2)' $(MUTANTS_WORK)/write-clock-observable/$$task/logfile.txt || \
+	    { echo "formal-write-clock-observable: $$task did not fail"; exit 1; }; \
+	done

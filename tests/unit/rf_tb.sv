@@ -70,6 +70,10 @@ module rf_tb;
   logic [127:0] copy_b [256];
   logic         written [256];
 
+  // Last word read from each bank of a copy
+  logic [127:0] held_a [4];
+  logic [127:0] held_b [4];
+
   int           errors = 0;
   int           cycle  = 0;
 
@@ -107,6 +111,7 @@ module rf_tb;
   // Coverage counts
   int seen_collision;
   int seen_scan_hold;
+  int seen_scan_read;
   int seen_reset_load;
   int seen_read_after_write;
   int seen_reads;
@@ -129,6 +134,7 @@ module rf_tb;
     end
     seen_collision        = 0;
     seen_scan_hold        = 0;
+    seen_scan_read        = 0;
     seen_reset_load       = 0;
     seen_read_after_write = 0;
     seen_reads            = 0;
@@ -295,8 +301,19 @@ module rf_tb;
       read_store[0]   = launch_store;
       read_tag_a[0]   = tag_a;
       read_tag_b[0]   = tag_b;
-      read_value_a[0] = copy_a[tag_a];
-      read_value_b[0] = copy_b[tag_b];
+      // A read launched in scan mode clocks no macro, so the operand and
+      // store registers take the word last read from that bank
+      read_value_a[0] = scan_mode ? held_a[tag_a[7:6]] : copy_a[tag_a];
+      read_value_b[0] = scan_mode ? held_b[tag_b[7:6]] : copy_b[tag_b];
+      if (launch && scan_mode && held_a[tag_a[7:6]] !== copy_a[tag_a]) begin
+        seen_scan_read++;
+      end
+      if (launch && !scan_mode) begin
+        held_a[tag_a[7:6]] = copy_a[tag_a];
+        if (!launch_store) begin
+          held_b[tag_b[7:6]] = copy_b[tag_b];
+        end
+      end
       if (launch) begin
         seen_reads++;
       end
@@ -315,9 +332,10 @@ module rf_tb;
       expect_ready      = rst_n & !result_due;
     end
 
-    $display("reads %0d, read after write %0d, collisions %0d, scan holds %0d, loads in reset %0d",
-             seen_reads, seen_read_after_write, seen_collision, seen_scan_hold, seen_reset_load);
-    if (seen_collision == 0 || seen_scan_hold == 0 || seen_reset_load == 0 || seen_read_after_write == 0) begin
+    $display("reads %0d, read after write %0d, collisions %0d, scan holds %0d, scan reads %0d, loads in reset %0d",
+             seen_reads, seen_read_after_write, seen_collision, seen_scan_hold, seen_scan_read, seen_reset_load);
+    if (seen_collision == 0 || seen_scan_hold == 0 || seen_scan_read == 0 || seen_reset_load == 0
+        || seen_read_after_write == 0) begin
       fail("a case was never reached");
     end
     if (errors == 0) begin
