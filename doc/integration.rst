@@ -39,9 +39,10 @@ missing. The databases and sign-off folders of another run can be named with
 only read.
 
 Each folder contains the files below, how each was made and what the hand-off
-checks on it. The last step of each target, ``scripts/check_views.py``, runs
-the checks. When one fails it removes ``SHA256SUMS`` and make stops, so an
-incomplete folder is never left with a list of sums. Every check is seen to
+checks on it. ``scripts/check_views.py`` runs the checks on the files, and
+``scripts/check_view_timing.py`` then times the constraints against sign-off
+(section 2.3). When either fails it removes ``SHA256SUMS`` and make stops, so
+an incomplete folder is never left with a list of sums. Every check is seen to
 fail on spoiled views in the project's check tests.
 
 ==========================  ===================================  ======================================
@@ -66,8 +67,15 @@ File                        Made by                              Checked against
 ``dfu_slow.spef``           Copy of sign-off's SS extraction     Design name, ports and directions
                                                                  against the LEF
 ``dfu_fast.spef``           Copy of sign-off's FF extraction     As at SS
-``dfu_func.sdc``            Copy of the functional constraints   Sum only
-``dfu_shift.sdc``           Copy of the shift mode constraints   Sum only
+``dfu_func_slow.sdc``       ``write_sdc`` in a session with the  Timed in OpenSTA against sign-off at
+                            SS Liberty and ``dfu_slow.spef``,    SS (section 2.3)
+                            from the functional constraints
+``dfu_func_fast.sdc``       As at SS, with the FF Liberty and    As at SS, at FF
+                            ``dfu_fast.spef``
+``dfu_shift_slow.sdc``      As ``dfu_func_slow.sdc``, from the   As ``dfu_func_slow.sdc``
+                            shift mode constraints
+``dfu_shift_fast.sdc``      As ``dfu_func_fast.sdc``, from the   As ``dfu_func_fast.sdc``
+                            shift mode constraints
 ``dfu_pins.txt``            ``scripts/pin_order.py`` from the    Names, layers and pin centres against
                             database, by edge from the south or  the LEF, order along each edge
                             west end, layer and centre in um
@@ -88,8 +96,8 @@ corner, so that a corner-specific extraction takes its place unchanged.
 Each timing model is written by ``write_timing_model`` in an OpenROAD session
 that loads only its own corner and that corner's extraction, because with both
 corners loaded the FF model would take the SS clock-to-output delays and hide
-hold misses at the chip. The models are written from ``dfu_func.sdc`` without
-its ``set_driving_cell``, since ``write_timing_model`` counts an input's
+hold misses at the chip. The models are written from
+``constraints/dfu_func.sdc`` without its ``set_driving_cell``, since ``write_timing_model`` counts an input's
 driving cell into every arc of that input and the chip times its own drivers.
 Case analysis holds ``scan_mode`` at 0, so the models describe functional
 operation. The clock insertion of ``clk`` and ``hclk`` is given as clock tree
@@ -114,8 +122,8 @@ of the block's own derates by up to a tenth of the insertion, which the SS
 model gives as 238 to 385 ps for ``clk`` in release 1.0 (r12) and as 239 to
 372 ps on the rising edge in release 1.1 (r15), so about 40 ps. Where a port
 path has less slack than that at the chip, the chip times the block flat from
-``dfu.v`` and the SPEF of its corner with the derates of ``dfu_func.sdc``, as
-the block's sign-off does.
+``dfu.v``, the SPEF of its corner and the functional SDC view of that corner
+(section 2.2), as the block's sign-off does.
 
 No constrained path from an input or to an output starts, ends or passes at a
 pin of a register file macro (r7 at SS, ``find_timing_paths`` on the
@@ -124,10 +132,116 @@ arc. Paths through the macros stay inside the block. Their figures, like the
 block's power and IR drop, rest on the macro's typical-only view at every
 corner and are estimates.
 
-The pin order is written from the routed database. Both SDC files source
-``/opt/signoff/sdc.tcl``, which places the port delays against the mean clock
-arrival at the block's registers, so they must be read where that file is
-installed.
+The pin order is written from the routed database.
+
+
+2.2 Constraints
+---------------
+
+The SDC views hold the constraints that sign-off reads in each mode, as plain
+SDC that sources no other file. The functional views are written from
+``constraints/dfu_func.sdc`` followed by ``constraints/dfu_func_scan_off.sdc``,
+which holds ``scan_en`` at 0. Without that case the scan group read -25.4 ps
+at SS in r15, where sign-off read +255.9 ps. The shift views are written from
+``constraints/dfu_shift.sdc``.
+
+The project's constraints count every port delay from the mean clock arrival
+at the block's registers. They take the register whose arrival lies nearest
+that mean from the sign-off tool's helper, and name its clock pin as the
+delay's reference pin, so that a timer adds that pin's clock arrival to the
+delay. The mean differs by corner, and in r15b it was 296.7 ps for ``clk`` at
+SS and 178.9 ps at FF. The views keep that reference in standard SDC, and
+every ``set_input_delay`` and ``set_output_delay`` of a view names the
+register's clock pin with ``-reference_pin``. One view is written for each mode and corner,
+by ``write_sdc`` in an OpenROAD session that loads the final database, that
+corner's Liberty and extraction, and then the mode's constraints, in the order
+in which sign-off reads them. Each view therefore names the register that
+sign-off chose at that corner.
+
+A single view for each mode would not match sign-off. The register nearest the mean at SS
+is not the one nearest it at FF, because the branches of the clock tree scale
+differently between the corners. On the r15b layout no register lies within
+1 ps of sign-off's reference at both corners, at both the early and the late
+arrival, and the best lies 1.4 ps from it. The views still keep the reference
+pin rather than a fixed figure for each port. A timer then takes the early and
+the late arrival of that pin, as sign-off does under on-chip variation, and
+the delays stay right when the chip extracts the block again.
+
+``write_sdc`` lists every port bit and writes neither the units nor the
+analysis type, so each view adds ``set_units -time ps -capacitance fF`` and
+``set_operating_conditions -analysis_type on_chip_variation``. Each view sets
+propagated clocks itself. The derates of the register file macro name its
+library cell as ``fakeregfile_64x64/fakeregfile_64x64``, the library of the
+kit's macro Liberty. Sign-off also times recovery, removal and clock gating
+checks, which no SDC command enables. OpenSTA enables them with the variables
+``sta_recovery_removal_checks_enabled`` and ``sta_gated_clock_checks_enabled``.
+
+In the kit's Liberty the clock gate passes the rising clock edge through an
+arc without a condition and the falling edge through two conditional arcs.
+Where ``scan_mode`` holds the gates open, OpenSTA takes the condition of one
+falling arc as true and disables the unconditioned arc, so no rising edge
+reaches the gated registers. On the r15b layout it then times 2623 of the
+19622 end points of the shift mode at SS. The views are written and timed with copies of the kit's
+sequential libraries from which that condition is removed, as sign-off times
+the block. A chip that times the shift mode in OpenSTA needs the same copies.
+The functional mode is not affected, because ``scan_mode`` is 0 there.
+
+
+2.3 Constraints Against Sign-off
+--------------------------------
+
+``scripts/check_view_timing.py`` times the views in plain OpenSTA (``sta``),
+which sources nothing else. For each mode at SS and at FF it reads the kit's
+Liberty of the corner with the clock gate copies of section 2.2, the macro's
+Liberty, ``dfu.v``, the view of that mode and corner, and the corner's
+extraction. It lists the worst setup and hold slack of every end point with
+the start point of that path, in the form in which sign-off keeps its own in
+``timing/MODE/CORNER/sta.tsv`` of its run folder. Both lists are grouped as
+``flow/report_groups.tcl`` groups paths. A path belongs to ``wakeup``
+(``wk_*``), ``scan`` (``scan_*``), ``issue_inputs`` (``iss_*`` and
+``rst_n``), ``load_inputs`` (``ld_*``) or ``ahb_inputs`` (``h*``) by the
+input port where it starts, and to ``outputs`` where it ends at a port. The
+reference is
+therefore sign-off's own figures, not a second timing with its constraints.
+
+The check fails when a group or an end point differs from sign-off by more
+than 1 ps, when an end point is timed on one side only, when a view reads
+another file, and when OpenSTA gives a warning or an error on a view. It also
+fails when sign-off's rows are missing or cut off, and when a session can't
+run. Its report goes to ``build/flow/handoff/base-timing.txt``
+(``rounding-timing.txt`` for the ECO revision). A failed report is kept as
+``base-timing.failed.txt``.
+
+A group's figure is the worst slack of the end points whose worst path starts
+in it, as the group report reads it. A path from a port that is worst at no
+end point is compared through that end point's slack alone, so a group can
+show no figure, as the FF hold of ``wakeup`` does on the r15b layout.
+
+The check was run on the routed base layout of r15b before its repair, with
+the extractions and timing rows of a sign-off timing run on that layout. It
+gave the figures below, where each port group figure is the worst of the six
+groups and the difference is the largest over groups and end points.
+
+=====  ======  ==========  ==================  ======================  ==========
+Mode   Corner  End points  Setup (ps)          Hold (ps)               Difference
+=====  ======  ==========  ==================  ======================  ==========
+func   SS      13633       8.0 (``wakeup``)    39.9 (``scan``)         0.000 ps
+func   FF      13633       162.8 (``wakeup``)  13.8 (``load_inputs``)  0.000 ps
+shift  SS      19622       4371.7 (``scan``)   39.9 (``scan``)         0.000 ps
+shift  FF      19622       4562.9 (``scan``)   13.8 (``load_inputs``)  0.003 ps
+=====  ======  ==========  ==================  ======================  ==========
+
+A copy of the views in which the ``-max`` input delay of ``wk_valid`` in
+``dfu_func_slow.sdc`` was raised from 720 to 725 ps failed with "wakeup setup:
+3.011 ps in the view, 8.011 ps at sign-off, -5.000 ps apart" and nine end
+points 5 ps apart. The same change on ``ld_data[39]``, whose paths are the
+worst of no group, failed at its end point alone. With sign-off's FF hold row
+of ``ld_ready`` raised by 5 ps, ``make handoff`` stopped, removed
+``SHA256SUMS`` and kept ``base-timing.failed.txt``. The check tests time a
+small netlist (``tests/cases/checks/view_timing.v``) once to stand in for
+sign-off's rows. The check then passes on the same views and fails on a
+changed input or output delay, on a view that sources the sign-off helper, on
+a reference pin that names no pin, and on rows that are cut off.
 
 
 3 Pin Order

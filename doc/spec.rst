@@ -47,7 +47,7 @@ planned logic cell count of each and the cells of the synthesis runs.
 G      P      L       Multiply rate  Limit on L  Logic cells  Synthesized
                                                  (planned)    cells
 =====  =====  ======  =============  ==========  ===========  ===============
-2      6      19      1 in 6 cycles  20          33,000       48,255
+2      6      19      1 in 6 cycles  20          33,000       48,303
 3      4      17      1 in 4 cycles  18          37,000       78,771
 4      3      16      1 in 3 cycles  17          41,000
 =====  =====  ======  =============  ==========  ===========  ===============
@@ -57,7 +57,8 @@ ASAP7 LVT and SLVT cells and the SS corner, before the datapath registers were
 clock-gated. It mapped to 78,771 cells and 12,719 um2 including the macros,
 far above the planned 37,000 logic cells, so G = 2 is the legal value nearest
 to 50,000 placed cells. With one ``dfu_icg`` on each wide register bank, the
-synthesis at G = 2 maps to 48,255 cells and 9,670 um2 including the macros.
+synthesis at G = 2 maps to 48,255 cells and 9,670 um2 including the macros,
+and with the 16 macro clock gates of section 6 to 48,303 cells and 9,679 um2.
 Both cell counts include the 16 macros. Synthesis takes each macro at its Liberty
 area of 229.3 um2 (3,669 um2 for all 16), which leaves 9,050 um2 of standard
 cells at G = 3 and 6,001 um2 at G = 2.
@@ -73,7 +74,7 @@ or given for G = 2, where P is 6 and L is 19.
 
 The block contains the units listed below. The synthesis is flat, so the cell
 count is known for the whole block only. At G = 2 it holds 6,000 flip-flops and
-48 clock gates among its 48,255 cells.
+64 clock gates among its 48,303 cells.
 
 ==================  ===============================================================
 Module              Function

@@ -14,8 +14,9 @@ import sys
 import pya
 
 BLOCK = "dfu"
+# The constraints of each mode and corner are checked by check_view_timing.py
 VIEWS = ("dfu.gds", "dfu.lef", "dfu.v", "dfu_slow.lib", "dfu_fast.lib", "dfu_slow.spef",
-         "dfu_fast.spef", "dfu_func.sdc", "dfu_shift.sdc", "dfu_pins.txt")
+         "dfu_fast.spef", "dfu_pins.txt")
 CORNERS = {"slow": 0.63, "fast": 0.77}
 
 # Pin and label datatypes of the kit's layer map

@@ -291,6 +291,122 @@ def test_traces_fail_on_missing_record(tmp_path):
     assert code != 0 and "record.json not found" in output, output
 
 
+# The sections of the project's own table, on made-up records
+TRACE_TABLE = ROOT / "tests" / "cases" / "traces" / "expected.toml"
+
+
+def bench_runs():
+    design = json.loads((ROOT / "design.json").read_text())
+    return [",".join(part.lstrip("+") for part in plusargs.split()) for plusargs in design["bench"]["plusargs"]]
+
+
+@pytest.mark.parametrize("changes, reason", [
+    ({}, None),
+    ({("test=workload", 6): {1: "1"}}, "DIFFER from cycle 6 in gnt_valid, not expected"),
+    ({("test=core_reset", 3): {16: "1"}}, "DIFFER from cycle 3 in scan_out, not expected"),
+])
+def test_traces_frozen_allows_no_difference(tmp_path, changes, reason):
+    require(TRACE_TABLE, ROOT / "design.json")
+    record_a = trace_record(tmp_path / "frozen", bench_runs())
+    record_b = trace_record(tmp_path / "checkout", bench_runs(), changes)
+    code, output = run([sys.executable, SCRIPTS / "trace.py", "check", record_a, record_b,
+                        "--expected", TRACE_TABLE, "--comparison", "frozen"])
+    if reason is None:
+        assert code == 0 and "TRACE CHECK PASS frozen" in output, output
+    else:
+        assert code != 0 and "TRACE CHECK FAIL frozen: 1 problems" in output, output
+        assert reason in output, output
+
+
+CLOSED_GATE = "CASE FAIL read_gate edge 9: copy 0 bank 0010 took no read clock"
+
+
+def case_record(folder, counts):
+    """Record of a monitored run set, with the read gate case counted per run"""
+    folder.mkdir(parents=True)
+    cases = {name: {"read_gate": count} for name, count in counts.items() if count is not None}
+    (folder / "record.json").write_text(json.dumps({"tree": str(folder), "netlist": None,
+                                                    "runs": {name: "pass" for name in counts},
+                                                    "cases": cases}))
+    return folder
+
+
+def case_check(tmp_path, spoil=None):
+    counts = {name: {"reached": 2, "failed": 0, "failures": []} for name in bench_runs()}
+    if spoil:
+        spoil(counts)
+    record = case_record(tmp_path / "record", counts)
+    return run([sys.executable, SCRIPTS / "trace.py", "cases", record, "--expected", TRACE_TABLE,
+                "--comparison", "read-gate"])
+
+
+def test_read_gate_case_passes(tmp_path):
+    require(TRACE_TABLE, ROOT / "design.json")
+    code, output = case_check(tmp_path)
+    assert code == 0 and "CASE CHECK PASS read-gate" in output, output
+    assert "24 occurrences in 12 runs" in output, output
+
+
+@pytest.mark.parametrize("spoil, reason", [
+    (lambda counts: counts["test=workload"].update(reached=0), "test=workload: case not reached"),
+    (lambda counts: counts["test=wakeup"].update(failed=1, failures=[CLOSED_GATE]), f"test=wakeup: {CLOSED_GATE}"),
+    (lambda counts: counts.update({"test=ahb": None}), "no count of read_gate"),
+    (lambda counts: counts.pop("test=special"), "runs: 11 recorded, 12 expected"),
+])
+def test_read_gate_case_fails(tmp_path, spoil, reason):
+    require(TRACE_TABLE, ROOT / "design.json")
+    code, output = case_check(tmp_path, spoil)
+    assert code != 0 and "CASE CHECK FAIL read-gate" in output, output
+    assert reason in output, output
+
+
+# A read enable formed a cycle early from the queue's registers misses a
+# multiply granted in the cycle after it entered an empty queue
+EARLY_ENABLE = """
+  logic [1:0][3:0] early_next;
+  logic [1:0][3:0] early_bank;
+
+  always_comb begin
+    early_next = '0;
+    for (int entry = 0; entry < 8; entry++) begin
+      if (queue.entry_valid[entry] && !queue.grant[entry]) begin
+        early_next[0] = early_next[0] | queue.entry_bank_a[entry];
+        early_next[1] = early_next[1] | queue.entry_bank_b[entry];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    early_bank <= early_next;
+  end
+"""
+
+
+def test_read_gate_case_fails_on_early_enable(tmp_path):
+    tree = rtl_copy(tmp_path)
+    rf = tree / "rtl" / "dfu_rf.sv"
+    mutate(rf, "  for (genvar copy = 0; copy < COPIES; copy++) begin : read_copy\n",
+           EARLY_ENABLE + "\n  for (genvar copy = 0; copy < COPIES; copy++) begin : read_copy\n")
+    mutate(rf, ".enable      (read_bank[copy][bank] & ~scan_mode),",
+           ".enable      (early_bank[copy][bank] & ~scan_mode),")
+
+    design = json.loads((ROOT / "design.json").read_text())
+    design["bench"]["plusargs"] = ["+test=workload"]
+    runs = tmp_path / "workload.json"
+    runs.write_text(json.dumps(design))
+    expected = tmp_path / "expected.toml"
+    expected.write_text('[read-gate]\ncase = "read_gate"\nruns = 1\nreached = ["test=workload"]\n')
+
+    record = tmp_path / "record"
+    monitor = ROOT / "tests" / "unit" / "read_gate_monitor.sv"
+    run([sys.executable, SCRIPTS / "trace.py", "record", "--rtl", tree, "--bench", ROOT, "--runs", runs,
+         "--out", record, "--jobs", "2", "--keep-failed", "--monitor", monitor])
+    code, output = run([sys.executable, SCRIPTS / "trace.py", "cases", record, "--expected", expected,
+                        "--comparison", "read-gate"])
+    assert code != 0 and "CASE CHECK FAIL read-gate" in output, output
+    assert "copy 0 bank 0001 took no read clock" in output, output
+
+
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
@@ -431,3 +547,85 @@ def test_views_fail_on_sums(tmp_path, spoil, reason):
     spoil(folder)
     code, output = check_views(folder)
     assert_fail(code, output, "check_views", reason)
+
+
+# ----------------------------------------------------------------------------
+# Hand-off constraints against sign-off
+# ----------------------------------------------------------------------------
+
+TIMING_MODES   = ("func", "shift")
+TIMING_CORNERS = {"slow": "SS", "fast": "FF"}
+
+
+def timing_liberty(corner):
+    stem = PLATFORM / "lib" / "NLDM" / "asap7sc7p5t"
+    code = TIMING_CORNERS[corner]
+    return [f"{stem}_INVBUF_LVT_{code}_nldm_220122.lib.gz", f"{stem}_SEQ_LVT_{code}_nldm_220123.lib",
+            f"{stem}_SIMPLE_LVT_{code}_nldm_211120.lib.gz"]
+
+
+def timing_views(folder):
+    require(CASES / "view_timing.v", CASES / "view_timing.sdc", CASES / "view_timing.spef")
+    folder.mkdir()
+    shutil.copy(CASES / "view_timing.v", folder / "dfu.v")
+    for corner in TIMING_CORNERS:
+        shutil.copy(CASES / "view_timing.spef", folder / f"dfu_{corner}.spef")
+        for mode in TIMING_MODES:
+            shutil.copy(CASES / "view_timing.sdc", folder / f"dfu_{mode}_{corner}.sdc")
+    return folder
+
+
+def check_view_timing(views, signoff, work):
+    command = [sys.executable, SCRIPTS / "check_view_timing.py", "--views", views, "--signoff", signoff,
+               "--work", work, "--slow-liberty", *timing_liberty("slow"), "--fast-liberty", *timing_liberty("fast")]
+    return run(command)
+
+
+def timing_reference(tmp_path):
+    """Views and a sign-off folder whose rows were timed on those same views"""
+    views = timing_views(tmp_path / "views")
+    signoff = tmp_path / "signoff"
+    code, output = check_view_timing(views, signoff, tmp_path / "reference")
+    assert_fail(code, output, "check_view_timing", "sta.tsv not found")
+    for mode in TIMING_MODES:
+        for corner in TIMING_CORNERS.values():
+            folder = signoff / "timing" / mode / corner
+            folder.mkdir(parents=True)
+            shutil.copy(tmp_path / "reference" / mode / corner / "view.tsv", folder / "sta.tsv")
+    return views, signoff
+
+
+def test_view_timing_passes_on_same_constraints(tmp_path):
+    views, signoff = timing_reference(tmp_path)
+    code, output = check_view_timing(views, signoff, tmp_path / "work")
+    assert_pass(code, output, "check_view_timing")
+    assert "PASS func/SS port groups: 6 groups within 1 ps" in output, output
+    assert "PASS shift/FF end points: 8 end points within 1 ps at setup and hold" in output, output
+
+
+@pytest.mark.parametrize("spoil, reason", [
+    (lambda views: edit(views, "dfu_func_slow.sdc", "set_input_delay  720", "set_input_delay  725"),
+     "wakeup setup: 332.742 ps in the view, 337.742 ps at sign-off, -5.000 ps apart"),
+    (lambda views: edit(views, "dfu_shift_fast.sdc", "set_output_delay 0    -clock hclk -min",
+                        "set_output_delay -5   -clock hclk -min"),
+     "hold at hreadyout: 27.041 ps in the view, 32.041 ps at sign-off"),
+    (lambda views: edit(views, "dfu_shift_fast.sdc", "create_clock -name clk ",
+                        "source /opt/signoff/sdc.tcl\ncreate_clock -name clk "),
+     "dfu_shift_fast.sdc:5: source /opt/signoff/sdc.tcl"),
+    (lambda views: edit(views, "dfu_func_fast.sdc", "[get_pins select_flop/CLK] [get_ports hsel]",
+                        "[get_pins absent_flop/CLK] [get_ports hsel]"),
+     "Error 130: dfu_func_fast.sdc line 35, pin  not found"),
+    (lambda views: (views / "dfu_shift_slow.sdc").unlink(), "dfu_shift_slow.sdc not found"),
+])
+def test_view_timing_fails_on_changed_constraints(tmp_path, spoil, reason):
+    views, signoff = timing_reference(tmp_path)
+    spoil(views)
+    code, output = check_view_timing(views, signoff, tmp_path / "work")
+    assert_fail(code, output, "check_view_timing", reason)
+
+
+def test_view_timing_fails_on_cut_rows(tmp_path):
+    views, signoff = timing_reference(tmp_path)
+    edit(signoff / "timing" / "shift" / "FF", "sta.tsv", "\nend\n", "\n")
+    code, output = check_view_timing(views, signoff, tmp_path / "work")
+    assert_fail(code, output, "check_view_timing", "sta.tsv is cut off")
