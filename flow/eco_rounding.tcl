@@ -153,7 +153,27 @@ close $stream
 utl::info FLW 978 "eco_rounding.tcl: removed [lsort -dictionary [dict keys $removed]]"
 
 # A gate that stays may feed other logic only through a net that the RTL
-# names, whose function the ECO does not change
+# names, whose function the ECO does not change, or through buffers of such a
+# net or of a register. Hold repair can buffer a register output that feeds
+# both the cone and the next flop's scan input.
+proc same_as_named {net} {
+  while {[regexp {^(_[0-9]+_|net[0-9]+)$} [$net getName]]} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {[is_register $inst]} {
+      return 1
+    }
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      return 0
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return 1
+}
+
 foreach inst $cone {
   if {[dict exists $removed [$inst getName]]} {
     continue
@@ -165,7 +185,7 @@ foreach inst $cone {
     set net [$iterm getNet]
     foreach load [$net getITerms] {
       if {[$load isInputSignal] && [lsearch -exact $cone [$load getInst]] < 0
-          && [regexp {^(_[0-9]+_|net[0-9]+)$} [$net getName]]} {
+          && ![same_as_named $net]} {
         utl::error FLW 969 "eco_rounding.tcl: [$inst getName] stays, and its unnamed net [$net getName] feeds [[$load getInst] getName]"
       }
     }
