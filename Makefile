@@ -178,6 +178,19 @@ ECO_HOLD_MARGIN := 2
 
 eco: $(ECO_RESULTS)/6_final.gds
 
+# A stage on the routed database that stops on DRT-1231 names its next attempt
+# in eco_route_next, and is run again in a new session, each attempt with a
+# log of its own. $(1) results folder, $(2) log stem, $(3) command
+define route-attempts
+	attempt=1; \
+	while true; do \
+	  stem=$(2); [ $$attempt -eq 1 ] || stem=$(2)_$$attempt; \
+	  if DFU_ROUTE_ATTEMPT=$$attempt $(strip $(3)) RUN_LOG_NAME_STEM=$$stem; then break; fi; \
+	  test -f $(1)/eco_route_next || exit 1; \
+	  attempt=$$(cat $(1)/eco_route_next); rm $(1)/eco_route_next; \
+	done
+endef
+
 $(STAMPS)/eco: $(STAMPS)/final FORCE
 	@{ cat $(STAMPS)/final; sha256sum flow/eco_repair.tcl; echo $(ECO_SLEW_MARGIN) $(ECO_CLOCK_SLEW) $(ECO_HOLD_MARGIN); } \
 	  | sha256sum | cut -c1-64 > $@.new
@@ -185,12 +198,13 @@ $(STAMPS)/eco: $(STAMPS)/final FORCE
 
 $(ECO_RESULTS)/6_1_fill.odb: $(STAMPS)/eco $(RESULTS)/6_final.odb
 	mkdir -p $(ECO_RESULTS)
-	DFU_ODB=$(RESULTS)/6_final.odb DFU_SDC=$(RESULTS)/6_final.sdc \
+	rm -f $(ECO_RESULTS)/eco_route_next
+	$(call route-attempts,$(ECO_RESULTS),6_0_eco_repair, \
+	  DFU_ODB=$(RESULTS)/6_final.odb DFU_SDC=$(RESULTS)/6_final.sdc \
 	  DFU_SPEF_SLOW=$(RESULTS)/6_final.spef DFU_SPEF_FAST=$(RESULTS)/6_final.spef \
 	  DFU_ECO_DIR=$(ECO_RESULTS) DFU_SLEW_MARGIN=$(ECO_SLEW_MARGIN) DFU_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
 	  DFU_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	  $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl \
-	  RUN_LOG_NAME_STEM=6_0_eco_repair
+	  $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl)
 
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report
@@ -244,10 +258,11 @@ $(STAMPS)/rounding: $(STAMPS)/eco $(ROUNDING_RTL)/.patched FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp rounding: inputs changed"; fi
 
 $(ROUNDING_RESULTS)/6_1_fill.odb: $(STAMPS)/rounding $(ECO_RESULTS)/6_final.odb $(ROUNDING_RESULTS)/eco_cone.tcl
-	DFU_ODB=$(ECO_RESULTS)/6_final.odb DFU_SDC=$(RESULTS)/6_final.sdc \
+	rm -f $(ROUNDING_RESULTS)/eco_route_next
+	$(call route-attempts,$(ROUNDING_RESULTS),6_0_eco_rounding, \
+	  DFU_ODB=$(ECO_RESULTS)/6_final.odb DFU_SDC=$(RESULTS)/6_final.sdc \
 	  DFU_CONE_TCL=$(ROUNDING_RESULTS)/eco_cone.tcl DFU_ECO_DIR=$(ROUNDING_RESULTS) \
-	  $(ORFS) FLOW_VARIANT=$(ROUNDING_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco_rounding.tcl \
-	  RUN_LOG_NAME_STEM=6_0_eco_rounding
+	  $(ORFS) FLOW_VARIANT=$(ROUNDING_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco_rounding.tcl)
 
 $(ROUNDING_RESULTS)/6_final.odb: $(ROUNDING_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=$(ROUNDING_VARIANT) do-6_report

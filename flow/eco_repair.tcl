@@ -2,7 +2,6 @@
 # eco_repair.tcl  Slew repair on the routed layout
 # ==============================================================================
 
-set script_path [file normalize [info script]]
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -119,17 +118,20 @@ foreach inst [$block getInsts] {
 # A new router session on the routed base reads violations that the flow's own
 # routing had not counted, and works through them over the whole block. There
 # it can stop with DRT-1231 (a pin without an access point) on a net that the
-# repair did not touch. The stage then runs again from the start in a new
-# session (attempt 2 and 3), with the net of each pin so named also routed
-# again: its pin is disconnected and connected again, so that the incremental
-# global route takes the net up, and its wire is destroyed with the others.
+# repair did not touch. The stage then stops, and make runs it again from the
+# start in a new session (attempts 2 to 4), with the net of each pin so named
+# also routed again: its pin is disconnected and connected again, so that the
+# incremental global route takes the net up, and its wire is destroyed with
+# the others. Started from the session that stopped, each attempt kept the
+# memory of those before it, and three sessions of 18 GB each overran the
+# machine.
 # The pins are kept in the repair folder; DFU_ROUTE_RESUME=1 makes attempt 1
 # of a new make run read them as well, after a run that stopped there.
 set attempt 1
 if {[info exists ::env(DFU_ROUTE_ATTEMPT)]} {
   set attempt $::env(DFU_ROUTE_ATTEMPT)
 }
-set max_attempts 3
+set max_attempts 4
 set reroute_file $::env(DFU_ECO_DIR)/eco_reroute_pins.txt
 set reroute_pins {}
 if {$attempt > 1 || ([info exists ::env(DFU_ROUTE_RESUME)] && $::env(DFU_ROUTE_RESUME) eq "1")} {
@@ -178,7 +180,7 @@ if {![dict size $changed]} {
   # the stage's log
   flush stdout
   after 2000
-  set log $::env(LOG_DIR)/6_0_eco_repair.log
+  set log $::env(LOG_DIR)/6_0_eco_repair[expr {$attempt > 1 ? "_$attempt" : ""}].log
   if {![file exists $log]} {
     utl::error FLW 956 "eco_repair.tcl: DRT-1231, and no log $log to read its pin from"
   }
@@ -197,11 +199,11 @@ if {![dict size $changed]} {
     utl::error FLW 956 "eco_repair.tcl: DRT-1231 in each of $max_attempts attempts (pins: $pins)"
   }
   utl::info FLW 957 "eco_repair.tcl: attempt $attempt stopped with DRT-1231; the stage runs again, also routing the nets of: $pins"
+  set stream [open $::env(DFU_ECO_DIR)/eco_route_next w]
+  puts $stream [expr {$attempt + 1}]
+  close $stream
   flush stdout
-  set ::env(DFU_ROUTE_ATTEMPT) [expr {$attempt + 1}]
-  set failed [catch {exec $::env(OPENROAD_EXE) -exit -no_splash -no_init -threads $::env(NUM_CORES) \
-                       $script_path >@ stdout 2>@ stderr}]
-  exit $failed
+  exit 1
 }
 
 filler_placement $::env(FILL_CELLS)

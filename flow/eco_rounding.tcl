@@ -13,7 +13,6 @@ source $::env(DFU_CONE_TCL)
 set block [ord::get_db_block]
 set db [ord::get_db]
 set scale [$block getDbUnitsPerMicron]
-set script_path [file normalize [info script]]
 
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
@@ -350,15 +349,16 @@ check_placement -verbose
 # A new router session on the routed base reads violations that the flow's own
 # routing had not counted, and works through them over the whole block. There
 # it can stop with DRT-1231 (a pin without an access point) on a net that the
-# ECO did not touch. The stage then runs again from the start in a new session
-# (attempt 2 and 3), with the net of each pin so named also routed again: its
-# pin is disconnected and connected again, so that the incremental global
-# route takes the net up, and its wire is destroyed with the others.
+# ECO did not touch. The stage then stops, and make runs it again from the
+# start in a new session (attempts 2 to 4), with the net of each pin so named
+# also routed again: its pin is disconnected and connected again, so that the
+# incremental global route takes the net up, and its wire is destroyed with
+# the others.
 set attempt 1
 if {[info exists ::env(DFU_ROUTE_ATTEMPT)]} {
   set attempt $::env(DFU_ROUTE_ATTEMPT)
 }
-set max_attempts 3
+set max_attempts 4
 set reroute_file $::env(DFU_ECO_DIR)/eco_reroute_pins.txt
 set reroute_pins {}
 if {$attempt > 1} {
@@ -400,7 +400,7 @@ if {[catch {detailed_route -droute_end_iter 64 -verbose 1 \
   # the stage's log
   flush stdout
   after 2000
-  set log $::env(LOG_DIR)/6_0_eco_rounding.log
+  set log $::env(LOG_DIR)/6_0_eco_rounding[expr {$attempt > 1 ? "_$attempt" : ""}].log
   if {![file exists $log]} {
     utl::error FLW 976 "eco_rounding.tcl: DRT-1231, and no log $log to read its pin from"
   }
@@ -419,11 +419,11 @@ if {[catch {detailed_route -droute_end_iter 64 -verbose 1 \
   puts $stream [join $pins "\n"]
   close $stream
   utl::info FLW 977 "eco_rounding.tcl: attempt $attempt stopped with DRT-1231; the stage runs again, also routing the nets of: $pins"
+  set stream [open $::env(DFU_ECO_DIR)/eco_route_next w]
+  puts $stream [expr {$attempt + 1}]
+  close $stream
   flush stdout
-  set ::env(DFU_ROUTE_ATTEMPT) [expr {$attempt + 1}]
-  set failed [catch {exec $::env(OPENROAD_EXE) -exit -no_splash -no_init -threads $::env(NUM_CORES) \
-                       $script_path >@ stdout 2>@ stderr}]
-  exit $failed
+  exit 1
 }
 
 filler_placement $::env(FILL_CELLS)
