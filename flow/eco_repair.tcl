@@ -44,7 +44,15 @@ set_dont_use $::env(DONT_USE_CELLS)
 global_route -start_incremental
 
 report_check_types -max_slew -violators
+
+# scan_mode is held constant in both modes, so repair_design passes over its
+# net. Since the macro gates, it reaches the read gates of every bank from the
+# east edge, with 358 ps of slew at SS in r16, so it is repaired with its case
+# taken off.
+unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin $::env(DFU_SLEW_MARGIN)
+set_case_analysis 0 [get_ports scan_mode]
+report_check_types -max_slew -violators
 
 # A few leaf nets reach their flops over long detours around the macros,
 # with clock-pin slews far over the others. Each gets a tree buffer at the
