@@ -28,8 +28,9 @@ gds   = "$flow/results/asap7/dfu/rounding/6_final.gds"
 [frozen]
 start  = "$flow/results/asap7/dfu/repair/6_final.odb"
 keep   = ["ports", "clock_tree", "pins", "pin_order", "outline", "placement"]
-except = ["_57813_", "_57814_", "_57815_", "_57818_", "_57819_", "_57820_", "_57821_",
-          "_57822_", "_57823_", "_57824_", "_57825_", "_57826_", "_57827_"]
+except = ["_58077_", "_58078_", "_58079_", "_58082_", "_58083_", "_58084_",
+          "_58085_", "_58086_", "_58087_", "_58088_", "_58089_", "_58090_",
+          "_60861_"]
 reason = "the ECO removes the thirteen gates of the old increment cone that feed nothing else"
 
 # At most 300 instances added or moved, and no new flop
