@@ -3,20 +3,20 @@ dfu,bench_cycles,3384
 dfu,bench_cycles_per_multiply,6
 dfu,bench_grant_to_writeback_cycles,19
 dfu,bench_multiplier_groups,2
-dfu,cell_area_um2,7005.18
-dfu,core_area_um2,18697.4
+dfu,cell_area_um2,6970.36
+dfu,core_area_um2,18755.8
 dfu,cycles_per_multiply_times_groups,12
-dfu,die_area_um2,19974.1
+dfu,die_area_um2,19994.8
 dfu,excepted_endpoints,12918
 dfu,exceptions,11
-dfu,hold_slack_ns,0.007203
+dfu,hold_slack_ns,0.003793
 dfu,max_delays_ns,11.111
 dfu,period_ns,1.111
-dfu,power_mw,120.901
-dfu,setup_slack_ns,0.00957
-dfu,synth_cells,48175
-dfu,timed_endpoints,33255
-dfu,wire_length_um,355347
+dfu,power_mw,47.6064
+dfu,setup_slack_ns,0.013583
+dfu,synth_cells,48287
+dfu,timed_endpoints,32039
+dfu,wire_length_um,353712
 dfu,writeback_latency_less_passes,13
 dfu-rounding,bench_cycles,3384
 dfu-rounding,bench_cycles_per_multiply,6
