@@ -22,19 +22,19 @@ dfu-rounding,bench_cycles,3384
 dfu-rounding,bench_cycles_per_multiply,6
 dfu-rounding,bench_grant_to_writeback_cycles,19
 dfu-rounding,bench_multiplier_groups,2
-dfu-rounding,cell_area_um2,7005.52
-dfu-rounding,core_area_um2,18697.4
+dfu-rounding,cell_area_um2,6970.8
+dfu-rounding,core_area_um2,18755.8
 dfu-rounding,cycles_per_multiply_times_groups,12
-dfu-rounding,die_area_um2,19974.1
-dfu-rounding,eco_instances,19
+dfu-rounding,die_area_um2,19994.8
+dfu-rounding,eco_instances,20
 dfu-rounding,excepted_endpoints,12918
 dfu-rounding,exceptions,11
-dfu-rounding,hold_slack_ns,0.007078
+dfu-rounding,hold_slack_ns,0.003832
 dfu-rounding,max_delays_ns,11.111
 dfu-rounding,period_ns,1.111
-dfu-rounding,power_mw,120.901
-dfu-rounding,setup_slack_ns,0.009356
-dfu-rounding,synth_cells,48322
-dfu-rounding,timed_endpoints,33255
-dfu-rounding,wire_length_um,355406
+dfu-rounding,power_mw,47.6065
+dfu-rounding,setup_slack_ns,0.014125
+dfu-rounding,synth_cells,48432
+dfu-rounding,timed_endpoints,32039
+dfu-rounding,wire_length_um,353762
 dfu-rounding,writeback_latency_less_passes,13
