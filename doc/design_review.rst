@@ -79,4 +79,38 @@ DR-11   After a one-cycle ``hresetn``, an    Serious   No request for eight ``hc
         synchronizer completes the next                address taken during it. ``hclk``    reads leave their acknowledge
         read with the old read's data                  is at least twice as slow as         in flight. At 3.33 ns no
                                                        ``clk``                              one-cycle reset can do so
+DR-12   A read clock enable formed a cycle   Serious   The read gates take the macros' own  ``make traces`` case check
+        early from the queue's registers               read enables from the select in the  ``read-gate``: 33 such issues
+        misses an issue accepted into an               grant cycle, and no enable is        over the twelve runs, each
+        empty queue and granted in the next            formed early. The enables reach the  with its read edge and operand
+        cycle, whose sources are still at              gates with time to spare at SS (run  checked. Seen to fail on an
+        the issue ports. Its macro takes no            r16)                                 enable formed from the queue's
+        edge and the operand is the                                                         registers. Workload power in
+        previous read's word                                                                run r16
+DR-13   A macro gate whose test enable is    Minor     The macro gates' test enables are    ``make gate-mutants`` in
+        held at 0 changes no port in the               tied low, as no register behind      ``make mutant-answers``: 45 of
+        ``core_reset`` capture phase,                  them shifts, and scan mode keeps     the 48 gates with a functional
+        because scan mode holds writes off             the gates closed. The gate mutants   test enable seen at a port, 3
+        and grants nothing, so the gate                find the tie in the RTL and list     equivalent, 16 tied
+        mutants cannot reach it                        the 16 gates as tied
+DR-14   The ECO's frozen exceptions name     Serious   The ECO stage writes the names of    ``frozen`` check of the ECO
+        synthesized instances, which any               the gates that it removes, and the   revision in ``make signoff``
+        RTL change renumbers, so the                   exceptions are taken from that list
+        ``frozen`` check fails on the new              one for one
+        base
+DR-15   A hand-off SDC with one delay per    Serious   Plain SDC for each mode and corner,  ``make handoff``: the views
+        port cannot match sign-off at both             written after that corner's          timed in plain OpenSTA at SS
+        SS and FF, because the reference               extraction, with the reference       and FF in both modes, every
+        register's clock arrival differs by            register's clock pin named in every  port group and end point
+        corner. The views also sourced                 port delay, propagated clocks set    within 1 ps of sign-off. Seen
+        sign-off's helper, set no                      and the scan-enable case in the      to fail on a 5 ps delay change
+        propagated clocks and lacked the               functional views
+        scan-enable case, so their scan
+        ports read -25.4 ps where sign-off
+        reads +255.9 ps
+DR-16   The ``record`` check holds the main  Minor     The first full run is recorded with  ``record`` check of both
+        figures within 2% of the recorded              ``signoff run --record`` and         revisions in the release run
+        ones, so the first full run of the             committed, and the release run is
+        gated design, at less than half the            made at that commit
+        power, fails it
 ======  ===================================  ========  ===================================  ==============================

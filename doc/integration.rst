@@ -231,6 +231,26 @@ shift  SS      19622       4371.7 (``scan``)   39.9 (``scan``)         0.000 ps
 shift  FF      19622       4562.9 (``scan``)   13.8 (``load_inputs``)  0.003 ps
 =====  ======  ==========  ==================  ======================  ==========
 
+``make handoff handoff-rounding`` then built the views of both revisions
+of run r16, the first layout with the macro clock gates, from its final
+databases and sign-off's extractions, and the check passed on both. Every
+port group read sign-off's figure to 0.01 ps and every end point lay within
+1 ps of sign-off's, in every mode and corner. The worst port groups were
+these:
+
+========  =====  ======  ==========  =====================  ======================
+Revision  Mode   Corner  End points  Setup (ps)             Hold (ps)
+========  =====  ======  ==========  =====================  ======================
+Base      func   SS      13649       13.6 (``wakeup``)      30.7 (``load_inputs``)
+Base      func   FF      13649       168.2 (``wakeup``)     3.8 (``load_inputs``)
+Base      shift  SS      18390       4404.7 (``scan``)      30.7 (``load_inputs``)
+Base      shift  FF      18390       4582.9 (``scan``)      3.8 (``load_inputs``)
+ECO       func   SS      13649       14.1 (``wakeup``)      30.8 (``load_inputs``)
+ECO       func   FF      13649       168.3 (``wakeup``)     3.8 (``load_inputs``)
+ECO       shift  SS      18390       4404.9 (``scan``)      30.8 (``load_inputs``)
+ECO       shift  FF      18390       4583.0 (``scan``)      3.8 (``load_inputs``)
+========  =====  ======  ==========  =====================  ======================
+
 A copy of the views in which the ``-max`` input delay of ``wk_valid`` in
 ``dfu_func_slow.sdc`` was raised from 720 to 725 ps failed with "wakeup setup:
 3.011 ps in the view, 8.011 ps at sign-off, -5.000 ps apart" and nine end

@@ -840,7 +840,9 @@ load through enables where commit dc41813 put clock gates that ``scan_mode``
 opens.
 
 ``make traces`` records the twelve runs of the present bench on each design
-and makes the four comparisons in the table. Runs of the base revision use
+and makes the five comparisons in the table. The present RTL is the frozen
+RTL with the macro clock gates of section 6, and the ``frozen`` comparison
+holds it to the frozen RTL in every cycle. Runs of the base revision use
 the base vectors, and runs of the ECO revision the ECO vectors of
 ``eco/design.json``. Both netlists are simulated with cell models made from
 the kit's Liberty.
@@ -848,11 +850,12 @@ the kit's Liberty.
 =============  ========================  ========================  ==========================================
 Comparison     A                         B                         Differences accepted
 =============  ========================  ========================  ==========================================
-reference      RTL of commit 905931c     Frozen RTL                Eight runs, from the first differing
+reference      RTL of commit 905931c     Present RTL               Eight runs, from the first differing
                                                                    cycle, by DR-10 or DR-11
-base-netlist   Frozen RTL                Base final netlist        ``res_data`` before the first result,
+frozen         Frozen RTL                Present RTL               None, and every run of both must pass
+base-netlist   Present RTL               Base final netlist        ``res_data`` before the first result,
                                                                    ``scan_out``
-eco-rtl        Frozen RTL, ECO vectors   ECO RTL                   Data of results rounded under codes 5
+eco-rtl        Present RTL, ECO vectors  ECO RTL                   Data of results rounded under codes 5
                                                                    and 6, with their copies, stores and
                                                                    held values
 eco-netlist    ECO RTL                   ECO final netlist         ``res_data`` before the first result,
@@ -865,3 +868,10 @@ reference, and the ports and cycles left out of the other comparisons. Any
 other difference, a run missing from either record or a bench failure that
 the file does not name fails the target. Every later RTL and netlist of the
 base revision must keep these comparisons.
+
+The record of the present RTL also binds a monitor into the register file,
+which counts each multiply with both sources ready that is accepted into an
+empty queue in one cycle and granted in the next (DR-12). For each such
+grant it checks that every bank read takes a read clock edge and that the
+read data equal the register's contents. Every run must reach the case at
+least once, and no check may fail (``read-gate`` in the same file).

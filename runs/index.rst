@@ -38,6 +38,9 @@ r14    Clean checkout, one make    2b11706        +9.6       0         +7.2     
 r15    Clean checkout, release     2b11706        +9.6       0         +7.2       0         0      10,750 (58%)    r15-release.rst
        1.1, both revisions,
        base revision
+r16    Macro clock gates, first    0cdca3b        +13.6      0         +3.8       0         0      10,639 (57%)    r16-macro-clock-gates.rst
+       full run, development
+       checkout, base revision
 =====  ==========================  =============  =========  ========  =========  ========  =====  ==============  ===========================================
 
 Area is the standard-cell and macro area, with the utilization of the core in
@@ -54,6 +57,10 @@ well (its record, section 4).
 The figures of r15 are sign-off's on its repaired base; r15 ran the flow of
 r14 on a newly installed machine, gave the same figures in both revisions,
 and made release 1.1 (its record, section 2).
+The figures of r16 are sign-off's on its repaired base, the first layout
+with the macro clock gates; its ECO revision passed as well, and both were
+recorded (its record, section 4). Its area is sign-off's cell area and the
+macros' Liberty area.
 
 The function checks of the ECO revision's RTL, before its layout, are in
 eco_rtl.rst.

@@ -222,3 +222,16 @@ requires the case check to fail.
 The monitor names RTL signals, so it is bound into the RTL record only, and
 the netlists are held to that record by their own comparisons. The case is
 not counted on the ECO RTL.
+
+In run r16, ``make traces`` ran in full on both revisions' final netlists
+and passed every comparison in 336 s. Its summaries are in ``traces/``.
+
+.. code-block:: text
+
+   TRACE CHECK PASS reference
+   TRACE CHECK PASS frozen
+   CASE CHECK PASS read-gate
+   TRACE CHECK PASS eco-rtl
+   TRACE CHECK PASS base-netlist
+   TRACE CHECK PASS eco-netlist
+   traces: 336 s

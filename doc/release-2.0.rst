@@ -1,0 +1,125 @@
+.. ============================================================================
+.. release-2.0.rst  Driftwood-DFU release notes, 2.0
+.. ============================================================================
+
+===============================
+Driftwood-DFU Release Notes 2.0
+===============================
+
+
+1 Release
+=========
+
+Release 2.0 of ``dfu`` clocks each bank of register-file macros only in a
+cycle in which it reads or writes, and hands off constraints that a timer
+reads with nothing else sourced. It holds two revisions of the same hard
+block, which share one outline, one LEF and one pin order:
+
+- the base revision, from the RTL of commit 0cdca3b, built by the flow to
+  GDS and finished by the scripted repair stage on the routed database
+  (flow variant ``repair``);
+- the rounding-mode ECO revision, in which the spare rounding codes 5 and 6
+  round away from zero and to nearest with ties toward zero
+  (Driftwood-DFU Specification, section 11), built by the ECO stage on the
+  base layout (flow variant ``rounding``).
+
+The release is made by one ``make -j2 signoff NUM_CORES=8`` in a clean
+checkout with an empty ``build/`` at the release commit, which holds the
+figures of run r16 in ``runs/signoff.csv``. That run has not been made
+yet, so release 2.0 is not made, and the figures below are those of run r16
+(``runs/r16-macro-clock-gates.rst``), made in the development checkout at
+commit 4fbd9ef. Release 1.1 stays buildable at commit f70ab32.
+
+
+2 Changes since release 1.1
+===========================
+
+The changes are listed below by the part of the block that they touch
+(``git diff f70ab32 4fbd9ef``).
+
+==================  =============================================================
+Part                Change
+==================  =============================================================
+RTL                 A read gate and a write gate (``dfu_icg``) for each bank of
+                    each read copy, whose enables are the macros' own read and
+                    write enables. Scan mode keeps them closed. This is a change
+                    after RTL freeze, for power.
+Clock tree          The 16 gates go into their bank channels, each with a
+                    leaf-level buffer that drives the two macro pins, fed one
+                    level above the nearest leaf
+Repair stage        ``scan_mode``'s net is repaired with its case taken off. Each
+                    router attempt after ``DRT-1231`` runs in a session of its
+                    own, started by make
+ECO stage           Kept buffers of a register or named net are accepted. The
+                    removed gates are listed, and the ``[frozen]`` exceptions
+                    are taken from that list
+Hand-off            Plain SDC for each mode and corner, timed in OpenSTA against
+                    sign-off (Driftwood-DFU Integration Notes, section 2)
+Verification        Trace comparison with the frozen RTL over all twelve runs,
+                    the read-gate case check, gate mutants that classify each
+                    gate's test enable, and answers to three new survivors
+Sign-off            A goal of at most 55 mW on ``power_mw`` in both
+                    configurations
+==================  =============================================================
+
+The outline grew from 177.478 x 112.544 um to 177.571 x 112.602 um, because the
+floorplan is sized from the synthesized area at 52% utilization and the
+gates added 9 um2. It stays within the outline goal of 19,950 to 20,000
+um2, and the LEF and pin positions change with it.
+
+
+3 Figures
+=========
+
+The table gives sign-off's figures of run r16 for both revisions, with
+release 1.1's (run r15) in parentheses. Power, IR drop and every path
+through a register file macro rest on the macros' typical-only model and
+are estimates.
+
+==================================  ================  ================  ================  ================
+Figure                              Base, r15         ECO, r15          Base, r16         ECO, r16
+==================================  ================  ================  ================  ================
+Power, SS, workload                 120.9 mW          120.9 mW          47.6 mW           47.6 mW
+Macro power (with 2 mW a macro)     111.6 mW          n/a               38.6 mW           38.6 mW
+Clock power                         3.1 mW            n/a               2.78 mW           2.78 mW
+Internal power                      82.8 mW           n/a               9.71 mW           9.71 mW
+Switching power                     3.3 mW            n/a               3.05 mW           3.05 mW
+Leakage power                       2.8 mW            n/a               2.84 mW           2.84 mW
+Static IR drop, SS                  12.5 mV (2.0%)    12.5 mV (2.0%)    4.4 mV (0.7%)     4.4 mV (0.7%)
+Setup slack, func, SS               +9.6 ps           +9.4 ps           +13.6 ps          +14.1 ps
+Hold slack, func, FF                +7.2 ps           +7.1 ps           +3.8 ps           +3.8 ps
+Setup slack, shift, SS              +4,371 ps         +4,372 ps         +4,405 ps         +4,405 ps
+Port registers from the mean, SS    29.1 ps           29.1 ps           25.7 ps           25.7 ps
+Clock-pin slew, TT                  25.1 ps           25.1 ps           24.5 ps           24.5 ps
+Hold buffers                        2,304             2,304             1,780             1,780
+Placed standard cells               53,125            53,131            52,759            52,766
+Cell area                           7,005 um2         7,006 um2         6,970 um2         6,971 um2
+Wire length                         355,347 um        355,406 um        353,712 um        353,762 um
+==================================  ================  ================  ================  ================
+
+Power by class for release 1.1 comes from run r15b, which rebuilt release
+1.1's flow, on its routed base before the repair stage; its total equals
+r15's. Both revisions of r16 gave SIGNOFF PASS when recorded (``dfu`` 28
+checks, ``dfu-rounding`` 29), and the goal of at most 55 mW passed in both.
+
+
+4 Open Items
+============
+
+The items below are open. None is a miss against a limit, so
+``tb/pending`` lists nothing and there is no ``signoff/pending``.
+
+- The release run itself (section 1) has not been made.
+- Hold at FF is +3.8 ps on the load input port paths into the load write
+  register, against +7.2 ps in release 1.1.
+- The repair stage's router stops with ``DRT-1231`` on pins that the repair
+  did not touch, and each retry is a full pass of the router over the
+  block. Run r16 needed three attempts.
+- Sign-off's ``rtl`` check leaves 4 of 20,723 compare points to 20,000
+  random cycles.
+- Survivors 4, 5 and 95 of the mutation draws are answered by the register
+  file's unit bench and a proof on one bank, outside sign-off's own draw
+  (``runs/mutants.rst``, section 8).
+- The shift-mode views time correctly in OpenSTA only with the kit's
+  sequential Liberty changed as sign-off changes it (Driftwood-DFU
+  Integration Notes, section 2.2).
