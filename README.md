@@ -112,6 +112,9 @@ views of both revisions from r16, and both `check_views.py` and
 views reading sign-off's slack in both modes at SS and FF (the record,
 section 6).
 
+No target of the table is missed, so `tb/pending` lists nothing and there
+is no `signoff/pending`. The items below are open without a miss.
+
 Open:
 
 - Release 2.0 needs one `make -j2 signoff NUM_CORES=8` in a clean checkout
