@@ -35,8 +35,9 @@ set_timing_derate -late  1.10 -cell_check [get_lib_cells */fakeregfile_64x64]
 # Test controls
 # ------------------------------------------------------------------------------
 
-# Scan mode is off in functional operation. It holds the macro write enables
-# off and forces the clock gates open, neither of which is a functional path.
+# Scan mode is off in functional operation. It opens the register clock gates
+# and holds the macro write enables and the 16 macro clock gates closed, none
+# of which is a functional path.
 # The scan enable stays free, so that shift paths get their hold checks here.
 set_case_analysis 0 [get_ports scan_mode]
 

@@ -78,11 +78,12 @@ module dfu_csr (
   assign new_request = request_seen & ~acknowledge;
   assign perform     = new_request & link;
 
-  // The acknowledge is not reset. It rises only out of reset and falls with
-  // the request, so a core reset cannot cut it short while the AHB side
-  // samples the response.
+  // The acknowledge is not reset, and falls only with the request, so a core
+  // reset cannot cut it short while the AHB side samples the response. It
+  // rises out of reset, or in reset once the link is clear, when the response
+  // registers hold the error bit: a request in reset is answered at once.
   always_ff @(posedge clk) begin
-    acknowledge <= request_seen & (acknowledge | rst_n);
+    acknowledge <= request_seen & (acknowledge | rst_n | ~link);
   end
 
   // --------------------------------------------------------------------------

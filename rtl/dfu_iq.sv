@@ -174,13 +174,16 @@ module dfu_iq #(
   assign issue_wake_b = wk_valid & (wk_tag == iss_src_b);
 
   // An issue that waits for iss_ready keeps its payload, so a wakeup of one
-  // of its sources in any cycle of the wait is kept here and applies when it
-  // is accepted. The core need not fold such a wakeup into its ready bits.
+  // of its sources in any cycle of the wait, a cycle of rst_n included, is
+  // kept here and applies when it is accepted. The core need not fold such a
+  // wakeup into its ready bits. The flops are cleared by a cycle without
+  // iss_valid, which the core gives during the power-up reset, and not by
+  // rst_n, which may fall while an issue is held.
   logic held_wake_a;
   logic held_wake_b;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !iss_valid || iss_ready) begin
+    if (!iss_valid || iss_ready) begin
       held_wake_a <= 1'b0;
       held_wake_b <= 1'b0;
     end else begin
