@@ -301,7 +301,7 @@ tree is balanced to that arrival, as the Liberty model gives it.
 ``rst_n`` is synchronous to ``clk`` and ``hresetn`` to ``hclk``, both active
 low. Each must come from a reset synchronizer in its own clock domain, and each
 may be asserted alone. ``rst_n`` must be low for at least eight ``clk`` cycles at
-power-up. What a reset of one domain does at the ports is specified in the
+power-up, with ``iss_valid`` low in at least one of them. What a reset of one domain does at the ports is specified in the
 Driftwood-DFU Interface, section 3.
 
 

@@ -88,7 +88,7 @@ Outputs                                         Value while not valid
 ``res_data``, ``st_data``                       The last value driven. In the cycle after
                                                 an ``rst_n`` edge that cancels a result or
                                                 a store, the cancelled data
-``hrdata``                                      Defined only in the OKAY cycle of a read
+``hrdata``                                      0, except in the cycles given in section 4
 ==============================================  ============================================
 
 
@@ -126,9 +126,9 @@ bind the core, and the testbench checks its own stimulus against them.
    only if that register was written in a cycle no later than t. The core holds
    ``iss_valid`` and the payload stable from the cycle ``iss_valid`` rises until
    the operation is accepted, and the two ready bits may only rise in that
-   time. A wakeup in any cycle of the wait is kept by the block and marks the
-   matching sources ready when the operation is accepted, so the core need not
-   fold it into the ready bits.
+   time. A wakeup in any cycle of the wait, cycles of a core reset included, is
+   kept by the block and marks the matching sources ready when the operation is
+   accepted, so the core need not fold it into the ready bits.
 
 3. **Select.** An entry is eligible in cycle t when it is valid, its sources
    are ready and, for a multiply, no multiply was granted in cycles t - P + 1
@@ -164,7 +164,8 @@ bind the core, and the testbench checks its own stimulus against them.
 9. **Register read after write.** A register written in cycle W is read
    correctly by a read launched (granted) in W + 1 or later. A grant in W that
    reads the register written in W is not allowed, and the register file has no
-   bypass.
+   bypass. A read launched in cycle g returns the contents held before any
+   write in g + 1 or later.
 
 
 2.2 Requests that meet
@@ -216,7 +217,9 @@ given in section 3.
 
 Each reset acts on its own clock domain. What each one clears and keeps is
 listed in the Driftwood-DFU Specification, section 7. Its effect at the ports is
-described below.
+described below. ``iss_valid`` must be low in at least one ``clk`` cycle of the
+power-up reset, because the wakeups kept for a waiting issue (rule 2) start
+unknown and are cleared by a cycle without ``iss_valid``.
 
 
 3.1 Core reset alone
@@ -229,7 +232,8 @@ the edge included. The load write register is not reset, so a load accepted
 in that last cycle is still written in the cycle after the edge. ``iss_ready``
 and ``ld_ready`` are low from the cycle after the edge while the reset lasts,
 and high again in the first cycle after the edge that samples ``rst_n`` high.
-An issue and a load can be accepted in that cycle. ``MODE``, ``TRAP_EN``,
+An issue and a load can be accepted in that cycle. An issue held through the
+reset is accepted with every wakeup of its wait, as rule 2 states. ``MODE``, ``TRAP_EN``,
 ``FLAGS`` and the counters hold their reset values, and the register file keeps
 its contents.
 
@@ -240,12 +244,14 @@ grant. A grant in the last cycle before the edge gives no ``gnt_valid`` and
 does not hold the multiplier.
 
 The AHB side keeps running and accepts transfers during ``rst_n``. An access
-that reaches the ``clk`` side while ``rst_n`` is low, or that is pending when it
-falls, is answered in one of two ways, and which one is free. It is answered
-OKAY when it was performed before the reset took effect or after it ended, and
-ERROR when it was not performed. No access is performed twice, an access
-answered ERROR has no effect on any register, and ``hreadyout`` stays low until
-the answer. An access started after the reset ends is performed normally, as is
+that reaches the ``clk`` side while ``rst_n`` is low is answered ERROR, without
+waiting for the reset to end, and is not performed. Its data phase has the
+wait states of a word access in section 4. An access that is pending when
+``rst_n`` falls is answered OKAY when it was performed before the reset took
+effect, or reaches the ``clk`` side after the reset ended, and ERROR otherwise.
+Which of the two applies depends on the phase of the reset and is free. No
+access is performed twice, and an access answered ERROR has no effect on any
+register. An access started after the reset ends is performed normally, as is
 the first access after an ERROR answer.
 
 
@@ -297,12 +303,32 @@ Any other size                      ERROR without crossing, ``hresp`` 1 with ``h
 
 ``haddr[1:0]``, ``hburst`` and ``hprot`` are ignored, so a burst is served as a
 sequence of single transfers with their own wait states. The write data is
-taken from ``hwdata`` in the first cycle of the data phase. ``hrdata`` carries
-the register in the OKAY cycle of a read. In the response cycles of a write or
-of an ERROR it may show a register value and must be ignored, and it is 0 in
-every other cycle but one: in the cycle after an ``hresetn`` edge that cut a
-read whose response was due, it may show that read's data. The number of wait states depends on
-the phase between the two clocks and is not fixed.
+taken from ``hwdata`` in the first cycle of the data phase.
+
+``hrdata`` carries the register in the OKAY cycle of a read. In the response
+cycles of a write or of an ERROR, and in the cycle after an ``hresetn`` edge
+that cut an access whose response was due, it may show a register value and
+must be ignored. In the cycle after the first ``hresetn`` edge after power-up
+it may show any value. It is 0 in every other cycle.
+
+The number of wait states (data-phase cycles with ``hreadyout`` low before
+the response) depends on the phase between the two clocks. A crossing
+through a synchronizer is seen at the second edge of the receiving clock
+after its input changed. One round trip, from a request edge at an ``hclk``
+edge to the ``hclk`` register that acts on the acknowledge, therefore takes at
+most three ``clk`` periods, rounded up to the next ``hclk`` edge, and two more
+``hclk`` periods. With the ``hclk`` period H and the ``clk`` period C, a word access
+outside the resets has at most floor(3C / H) + 4 wait states when the previous
+acknowledge has already been seen low. When it has not, as for an access
+that directly follows another, the request waits for the previous
+acknowledge to fall, and the access takes two round trips and at most
+2 x floor(3C / H) + 5 wait states. At the rated clocks (H = 3C) these are 5
+and 7 ``hclk`` cycles (15 and 21 ``clk`` cycles). The first access after
+``hresetn`` also waits for the hold-off, which raises its request no earlier
+than the eighth ``hclk`` edge after the last edge that sampled ``hresetn`` low.
+This adds up to six wait states, for at most 11 at the rated clocks. A
+synchronizer flop that resolves late can add one period of its clock to a
+crossing, which RTL simulation does not show.
 
 A performed access crosses by a four-phase request and acknowledge handshake
 with two-flop synchronizers in each direction. The address, write flag and

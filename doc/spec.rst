@@ -550,7 +550,9 @@ bound.
 Both resets are active low and synchronous to their own clock, so every flop
 has a scan twin in the kit. ``rst_n`` must be held low for at least eight ``clk``
 cycles at power-up, because the multiplier-free timer is not reset and clears
-itself within P - 1 cycles. The table states what a reset of one domain alone does to
+itself within P - 1 cycles. ``iss_valid`` must be low in at least one ``clk``
+cycle of the power-up reset, because the wakeups kept for a held issue are
+not reset and are cleared by a cycle without ``iss_valid``. The table states what a reset of one domain alone does to
 the state of the block. Its effect at the ports, cycle by cycle, is given in
 the Driftwood-DFU Interface, section 3.
 
@@ -560,8 +562,9 @@ Reset        Cleared                                  Kept
 ``rst_n``    Queue entries, pipeline valids, the      Register file contents, the load
              ``gnt_*``, ``res_*`` and ``st_*``        write register (valid, tag, data),
              valids, the readies, ``MODE``,           the multiplier-free timer, the
-             ``TRAP_EN``, ``FLAGS``, the counters,    ``clk``-side acknowledge, the whole
-             the ``clk``-side link flop               ``hclk`` domain
+             ``TRAP_EN``, ``FLAGS``, the counters,    wakeups kept for a held issue, the
+             the ``clk``-side link flop               ``clk``-side acknowledge, the whole
+                                                      ``hclk`` domain
 ``hresetn``  The AHB side, which returns to idle      Acknowledge synchronizer, every
              (``hreadyout`` 1, ``hresp`` 0), and the  ``clk`` register including ``MODE``,
              request hold-off of eight ``hclk``       ``TRAP_EN`` and the counters
@@ -570,9 +573,12 @@ Reset        Cleared                                  Kept
 
 The ``clk``-side link flop is cleared by ``rst_n`` and set once the request is
 seen low. A request seen high while it is clear is acknowledged with the error
-bit and not performed. The acknowledge is not reset. It cannot rise while
-``rst_n`` is low and falls with the request, so a core reset never cuts short an
-acknowledge that the ``hclk`` side is sampling. A core reset of any length
+bit and not performed. The acknowledge is not reset. While ``rst_n`` is low it
+rises only once the link flop is clear, which is when the response registers
+take the error bit, so a request seen during a core reset is answered ERROR
+without waiting for the reset to end. It falls only with the request, so a
+core reset never cuts short an acknowledge that the ``hclk`` side is
+sampling. A core reset of any length
 therefore neither repeats a pending access nor lets one take effect behind an
 ERROR response. The ``hclk``-side acknowledge synchronizer is not reset, and a
 new request is raised only after the acknowledge has been seen low, so a fabric

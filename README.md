@@ -168,10 +168,11 @@ Known weaknesses:
   same-cycle increment are checked only as ranges. The nominal 3.33 ns
   `hclk` cannot leave a cut read's acknowledge in flight; only the 2.3 ns
   run covers DR-11.
-- `hrdata` is nonzero in the cycle after an `hresetn` edge that cut a read
-  whose response was due. The frozen RTL does this, so the interface now
-  states it as the one exception to `hrdata` being 0 outside response
-  cycles, and the bench exempts that cycle.
+- `hrdata` is not 0 in every cycle outside a read's OKAY cycle. It may show
+  a register value in the response cycles of a write or an ERROR and in the
+  cycle after an `hresetn` edge that cut an access whose response was due,
+  and any value in the cycle after the first `hresetn` edge after power-up
+  (Driftwood-DFU Interface, section 4). A master ignores it there.
 - The reset check in Icarus takes an unknown `if` condition as false in the
   RTL, so the RTL run can hide an X; the netlist runs do not, and pass.
 - Paths through the macros, power and IR drop rest on the macros'
