@@ -53,12 +53,13 @@ $(TRACES_WORK)/reference-$(TRACES_REFERENCE)/record.json: $(TRACE_BENCH)
 	git archive $(TRACES_REFERENCE) design.json rtl | tar -x -C $(@D)/tree
 	-$(TRACE_RECORD) --rtl $(@D)/tree --bench $(CURDIR) --keep-partial > $(@D)/record.txt 2>&1
 
-# Every run of the frozen RTL must pass on the present bench
+# The frozen RTL stops in the core reset cases that commit 11a414d mended,
+# so its partial traces are kept, as the reference's are
 $(TRACES_WORK)/frozen-$(TRACES_FROZEN)/record.json: $(TRACE_BENCH)
 	rm -rf $(@D)/tree
 	mkdir -p $(@D)/tree
 	git archive $(TRACES_FROZEN) design.json rtl | tar -x -C $(@D)/tree
-	-$(TRACE_RECORD) --rtl $(@D)/tree --bench $(CURDIR) > $(@D)/record.txt 2>&1
+	-$(TRACE_RECORD) --rtl $(@D)/tree --bench $(CURDIR) --keep-partial > $(@D)/record.txt 2>&1
 
 # The case monitor is bound into this record only, and changes no port
 $(TRACES_WORK)/base-rtl/record.json: $(TRACE_BENCH) $(TRACES_MONITOR)

@@ -78,6 +78,7 @@
   // calibration and modes
   bit           model_on          = 0;
   bit           checks_on         = 0;
+  bit           directed_on       = 0;
   bit           released          = 0;
   int           release_cycle     = FAR_CYCLE;
   int           passes            = 0;
@@ -1176,7 +1177,7 @@
 
     count_events(t);
     seen_grant[t % RING] = '{valid: gnt_valid, store: gnt_op, dst: gnt_dst, woken_waiting: 0};
-    if (checks_on && !capture_on)
+    if (checks_on && !capture_on && !directed_on)
       check_outputs(t);
     expect_grant[t % RING]  = '0;
     expect_result[t % RING] = '0;
@@ -1193,8 +1194,8 @@
       last_progress = t;
     end
 
-    // The capture phase drives the core inputs itself
-    if (!capture_on) begin
+    // The capture phase and the directed cases drive the core inputs themselves
+    if (!capture_on && !directed_on) begin
       core_step(t);
       drive_inputs(t + 1);
     end

@@ -714,8 +714,9 @@
   // Core reset alone
   // ==========================================================================
 
-  int reset_errors = 0;
-  int reset_okays  = 0;
+  int reset_errors    = 0;
+  int reset_okays     = 0;
+  int reset_performed = 0;
 
   // A write pending while rst_n pulses may be performed before the reset
   // (then cleared by it), after it, or refused with ERROR; never twice and
@@ -728,11 +729,16 @@
     int          first;
     int          last;
     real         reset_time;
+    real         performed_by;
     bit          performed_before;
     value = word == REG_STORE_COUNT ? 32'h0000_1234 + 32'(delay) : (word == REG_MODE ? 32'h0000_0105 : 32'h0000_000a);
     id    = ahb_start(word_transfer(1, 12'(word * 4), value));
     while (ahb_status[id] == AHB_QUEUED)
       @(negedge clk);
+
+    // The clk side performs the write at most three clk periods after its
+    // request rises, so a reset whose first edge comes later cannot stop it.
+    performed_by = crossing_limit(ahb_accept_time[id]) - 4.0 * fabric_period;
     wait_cycles(delay);
     reset_request      = length;
     reset_with_traffic = 0;
@@ -764,6 +770,12 @@
     else if (performed_before && data != 0)
       fail($sformatf("write to %h performed again after a %0d-cycle pulse (delay %0d)", word * 4,
                      length, delay));
+    if (reset_time > performed_by) begin
+      reset_performed++;
+      if (ahb_error[id])
+        fail($sformatf("write to %h performed before a %0d-cycle rst_n pulse answered ERROR (delay %0d)",
+                       word * 4, length, delay));
+    end
     access_window(read_id, first, last);
     csr_resync(12'(word * 4), data, first, last);
   endtask
@@ -848,6 +860,311 @@
     end
   endtask
 
+  // ==========================================================================
+  // Core reset under a held issue
+  // ==========================================================================
+
+  // Cycles counted from the first of eight stores that fill the queue and
+  // never become eligible. The multiply waits behind them from cycle 10,
+  // and rst_n is low in cycles 17 and 18.
+  localparam logic [7:0] HELD_SOURCE  = 8'd100;
+  localparam logic [7:0] HELD_BLOCKER = 8'd101;
+  localparam logic [7:0] HELD_TARGET  = 8'd200;
+  localparam int         HELD_IDLE    = 9;
+  localparam int         HELD_ISSUE   = 10;
+  localparam int         HELD_WAKE    = 13;
+  localparam int         HELD_RESET   = 17;
+  localparam int         HELD_ACCEPT  = 20;
+  localparam int         HELD_GRANT   = 21;
+
+  // A square that rounds under code 0
+  function automatic int held_vector();
+    for (int index = 0; index < FILES * FILE_LINES; index++) begin
+      int match;
+      if (vectors[index][135] || vector_a(index) != vector_b(index))
+        continue;
+      match = vector_for_code(index, 3'd0);
+      if (match >= 0 && vector_flags(match) == 4'b0001)
+        return match;
+    end
+    return -1;
+  endfunction
+
+  task automatic held_store(input int index);
+    iss_valid       = 1'b1;
+    iss_op          = 1'b1;
+    iss_rm          = 3'd0;
+    iss_dst         = 8'(index);
+    iss_src_a       = HELD_BLOCKER;
+    iss_src_b       = 8'd0;
+    iss_src_a_ready = 1'b0;
+    iss_src_b_ready = 1'b0;
+    iss_store_id    = 6'(index);
+  endtask
+
+  task automatic held_multiply();
+    iss_valid       = 1'b1;
+    iss_op          = 1'b0;
+    iss_rm          = 3'd0;
+    iss_dst         = HELD_TARGET;
+    iss_src_a       = HELD_SOURCE;
+    iss_src_b       = HELD_SOURCE;
+    iss_src_a_ready = 1'b0;
+    iss_src_b_ready = 1'b0;
+    iss_store_id    = 6'd0;
+  endtask
+
+  // The only wakeup of the source comes in cycle wake, while the multiply
+  // waits. It must be granted in the cycle after its acceptance at the end
+  // of the reset, and nothing else is granted. The model stands aside, and
+  // the ports are driven and checked here cycle by cycle.
+  task automatic held_issue_through_reset(input int wake);
+    int           vector;
+    int           start;
+    int           write;
+    int           loaded;
+    int           stores;
+    int           accept;
+    int           grant;
+    int           waited;
+    bit           issue_expected;
+    bit           load_expected;
+    logic [127:0] written;
+
+    wait_idle(30000);
+    vector = held_vector();
+    if (vector < 0) begin
+      fail("no vector line squares an operand with an inexact result under code 0");
+      return;
+    end
+    if (one_register == HELD_SOURCE || one_register == HELD_BLOCKER || one_register == HELD_TARGET) begin
+      fail($sformatf("register %0d of the held-issue case holds the bench's ONE", one_register));
+      return;
+    end
+    write = HELD_GRANT + latency;
+
+    @(negedge clk);
+    directed_on = 1;
+    capture_idle_inputs();
+
+    // source written by a load
+    ld_valid = 1'b1;
+    ld_tag   = HELD_SOURCE;
+    ld_data  = vector_a(vector);
+    waited   = 0;
+    while (!ld_ready && waited < 100) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!ld_ready)
+      fail($sformatf("held issue: load of register %0d not accepted", HELD_SOURCE));
+    loaded = cycle + 1;
+    @(negedge clk);
+    ld_valid = 1'b0;
+    wait_cycles(4);
+
+    start  = cycle;
+    stores = 0;
+    accept = NO_CYCLE;
+    grant  = NO_CYCLE;
+    for (int step = 0; step <= write + 3; step++) begin
+
+      // inputs
+      rst_n    = step != HELD_RESET && step != HELD_RESET + 1;
+      wk_valid = step == wake;
+      wk_tag   = step == wake ? HELD_SOURCE : 8'd0;
+      if (step < HELD_IDLE && stores < QUEUE_DEPTH)
+        held_store(stores);
+      else if (step >= HELD_ISSUE && accept == NO_CYCLE)
+        held_multiply();
+      else
+        iss_valid = 1'b0;
+
+      // outputs
+      issue_expected = step < QUEUE_DEPTH || step >= HELD_ACCEPT;
+      load_expected  = step != HELD_RESET + 1 && step != HELD_RESET + 2 && step != write - 1;
+      if (iss_ready !== issue_expected)
+        fail($sformatf("held issue, cycle %0d: iss_ready %0d, expected %0d", step, iss_ready,
+                       issue_expected));
+      if (ld_ready !== load_expected)
+        fail($sformatf("held issue, cycle %0d: ld_ready %0d, expected %0d", step, ld_ready,
+                       load_expected));
+      if (gnt_valid !== (step == HELD_GRANT + 1)
+          || (gnt_valid && (gnt_op !== 1'b0 || gnt_dst !== HELD_TARGET)))
+        fail($sformatf("held issue, cycle %0d: gnt_valid %0d op %0d dst %0d, expected the multiply to register %0d in cycle %0d only",
+                       step, gnt_valid, gnt_op, gnt_dst, HELD_TARGET, HELD_GRANT + 1));
+      if (st_valid !== 1'b0)
+        fail($sformatf("held issue, cycle %0d: st_valid with no store eligible", step));
+      if (res_valid !== (step == write))
+        fail($sformatf("held issue, cycle %0d: res_valid %0d, expected %0d", step, res_valid,
+                       step == write));
+      else if (res_valid && (res_tag !== HELD_TARGET || res_data !== vector_result(vector)
+                             || res_flags !== vector_flags(vector) || res_trap !== 1'b0))
+        fail($sformatf("held issue: result tag %0d data %h flags %b trap %0d, expected tag %0d data %h flags %b trap 0",
+                       res_tag, res_data, res_flags, res_trap, HELD_TARGET,
+                       vector_result(vector), vector_flags(vector)));
+
+      if (iss_valid && iss_ready) begin
+        if (iss_op)
+          stores++;
+        else
+          accept = step;
+      end
+      if (gnt_valid && !gnt_op && gnt_dst === HELD_TARGET)
+        grant = start + step - 1;
+      if (res_valid && res_tag === HELD_TARGET)
+        written = res_data;
+      @(negedge clk);
+    end
+    if (stores != QUEUE_DEPTH || accept != HELD_ACCEPT)
+      fail($sformatf("held issue: %0d stores accepted, multiply accepted in cycle %0d, expected %0d and %0d",
+                     stores, accept, QUEUE_DEPTH, HELD_ACCEPT));
+
+    // A multiply left waiting gets a second wakeup, so that the run goes on.
+    capture_idle_inputs();
+    if (accept != NO_CYCLE && grant == NO_CYCLE) begin
+      wk_valid = 1'b1;
+      wk_tag   = HELD_SOURCE;
+      @(negedge clk);
+      wk_valid = 1'b0;
+      for (waited = 0; waited < latency + 8; waited++) begin
+        if (gnt_valid && !gnt_op && gnt_dst === HELD_TARGET)
+          grant = cycle - 1;
+        if (res_valid && res_tag === HELD_TARGET)
+          written = res_data;
+        @(negedge clk);
+      end
+    end
+    wait_cycles(4);
+
+    // model brought up to date
+    register_value[HELD_SOURCE] = vector_a(vector);
+    register_known[HELD_SOURCE] = 1;
+    register_seen[HELD_SOURCE]  = loaded;
+    register_write[HELD_SOURCE] = loaded;
+    csr_reset_event(start + HELD_RESET);
+    csr_reset_event(start + HELD_RESET + 1);
+    if (grant != NO_CYCLE) begin
+      register_value[HELD_TARGET] = written;
+      register_known[HELD_TARGET] = 1;
+      register_seen[HELD_TARGET]  = grant + latency;
+      register_write[HELD_TARGET] = grant + latency;
+      earlier_multiply            = last_multiply;
+      last_multiply               = grant;
+    end
+    expect_issue_ready[cycle % RING] = 1;
+    expect_load_ready[cycle % RING]  = 1;
+    outputs_known = 0;
+    last_progress = cycle;
+    directed_on   = 0;
+    wait_cycles(2);
+  endtask
+
+  // ==========================================================================
+  // AHB access in a long core reset
+  // ==========================================================================
+
+  localparam int          LONG_RESET        = 3000;
+  localparam int          LONG_RESET_ACCESS = 14;
+  localparam logic [31:0] LONG_RESET_MODE   = 32'h0000_0104;
+
+  function automatic real cycle_end(input int t);
+    return (t + 0.5) * clock_period;
+  endfunction
+
+  function automatic real fabric_edge(input int h);
+    return clear_of_core_edges(0.7071 * clock_period + h * fabric_period);
+  endfunction
+
+  function automatic int wait_states(input int id);
+    int cycles;
+    cycles = int'((ahb_done_time[id] - ahb_accept_time[id]) / fabric_period);
+    return cycles - (ahb_error[id] ? 2 : 1);
+  endfunction
+
+  // An access that reaches the clk side in rst_n is answered ERROR with the
+  // wait states of any word access, since the previous acknowledge has been
+  // seen low, and is not performed.
+  task automatic answered_in_reset(input int id, input string what, input int limit);
+    if (ahb_status[id] != AHB_DONE || !ahb_error[id]) begin
+      fail($sformatf("%s in rst_n: status %0d error %0d, expected ERROR", what, ahb_status[id],
+                     ahb_error[id]));
+      return;
+    end
+    if (cycle_after_time(ahb_done_time[id]) >= reset_start + LONG_RESET)
+      fail($sformatf("%s answered after rst_n rose", what));
+    else if (wait_states(id) > limit)
+      fail($sformatf("%s in rst_n answered ERROR after %0d wait states, at most %0d expected", what,
+                     wait_states(id), limit));
+    $display("  %s in rst_n answered ERROR after %0d wait states", what, wait_states(id));
+  endtask
+
+  // The reset starts where an hclk edge samples a read of ID in its 15th
+  // cycle. A write of MODE follows in the same reset, and MODE must read 0
+  // after it.
+  task automatic access_in_long_reset();
+    transfer_t   read_transfer;
+    transfer_t   write_transfer;
+    int          sample_edge;
+    int          read_id;
+    int          write_id;
+    int          write_index;
+    int          limit;
+    logic [31:0] mode;
+
+    wait_idle(30000);
+    while (ahb_queue.size() > 0 || address_valid || data_valid)
+      @(negedge clk);
+    wait_fabric_cycles(4);
+    limit = int'($floor(3.0 * clock_period / fabric_period)) + 4;
+
+    // reset start, from the next cycle
+    sample_edge = -1;
+    while (sample_edge < 0) begin
+      @(negedge clk);
+      for (int h = hcycle + 2; h < hcycle + 12; h++)
+        if (fabric_edge(h) > cycle_end(cycle + LONG_RESET_ACCESS)
+            && fabric_edge(h) < cycle_end(cycle + LONG_RESET_ACCESS + 1))
+          sample_edge = h;
+    end
+    reset_with_traffic   = 0;
+    reset_after_multiply = 0;
+    reset_request        = LONG_RESET;
+
+    // read of ID, popped one hclk edge ahead of its sampling edge
+    while (hcycle < sample_edge - 1)
+      @(negedge clk);
+    read_transfer       = word_transfer(0, 12'h01c, '0);
+    read_transfer.trans = 2'b10;
+    read_transfer.gap   = '0;
+    read_id             = ahb_start(read_transfer);
+    ahb_wait(read_id);
+    if (ahb_accept_cycle[read_id] != sample_edge
+        || cycle_after_time(ahb_accept_time[read_id]) != reset_start + LONG_RESET_ACCESS)
+      fail($sformatf("bench took the read of ID in cycle %0d of rst_n, expected %0d",
+                     cycle_after_time(ahb_accept_time[read_id]) - reset_start + 1,
+                     LONG_RESET_ACCESS + 1));
+    answered_in_reset(read_id, "read of ID", limit);
+
+    // write of MODE, refused
+    wait_fabric_cycles(4);
+    write_transfer       = word_transfer(1, 12'h000, LONG_RESET_MODE);
+    write_transfer.trans = 2'b10;
+    write_transfer.gap   = '0;
+    write_index          = csr_write_event(12'h000, LONG_RESET_MODE);
+    write_id             = ahb_start(write_transfer);
+    ahb_wait(write_id);
+    csr_settle(write_index, write_id);
+    answered_in_reset(write_id, "write of MODE", limit);
+
+    // first access after the reset
+    while (reset_hold > 0 || cycle < reset_end + 2)
+      @(negedge clk);
+    csr_read(12'h000, mode);
+    if (mode !== 32'd0)
+      fail($sformatf("MODE reads %h after the reset, its write in rst_n took effect", mode));
+  endtask
+
   task automatic test_core_reset();
     knob_dependent_pct = 30;
     knob_store_pct     = 30;
@@ -885,6 +1202,14 @@
     if (reset_errors == 0 || reset_okays == 0)
       fail($sformatf("writes across a core reset answered ERROR %0d times and OKAY %0d times",
                      reset_errors, reset_okays));
+    if (reset_performed == 0)
+      fail("no write was performed before a core reset and answered after it");
+
+    // held issue, woken before the reset and in it
+    held_issue_through_reset(HELD_WAKE);
+    held_issue_through_reset(HELD_RESET);
+
+    access_in_long_reset();
     csr_write(12'h000, 32'h0000_0000);
   endtask
 
