@@ -449,7 +449,9 @@ check-layout-rounding: $(ROUNDING_RESULTS)/6_final.odb
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-CI_STEPS := ci-model ci-checks ci-function ci-flow ci-early
+include tb/groups.mk
+
+CI_STEPS := ci-model ci-checks ci-function bench-g4 ci-flow ci-early
 
 .PHONY: ci ci-model ci-checks ci-function ci-early
 ci:

@@ -803,7 +803,12 @@ Run                                             Purpose
                                                 back-to-back transfers, counters, flags and
                                                 traps under traffic
 ``+test=core_reset``                            ``rst_n`` alone in mid-traffic and during AHB
-                                                accesses, then scan capture on both clocks
+                                                accesses, a read and a write made in a
+                                                3,000-cycle reset and answered ERROR before
+                                                it ends, a multiply held through a 2-cycle
+                                                reset with its wakeup kept from before and
+                                                from during the reset, then scan capture on
+                                                both clocks
                                                 (``scan_mode`` 1, ``scan_en`` 0), in which
                                                 every clock gate is open: a multiply whose
                                                 valid bits a reset cleared in the normalizer
@@ -823,6 +828,11 @@ Run                                             Purpose
 ``+test=ahb +seed=3 +fabric_ns=2.3``            The AHB test with ``hclk`` at 2.3 ns
 ``+test=random +seed=2``                        A second draw of the random traffic
 ==============================================  ==============================================
+
+
+Sign-off builds the testbench at the RTL's G = 2. ``make bench-g4`` builds it
+with ``MUL_GROUPS`` = 4 and makes the same twelve runs, and its workload must
+print P = 3 and L = 16 (section 1.1).
 
 
 12.1 Port traces
@@ -847,8 +857,11 @@ opens.
 
 ``make traces`` records the twelve runs of the present bench on each design
 and makes the five comparisons in the table. The present RTL is the frozen
-RTL with the macro clock gates of section 6, and the ``frozen`` comparison
-holds it to the frozen RTL in every cycle. Runs of the base revision use
+RTL with the macro clock gates of section 6 and the core reset fixes of
+DR-17 and DR-18 (section 7). The ``frozen`` comparison holds it to the frozen
+RTL in every cycle of every run but ``+test=core_reset``, which first
+differs where its random traffic holds a multiply with a kept wakeup through
+a 2-cycle reset, and whose directed reset cases fail on the frozen RTL. Runs of the base revision use
 the base vectors, and runs of the ECO revision the ECO vectors of
 ``eco/design.json``. Both netlists are simulated with cell models made from
 the kit's Liberty.
@@ -856,9 +869,11 @@ the kit's Liberty.
 =============  ========================  ========================  ==========================================
 Comparison     A                         B                         Differences accepted
 =============  ========================  ========================  ==========================================
-reference      RTL of commit 905931c     Present RTL               Eight runs, from the first differing
+reference      RTL of commit 905931c     Present RTL               Nine runs, from the first differing
                                                                    cycle, by DR-10 or DR-11
-frozen         Frozen RTL                Present RTL               None, and every run of both must pass
+frozen         Frozen RTL                Present RTL               ``+test=core_reset`` from its first
+                                                                   differing cycle, by DR-17 and DR-18.
+                                                                   Every other run of both must pass
 base-netlist   Present RTL               Base final netlist        ``res_data`` before the first result,
                                                                    ``scan_out``
 eco-rtl        Present RTL, ECO vectors  ECO RTL                   Data of results rounded under codes 5

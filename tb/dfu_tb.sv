@@ -162,7 +162,14 @@ module dfu_tb;
   logic [7:0]   scan_in         = '0;
   wire  [7:0]   scan_out;
 
+  // Another MUL_GROUPS is set through DFU_MUL_GROUPS, because Verilator
+  // takes command-line parameters for the top module only. Sign-off builds
+  // the bench without the define, so its runs use the RTL's own value.
+`ifdef DFU_MUL_GROUPS
+  dfu #(.MUL_GROUPS(`DFU_MUL_GROUPS)) dut (
+`else
   dfu dut (
+`endif
     .clk             (clk),
     .rst_n           (rst_n),
     .iss_valid       (iss_valid),

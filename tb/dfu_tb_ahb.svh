@@ -231,10 +231,18 @@
   // out. Each direction takes three clk or three hclk edges, and the
   // response needs one hclk cycle more. A longer data phase means the
   // slave waited for nothing.
+  //
+  // The request edge is found from its index, since a fabric edge moved
+  // clear of a core edge can come up to 18 ps more than a period after the
+  // previous one.
   function automatic real crossing_limit(input real accept_time);
-    real request_time;
-    real ready_time;
-    request_time = accept_time + fabric_period;
+    real    start;
+    longint accept_edge;
+    real    request_time;
+    real    ready_time;
+    start        = 0.7071 * clock_period;
+    accept_edge  = longint'((accept_time - start) / fabric_period);
+    request_time = clear_of_core_edges(start + (accept_edge + 1) * fabric_period);
     ready_time   = last_crossing_end + 3.0 * clock_period + 2.0 * fabric_period;
     if (request_time < ready_time)
       request_time = ready_time;

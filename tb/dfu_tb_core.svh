@@ -110,6 +110,8 @@
   int           last_dispatched    = -1;
   bit           kept_wake_a        = 0;
   bit           kept_wake_b        = 0;
+  bit           held_in_reset      = 0;
+  bit           wake_kept_in_reset = 0;
   int           serial_next        = 0;
   int           load_write_cycle   = NO_CYCLE;
   logic [7:0]   load_write_tag;
@@ -152,6 +154,7 @@
   int           reset_request        = 0;
   bit           reset_with_traffic   = 0;
   bit           reset_after_multiply = 0;
+  bit           reset_on_kept_wake   = 0;
   int           reset_hold           = 3;
   int           reset_start          = NO_CYCLE;
   int           reset_end            = NO_CYCLE;
@@ -195,6 +198,8 @@
   int           last_progress       = 0;
   int           races_seen          = 0;
   int           waiting_wakes_seen  = 0;
+  int           held_resets_seen    = 0;
+  int           held_wakes_seen     = 0;
   int           wake_in_write       = 0;
   int           queue_full_seen     = 0;
   int           pair_grants         = 0;
@@ -644,18 +649,23 @@
   endfunction
 
   // A waiting issue keeps iss_valid and its payload, and its ready bits
-  // may only rise. A core reset ends the wait.
+  // may only rise. The wait goes on through a core reset, and only
+  // acceptance ends it.
   function automatic void check_issue_hold();
     logic [1:0] ready_bits;
+    string      during;
     ready_bits = {iss_op ? 1'b0 : iss_src_b_ready, iss_src_a_ready};
-    if (issue_waited && rst_n) begin
+    during     = "";
+    if (!rst_n)
+      during = " in rst_n";
+    if (issue_waited) begin
       if (!iss_valid)
-        fail("bench withdrew iss_valid while its issue waited");
+        fail($sformatf("bench withdrew iss_valid%s while its issue waited", during));
       else if (issue_fields() != issue_payload || (issue_ready_bits & ~ready_bits) != 0)
-        fail($sformatf("bench changed a waiting issue: fields %h ready %b, then %h ready %b",
-                       issue_payload, issue_ready_bits, issue_fields(), ready_bits));
+        fail($sformatf("bench changed a waiting issue%s: fields %h ready %b, then %h ready %b",
+                       during, issue_payload, issue_ready_bits, issue_fields(), ready_bits));
     end
-    issue_waited     = rst_n && iss_valid && !iss_ready;
+    issue_waited     = iss_valid && !iss_ready;
     issue_payload    = issue_fields();
     issue_ready_bits = ready_bits;
   endfunction
@@ -721,20 +731,59 @@
       store_id_busy[operation.store_id] = 0;
   endfunction
 
+  function automatic bit write_pending(input int tag, input int t);
+    return register_open[tag] || register_write[tag] > t;
+  endfunction
+
   // Reset edge: queue and pipeline are emptied, and every request the bench
   // had not handed over yet is dropped with them. Multiplies reported on
   // gnt_valid before the edge still hold the multiplier for the eligibility
   // rule, the one selected in the cycle of the edge does not.
+  //
+  // An issue that waits for iss_ready stays on the port through the reset,
+  // as the core must hold it until it is accepted. The loads of its sources
+  // stay too, and a source whose result the reset cancelled is loaded again
+  // with a canonical value, so that the held issue can still complete.
   function automatic void core_reset_edge(input int t);
+    operation_t held;
+    bit         holding;
+    int         sources [$];
+    bit         pending [$];
+    load_t      loads   [$];
+
+    // held issue
+    holding = iss_valid && !iss_ready && offered_valid && issue_stream.size() > 0
+           && issue_stream[0].serial == offered.serial;
+    if (holding) begin
+      held = issue_stream.pop_front();
+      sources.push_back(held.src_a);
+      if (!held.store)
+        sources.push_back(held.src_b);
+      foreach (sources[index])
+        pending.push_back(write_pending(sources[index], t));
+    end
+
+    // queue, issues and loads not handed over
     foreach (queue_model[index])
       drop_operation(queue_model[index].operation);
     queue_model.delete();
     foreach (issue_stream[index])
       drop_operation(issue_stream[index]);
     issue_stream.delete();
-    foreach (load_stream[index])
-      cancel_write(load_stream[index].tag);
-    load_stream.delete();
+    foreach (load_stream[index]) begin
+      bit needed;
+      needed = 0;
+      foreach (sources[source])
+        if (load_stream[index].tag == sources[source])
+          needed = 1;
+      if (needed)
+        loads.push_back(load_stream[index]);
+      else
+        cancel_write(load_stream[index].tag);
+    end
+    load_stream = loads;
+
+    // pipeline
     expect_grant[(t + 1) % RING] = '0;
     for (int ahead = 1; ahead < RING; ahead++) begin
       int slot;
@@ -749,6 +798,20 @@
     if (last_multiply == t)
       last_multiply = earlier_multiply;
     csr_reset_event(t);
+
+    // sources of the held issue written again
+    foreach (sources[index]) begin
+      int tag;
+      tag = sources[index];
+      if (pending[index] && !write_pending(tag, t)) begin
+        load_stream.push_back('{tag: tag[7:0], after: -1,
+                                data: vector_result(FILE_RANDOM * FILE_LINES
+                                                    + $urandom_range(file_count[FILE_RANDOM] - 1))});
+        register_open[tag] = 1;
+      end
+    end
+    if (holding)
+      issue_stream.push_back(held);
   endfunction
 
   function automatic void core_step(input int t);
@@ -845,6 +908,11 @@
                              || (!operation.store && kept_wake_b && !iss_src_b_ready);
       if (operation.woken_waiting)
         waiting_wakes_seen++;
+      if (held_in_reset && rst_n) begin
+        held_resets_seen++;
+        if (wake_kept_in_reset && operation.woken_waiting)
+          held_wakes_seen++;
+      end
       if (operation.serial == directed_serial)
         directed_accept = t;
       entry.operation = operation;
@@ -865,14 +933,26 @@
         first_issue_after = t;
     end
 
-    // wakeups kept for a waiting issue, and its payload held
+    // Wakeups kept for a waiting issue, and its payload held. rst_n clears
+    // neither, so a wakeup taken before or in a core reset still applies
+    // when the held issue is accepted after it.
     check_issue_hold();
-    if (!rst_n || !iss_valid || iss_ready) begin
+    if (!iss_valid || iss_ready) begin
       kept_wake_a = 0;
       kept_wake_b = 0;
     end else if (wk_valid) begin
       kept_wake_a = kept_wake_a || wk_tag == iss_src_a;
       kept_wake_b = kept_wake_b || wk_tag == iss_src_b;
+    end
+
+    // issues held through a core reset
+    if (!iss_valid || iss_ready) begin
+      held_in_reset      = 0;
+      wake_kept_in_reset = 0;
+    end else if (!rst_n) begin
+      held_in_reset      = 1;
+      wake_kept_in_reset = wake_kept_in_reset || (kept_wake_a && !iss_src_a_ready)
+                        || (!iss_op && kept_wake_b && !iss_src_b_ready);
     end
 
     // load acceptance
@@ -965,6 +1045,10 @@
     int         wake;
     operation_t head;
 
+    // A waiting issue is offered again as it was, in a core reset as well.
+    hold = offered_valid && !iss_ready && issue_stream.size() > 0
+        && issue_stream[0].serial == offered.serial;
+
     // core reset
     if (reset_request > 0 && reset_hold == 0) begin
       bit start;
@@ -975,6 +1059,9 @@
              && load_gate_open(load_stream[0]);
       if (reset_after_multiply)
         start = multiply_grant_in(u);
+      if (reset_on_kept_wake)
+        start = hold && !expect_issue_ready[u % RING]
+             && ((kept_wake_a && !iss_src_a_ready) || (!offered.store && kept_wake_b && !iss_src_b_ready));
       if (start) begin
         reset_hold        = reset_request;
         reset_request     = 0;
@@ -997,9 +1084,7 @@
     while (released && !reset_now && issue_stream.size() < 6 && load_stream.size() < 8 && generate_job())
       ;
 
-    // issue candidate; a waiting issue is offered again as it was
-    hold  = offered_valid && rst_n && !iss_ready && !reset_now && issue_stream.size() > 0
-         && issue_stream[0].serial == offered.serial;
+    // issue candidate
     offer = released && issue_stream.size() > 0 && chance(knob_issue_pct);
     if (offer) begin
       head = issue_stream[0];

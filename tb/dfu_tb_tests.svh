@@ -814,23 +814,38 @@
     csr_resync(12'(word * 4), data, first, last);
   endtask
 
+  // Start of a core reset in traffic
+  localparam int RESET_TRAFFIC        = 0;
+  localparam int RESET_AFTER_MULTIPLY = 1;
+  localparam int RESET_KEPT_WAKE      = 2;
+
   // The first operation after the reset is a multiply of ONE by ONE, whose
   // sources are written, so it shows whether a multiply granted just before
-  // the reset still holds the multiplier.
-  task automatic reset_mid_traffic(input int length, input bit after_multiply);
+  // the reset still holds the multiplier. A reset started on a kept wakeup
+  // falls while an issue waits with a wakeup of an unready source, and the
+  // issue must be accepted after the reset with that wakeup applied.
+  task automatic reset_mid_traffic(input int length, input int start_on);
     int saved [$];
     int waited;
-    reset_with_traffic   = !after_multiply;
-    reset_after_multiply = after_multiply;
+    int kept_before;
+    reset_with_traffic   = start_on == RESET_TRAFFIC;
+    reset_after_multiply = start_on == RESET_AFTER_MULTIPLY;
+    reset_on_kept_wake   = start_on == RESET_KEPT_WAKE;
     reset_request        = length;
+    kept_before          = held_wakes_seen;
     waited               = 0;
     while (reset_request > 0 && waited < 2000) begin
       @(negedge clk);
       waited++;
     end
     if (reset_request > 0) begin
-      fail("no cycle found for a core reset with a load and an issue in its first cycle");
-      reset_request = 0;
+      case (start_on)
+        RESET_TRAFFIC:   fail("no cycle found for a core reset with a load and an issue in its first cycle");
+        RESET_KEPT_WAKE: fail("no cycle found for a core reset under an issue with a kept wakeup");
+        default:         fail("no cycle found for a core reset after a multiply grant");
+      endcase
+      reset_request      = 0;
+      reset_on_kept_wake = 0;
       return;
     end
     saved = plan;
@@ -839,15 +854,19 @@
       @(negedge clk);
     reset_with_traffic   = 0;
     reset_after_multiply = 0;
+    reset_on_kept_wake   = 0;
     push_copy(one_register);
     plan           = saved;
     knob_load_pct  = 100;
     knob_issue_pct = 100;
+    knob_group_pct = 0;
     plan_file(FILE_RANDOM, 40, 1, 1);
     wait_cycles(4);
-    if (!after_multiply && (!reset_issue_taken || !reset_load_taken))
+    if (start_on == RESET_TRAFFIC && (!reset_issue_taken || !reset_load_taken))
       fail($sformatf("issue %0d and load %0d not accepted in the first reset cycle",
                      reset_issue_taken, reset_load_taken));
+    if (start_on == RESET_KEPT_WAKE && held_wakes_seen == kept_before)
+      fail("issue held through the core reset not accepted with its kept wakeup");
     if (first_issue_after != reset_end + 1 || first_load_after != reset_end + 1)
       fail($sformatf("first issue in %0d and load in %0d after the reset, expected %0d",
                      first_issue_after, first_load_after, reset_end + 1));
@@ -1176,7 +1195,7 @@
     plan_file(FILE_EDGE, 60, 1, 1);
     plan.shuffle();
     wait_cycles(300);
-    reset_mid_traffic(3, 0);
+    reset_mid_traffic(3, RESET_TRAFFIC);
     for (int word = REG_MODE; word <= REG_ID; word++)
       csr_check(12'(word * 4));
 
@@ -1185,12 +1204,29 @@
     knob_load_pct      = 50;
     plan_file(FILE_SPECIAL, 100, 1, 1);
     wait_cycles(60);
-    reset_mid_traffic(1, 1);
+    reset_mid_traffic(1, RESET_AFTER_MULTIPLY);
     knob_load_pct = 50;
     plan_file(FILE_RANDOM, 100, 1, 1);
     wait_cycles(60);
-    reset_mid_traffic(2, 1);
+    reset_mid_traffic(2, RESET_AFTER_MULTIPLY);
     wait_idle(30000);
+
+    // Issues wait behind a full queue for wakeups, with no ready bits
+    // folded in, until one is held with a wakeup kept for it.
+    for (int length = 2; length >= 1; length--) begin
+      knob_load_pct      = 50;
+      knob_ready_pct     = 0;
+      knob_fold_pct      = 0;
+      knob_dependent_pct = 60;
+      knob_group_pct     = 50;
+      knob_repeat        = 2;
+      plan_file(length == 2 ? FILE_RANDOM : FILE_EDGE, 100, 1, 1);
+      wait_cycles(40);
+      reset_mid_traffic(length, RESET_KEPT_WAKE);
+    end
+    wait_idle(30000);
+    $display("  %0d issues held through a core reset, %0d of them accepted with a wakeup kept across it",
+             held_resets_seen, held_wakes_seen);
     default_knobs();
 
     write_during_reset(12, REG_MODE);

@@ -9,6 +9,7 @@ import pathlib
 import shutil
 import subprocess
 import sys
+import tomllib
 
 import pytest
 
@@ -215,6 +216,9 @@ def test_layout_fails_on_missing_database(tmp_path):
 # ----------------------------------------------------------------------------
 
 TRACE_PORTS = 17
+PORT_NAMES  = ("iss_ready", "gnt_valid", "gnt_op", "gnt_dst", "ld_ready", "res_valid", "res_tag",
+               "res_data", "res_flags", "res_trap", "st_valid", "st_id", "st_data", "hreadyout",
+               "hresp", "hrdata", "scan_out")
 EXPECTED = """
 [demo]
 runs = 2
@@ -242,11 +246,11 @@ def trace_line(cycle, changes=None):
     return f"TRACE {cycle} " + " ".join(fields)
 
 
-def trace_record(folder, runs, changes=None, failed=()):
+def trace_record(folder, runs, changes=None, failed=(), cycles=8):
     folder.mkdir(parents=True)
     changes = changes or {}
     for name in runs:
-        lines = [trace_line(cycle, changes.get((name, cycle))) for cycle in range(1, 9)]
+        lines = [trace_line(cycle, changes.get((name, cycle))) for cycle in range(1, cycles + 1)]
         (folder / f"{name}.trace").write_text("\n".join(lines) + "\n")
         (folder / f"{name}.log").write_text("\n".join(lines) + "\nBENCH PASS\n")
     statuses = {name: "fail, BENCH FAIL printed" if name in failed else "pass" for name in runs}
@@ -300,15 +304,28 @@ def bench_runs():
     return [",".join(part.lstrip("+") for part in plusargs.split()) for plusargs in design["bench"]["plusargs"]]
 
 
+# The differences that the table lists for the frozen RTL, as changes of
+# made-up records, and the runs that the frozen RTL fails
+def frozen_listed():
+    with open(TRACE_TABLE, "rb") as handle:
+        frozen = tomllib.load(handle)["frozen"]
+    changes = {}
+    for entry in frozen.get("differ", []):
+        changes[(entry["run"], entry["cycle"])] = {PORT_NAMES.index(port): "1" for port in entry["ports"]}
+    cycles = max([8] + [cycle for _, cycle in changes])
+    return changes, tuple(frozen.get("fails_a", {})), cycles
+
+
 @pytest.mark.parametrize("changes, reason", [
     ({}, None),
     ({("test=workload", 6): {1: "1"}}, "DIFFER from cycle 6 in gnt_valid, not expected"),
-    ({("test=core_reset", 3): {16: "1"}}, "DIFFER from cycle 3 in scan_out, not expected"),
+    ({("test=core_reset", 3): {16: "1"}}, "DIFFER from cycle 3 in scan_out, expected cycle"),
 ])
-def test_traces_frozen_allows_no_difference(tmp_path, changes, reason):
+def test_traces_frozen_allows_only_listed_differences(tmp_path, changes, reason):
     require(TRACE_TABLE, ROOT / "design.json")
-    record_a = trace_record(tmp_path / "frozen", bench_runs())
-    record_b = trace_record(tmp_path / "checkout", bench_runs(), changes)
+    listed, failed, cycles = frozen_listed()
+    record_a = trace_record(tmp_path / "frozen", bench_runs(), failed=failed, cycles=cycles)
+    record_b = trace_record(tmp_path / "checkout", bench_runs(), {**listed, **changes}, cycles=cycles)
     code, output = run([sys.executable, SCRIPTS / "trace.py", "check", record_a, record_b,
                         "--expected", TRACE_TABLE, "--comparison", "frozen"])
     if reason is None:
