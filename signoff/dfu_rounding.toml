@@ -28,9 +28,9 @@ gds   = "$flow/results/asap7/dfu/rounding/6_final.gds"
 [frozen]
 start  = "$flow/results/asap7/dfu/repair/6_final.odb"
 keep   = ["ports", "clock_tree", "pins", "pin_order", "outline", "placement"]
-except = ["_58077_", "_58078_", "_58079_", "_58082_", "_58083_", "_58084_",
-          "_58085_", "_58086_", "_58087_", "_58088_", "_58089_", "_58090_",
-          "_60861_"]
+except = ["_57631_", "_57632_", "_57633_", "_57636_", "_57637_", "_57638_",
+          "_57639_", "_57640_", "_57641_", "_57642_", "_57643_", "_57644_",
+          "_60445_"]
 reason = "the ECO removes the thirteen gates of the old increment cone that feed nothing else"
 
 # At most 300 instances added or moved, and no new flop
