@@ -11,11 +11,13 @@ Driftwood-DFU Release Notes 2.0
 =========
 
 Release 2.0 of ``dfu`` clocks each bank of register-file macros only in a
-cycle in which it reads or writes, and hands off constraints that a timer
-reads with nothing else sourced. It holds two revisions of the same hard
+cycle in which it reads or writes, answers an AHB access made during a core
+reset without waiting for the reset to end, keeps the wakeups of an issue
+held through a core reset, and hands off constraints that a timer reads
+with nothing else sourced. It holds two revisions of the same hard
 block, which share one outline, one LEF and one pin order:
 
-- the base revision, from the RTL of commit 0cdca3b, built by the flow to
+- the base revision, from the RTL of commit 11a414d, built by the flow to
   GDS and finished by the scripted repair stage on the routed database
   (flow variant ``repair``);
 - the rounding-mode ECO revision, in which the spare rounding codes 5 and 6
@@ -25,17 +27,18 @@ block, which share one outline, one LEF and one pin order:
 
 The release is made by one ``make -j2 signoff NUM_CORES=8`` in a clean
 checkout with an empty ``build/`` at the release commit, which holds the
-figures of run r16 in ``runs/signoff.csv``. That run has not been made
-yet, so release 2.0 is not made, and the figures below are those of run r16
-(``runs/r16-macro-clock-gates.rst``), made in the development checkout at
-commit 4fbd9ef. Release 1.1 stays buildable at commit f70ab32.
+figures of run r17 in ``runs/signoff.csv``. That run has not been made
+yet, so release 2.0 is not made. The figures below are those of run r17
+(``runs/r17-core-reset.rst``), laid out from a clean clone of commit
+11a414d and signed off with ``signoff run --record`` at commit b0b3c2c.
+Release 1.1 stays buildable at commit f70ab32.
 
 
 2 Changes since release 1.1
 ===========================
 
 The changes are listed below by the part of the block that they touch
-(``git diff f70ab32 4fbd9ef``).
+(``git diff f70ab32 b0b3c2c``).
 
 ==================  =============================================================
 Part                Change
@@ -43,7 +46,10 @@ Part                Change
 RTL                 A read gate and a write gate (``dfu_icg``) for each bank of
                     each read copy, whose enables are the macros' own read and
                     write enables. Scan mode keeps them closed. This is a change
-                    after RTL freeze, for power.
+                    after RTL freeze, for power. While ``rst_n`` is low the
+                    AHB crossing's acknowledge rises once the link flop is
+                    clear, and ``rst_n`` no longer clears the wakeups kept for
+                    a waiting issue (DR-17, DR-18)
 Clock tree          The 16 gates go into their bank channels, each with a
                     leaf-level buffer that drives the two macro pins, fed one
                     level above the nearest leaf
@@ -57,49 +63,51 @@ Hand-off            Plain SDC for each mode and corner, timed in OpenSTA against
                     sign-off (Driftwood-DFU Integration Notes, section 2)
 Verification        Trace comparison with the frozen RTL over all twelve runs,
                     the read-gate case check, gate mutants that classify each
-                    gate's test enable, and answers to three new survivors
+                    gate's test enable, and answers to three new survivors.
+                    Core reset cases in ``+test=core_reset``, a random core
+                    that holds its issue through ``rst_n``, and the bench at
+                    G = 4 (``make bench-g4``)
 Sign-off            A goal of at most 55 mW on ``power_mw`` in both
                     configurations
 ==================  =============================================================
 
-The outline grew from 177.478 x 112.544 um to 177.571 x 112.602 um, because the
-floorplan is sized from the synthesized area at 52% utilization and the
-gates added 9 um2. It stays within the outline goal of 19,950 to 20,000
+The outline changed from 177.478 x 112.544 um to 177.506 x 112.561 um,
+because the floorplan is sized from the synthesized area at 52% utilization. It stays within the outline goal of 19,950 to 20,000
 um2, and the LEF and pin positions change with it.
 
 
 3 Figures
 =========
 
-The table gives sign-off's figures of run r16 for both revisions, with
-release 1.1's (run r15) in parentheses. Power, IR drop and every path
+The table gives sign-off's figures of run r17 for both revisions, beside
+release 1.1's (run r15). Power, IR drop and every path
 through a register file macro rest on the macros' typical-only model and
 are estimates.
 
 ==================================  ================  ================  ================  ================
-Figure                              Base, r15         ECO, r15          Base, r16         ECO, r16
+Figure                              Base, r15         ECO, r15          Base, r17         ECO, r17
 ==================================  ================  ================  ================  ================
-Power, SS, workload                 120.9 mW          120.9 mW          47.6 mW           47.6 mW
+Power, SS, workload                 120.9 mW          120.9 mW          47.5 mW           47.5 mW
 Macro power (with 2 mW a macro)     111.6 mW          n/a               38.6 mW           38.6 mW
-Clock power                         3.1 mW            n/a               2.78 mW           2.78 mW
-Internal power                      82.8 mW           n/a               9.71 mW           9.71 mW
-Switching power                     3.3 mW            n/a               3.05 mW           3.05 mW
-Leakage power                       2.8 mW            n/a               2.84 mW           2.84 mW
+Clock power                         3.1 mW            n/a               2.77 mW           2.77 mW
+Internal power                      82.8 mW           n/a               9.70 mW           9.70 mW
+Switching power                     3.3 mW            n/a               3.00 mW           3.00 mW
+Leakage power                       2.8 mW            n/a               2.83 mW           2.83 mW
 Static IR drop, SS                  12.5 mV (2.0%)    12.5 mV (2.0%)    4.4 mV (0.7%)     4.4 mV (0.7%)
-Setup slack, func, SS               +9.6 ps           +9.4 ps           +13.6 ps          +14.1 ps
-Hold slack, func, FF                +7.2 ps           +7.1 ps           +3.8 ps           +3.8 ps
-Setup slack, shift, SS              +4,371 ps         +4,372 ps         +4,405 ps         +4,405 ps
-Port registers from the mean, SS    29.1 ps           29.1 ps           25.7 ps           25.7 ps
-Clock-pin slew, TT                  25.1 ps           25.1 ps           24.5 ps           24.5 ps
-Hold buffers                        2,304             2,304             1,780             1,780
-Placed standard cells               53,125            53,131            52,759            52,766
-Cell area                           7,005 um2         7,006 um2         6,970 um2         6,971 um2
-Wire length                         355,347 um        355,406 um        353,712 um        353,762 um
+Setup slack, func, SS               +9.6 ps           +9.4 ps           +19.6 ps          +19.8 ps
+Hold slack, func, FF                +7.2 ps           +7.1 ps           +3.5 ps           +3.0 ps
+Setup slack, shift, SS              +4,371 ps         +4,372 ps         +4,364 ps         +4,364 ps
+Port registers from the mean, SS    29.1 ps           29.1 ps           25.1 ps           25.5 ps
+Clock-pin slew, TT                  25.1 ps           25.1 ps           30.1 ps           30.1 ps
+Hold buffers                        2,304             2,304             1,575             1,575
+Placed standard cells               53,125            53,131            52,404            52,411
+Cell area                           7,005 um2         7,006 um2         6,946 um2         6,947 um2
+Wire length                         355,347 um        355,406 um        346,464 um        346,498 um
 ==================================  ================  ================  ================  ================
 
 Power by class for release 1.1 comes from run r15b, which rebuilt release
 1.1's flow, on its routed base before the repair stage; its total equals
-r15's. Both revisions of r16 gave SIGNOFF PASS when recorded (``dfu`` 28
+r15's. Both revisions of r17 gave SIGNOFF PASS when recorded (``dfu`` 28
 checks, ``dfu-rounding`` 29), and the goal of at most 55 mW passed in both.
 
 
@@ -110,13 +118,16 @@ The items below are open. None is a miss against a limit, so
 ``tb/pending`` lists nothing and there is no ``signoff/pending``.
 
 - The release run itself (section 1) has not been made.
-- Hold at FF is +3.8 ps on the load input port paths into the load write
-  register, against +7.2 ps in release 1.1.
-- The repair stage's router stops with ``DRT-1231`` on pins that the repair
-  did not touch, and each retry is a full pass of the router over the
-  block. Run r16 needed three attempts.
-- Sign-off's ``rtl`` check leaves 4 of 20,723 compare points to 20,000
-  random cycles.
+- Hold at FF is +3.0 ps in the ECO revision and +3.5 ps in the base, on
+  the repack's link into the write data register, against +7.2 ps in
+  release 1.1.
+- The router stops with ``DRT-1231`` on pins that a change on the routed
+  database did not touch, and each retry is a full pass of the router over
+  the block. In run r17 the repair stage needed one attempt and the ECO
+  stage two.
+- Sign-off's ``rtl`` check leaves the next states of 3 of 6,048 registers
+  (``normalize.partial_carry_q[318]``, ``[334]`` and ``[350]``) to 64 random
+  runs of 20,000 cycles.
 - Survivors 4, 5 and 95 of the mutation draws are answered by the register
   file's unit bench and a proof on one bank, outside sign-off's own draw
   (``runs/mutants.rst``, section 8).

@@ -41,6 +41,8 @@ r15    Clean checkout, release     2b11706        +9.6       0         +7.2     
 r16    Macro clock gates, first    0cdca3b        +13.6      0         +3.8       0         0      10,639 (57%)    r16-macro-clock-gates.rst
        full run, development
        checkout, base revision
+r17    Core reset fixes, clean     11a414d        +19.6      0         +3.5       0         0      10,615 (57%)    r17-core-reset.rst
+       clone, base revision
 =====  ==========================  =============  =========  ========  =========  ========  =====  ==============  ===========================================
 
 Area is the standard-cell and macro area, with the utilization of the core in
@@ -61,6 +63,9 @@ The figures of r16 are sign-off's on its repaired base, the first layout
 with the macro clock gates; its ECO revision passed as well, and both were
 recorded (its record, section 4). Its area is sign-off's cell area and the
 macros' Liberty area.
+The figures of r17 are sign-off's on its repaired base, counted as for r16;
+its ECO revision passed as well, and both were recorded (its record,
+section 3).
 
 The function checks of the ECO revision's RTL, before its layout, are in
 eco_rtl.rst.

@@ -235,3 +235,40 @@ and passed every comparison in 336 s. Its summaries are in ``traces/``.
    TRACE CHECK PASS base-netlist
    TRACE CHECK PASS eco-netlist
    traces: 336 s
+
+
+6 Core reset fixes
+==================
+
+Commit 11a414d answers an AHB access made during ``rst_n`` at once and keeps
+the wakeups of an issue held through ``rst_n`` (DR-17, DR-18). The bench's
+``+test=core_reset`` gained directed cases for both and a random phase that
+starts short resets while an issue waits with a kept wakeup. The frozen
+RTL fails those cases, so ``frozen`` now accepts ``+test=core_reset`` from its
+first difference, at cycle 4514, where the present RTL grants the multiply
+held through a 2-cycle reset and the frozen RTL grants none. The frozen
+record keeps its partial traces for that reason. The reference comparison
+now also finds ``+test=core_reset`` differing, first at cycle 3614 by DR-10,
+ahead of any reset case. Every other run matches as before.
+
+In run r17, ``make traces`` ran in full at commit b0b3c2c on both revisions'
+final netlists and passed every comparison in 361 s. Its summaries are in
+``traces/``.
+
+.. code-block:: text
+
+   test=core_reset    differs from cycle 4514 in gnt_valid gnt_dst as expected
+   99742 cycles compared in 12 runs
+   TRACE CHECK PASS frozen
+
+=============  =================  ============================================================
+Comparison     Cycles compared    Differences accepted
+=============  =================  ============================================================
+reference      40,176             9 runs from their first differing cycle, 3 runs match
+frozen         99,742             ``+test=core_reset`` from cycle 4514, 11 runs match
+read-gate      31 occurrences     None, every run reaches the case
+base-netlist   110,430            ``res_data`` in 300 cycles, ``scan_out`` in every cycle
+eco-rtl        110,430            539 results, 46 copies, 37 stores, 3,136 cycles of held
+                                  ``res_data`` and 876 of held ``st_data``
+eco-netlist    110,430            ``res_data`` in 300 cycles, ``scan_out`` in every cycle
+=============  =================  ============================================================

@@ -9,38 +9,41 @@ radix-1000 groups with two multiplier groups per pass (a multiply every six
 cycles, written back 19 cycles after its grant), rounds in all five IEEE 754
 directions and repacks the result to DPD. An AHB-Lite slave on the fabric clock
 holds the rounding mode, trap enables and counters. Each bank of macros is
-clocked only in a cycle in which it reads or writes.
+clocked only in a cycle in which it reads or writes. During a core reset the
+AHB slave answers ERROR without waiting for the reset to end, and an issue
+held through the reset keeps the wakeups of its wait.
 
-![Routed layout of dfu, run r16](runs/dfu_final.png)
+![Routed layout of dfu, run r17](runs/dfu_final.png)
 
-Routed layout of the base revision in run r16, cells coloured by unit (dark:
+Routed layout of the base revision in run r17, cells coloured by unit (dark:
 macros and their tie cells; red: issue queue; orange: register file
 channels; yellow: unpack; green: array; blue: normalizer; purple: rounder;
 pink: repack; cyan: AHB and registers). Cells without a unit in their name
 take the unit that most of their connected cells have, and 0.2% keep none
 and are grey. The global-route congestion of the same run is in
-`runs/dfu_congestion.png`. Both pictures come from r16's `make pictures`.
+`runs/dfu_congestion.png`. Both pictures come from r17's `make pictures`.
 
 Release 2.0 gates the register file's macro clocks, which brings the
-workload power at SS from 120.9 mW to 47.6 mW (estimate), and hands
-off constraints that a timer reads with nothing else. Its first full run,
-r16 (`runs/r16-macro-clock-gates.rst`, commit 4fbd9ef), passed every step
-of `make signoff` but sign-off's `record` check, which compares with release
-1.1's figures, and `signoff run --record` then gave SIGNOFF PASS for the
-base revision (28 checks) and the rounding-mode ECO revision (29 checks)
-and wrote their figures to `runs/signoff.csv`.
-Release 2.0 is not yet made: it is made by one `make -j2 signoff` in a clean
-checkout with an empty build folder at the commit that holds those
-figures, and that run has not been made. Release 1.1 stays buildable at
-commit f70ab32 (run r15, `runs/r15-release.rst`, doc/release-1.1.rst), and
-release 1.0 at commit 90c6d76.
+workload power at SS from 120.9 mW to 47.5 mW (estimate), mends two faults
+of the core reset (DR-17, DR-18) and hands off constraints that a timer
+reads with nothing else. Run r17 (`runs/r17-core-reset.rst`) laid out the
+RTL of commit 11a414d from a clean clone with an empty build folder, and
+`signoff run --record` at commit b0b3c2c gave SIGNOFF PASS for the base
+revision (28 checks) and the rounding-mode ECO revision (29 checks), whose
+figures `runs/signoff.csv` holds. Release 2.0 is not yet made: it is made
+by one `make -j2 signoff` in a clean checkout with an empty build folder at
+a commit that holds those figures. Release 1.1 stays buildable at commit
+f70ab32 (run r15, `runs/r15-release.rst`, doc/release-1.1.rst), and release
+1.0 at commit 90c6d76. No ECO script or patch of an earlier layout is left
+that the present layout does not use.
 
 ## Targets and measured results
 
-Every figure below comes from run r16 at commit 4fbd9ef (section 4 of its
-record), made in the development checkout, with release 1.1's figures (run
-r15) in parentheses. The base revision is the layout after the scripted
-repair stage, and the ECO revision is the rounding ECO on that layout.
+Every figure below comes from run r17 (section 3 of its record): the
+layout of a clean clone of commit 11a414d, judged by `signoff run --record`
+at commit b0b3c2c, with run r16's figures in parentheses. The base
+revision is the layout after the scripted repair stage, and the ECO
+revision is the rounding ECO on that layout.
 Power, IR drop and every path through a macro rest on the macros'
 typical-only model and are estimates.
 
@@ -49,68 +52,72 @@ typical-only model and are estimates.
 | Multiplier groups per pass | 2 to 4 | 2 | 2 | bench `test=workload` |
 | Cycles per multiply x groups | at most 12 | 6 x 2 = 12 | 6 x 2 = 12 | bench `test=workload` |
 | Grant to write-back less passes | at most 14 | 19 - 6 = 13 | 19 - 6 = 13 | bench `test=workload` |
-| Power at SS, workload | at most 55 mW | 47.6 mW, 38.6 mW of it in the macros (120.9, 111.6), estimate | 47.6 mW (120.9), estimate | sign-off `power`, `goals` |
-| Core clock, setup at SS, func | 1111 ps, slack >= 0 | +13.6 ps (+9.6); TT +114.1 ps, FF +168.2 ps | +14.1 ps (+9.4); TT +115.1 ps, FF +168.3 ps | sign-off `slack` |
-| Hold at SS, TT and FF, both modes | slack >= 0 | +3.8 ps at FF (+7.2); SS +30.7 ps, TT +13.2 ps | +3.8 ps at FF (+7.1); SS +30.8 ps, TT +14.2 ps | sign-off `slack` |
-| Shift mode, 100 MHz, setup | slack >= 0 | +4,405 ps at SS | +4,405 ps at SS | sign-off `slack` |
-| Port registers near the mean clock arrival | 5% of the period (55.6 ps) | 25.7 ps (29.1), insertion 300 ps at SS | 25.7 ps (29.1) | sign-off `clocks` |
-| Clock-pin slew at TT | at most 60 ps | 24.5 ps (25.1) | 24.5 ps (25.1) | sign-off `clocks` |
-| Slew, capacitance | Liberty, 320 ps | met at SS, TT and FF (worst 291 ps) | met at SS, TT and FF (worst 291 ps) | sign-off `electrical` |
-| Placed cells | about 50,000 | 52,759 (46,625 logic cells); 1,780 hold buffers (2,304) | 52,766 standard cells (46,757 logic cells) | sign-off `placement`, `size` |
-| Outline | about 1.6:1, 52% at start | 177.571 x 112.602 um die (19,995 um2), 1.58:1, 52.0% | same outline | `make check-layout`, doc/spec.rst section 5.1 |
+| Power at SS, workload | at most 55 mW | 47.5 mW, 38.6 mW of it in the macros (47.6, 38.6), estimate | 47.5 mW (47.6), estimate | sign-off `power`, `goals` |
+| Core clock, setup at SS, func | 1111 ps, slack >= 0 | +19.6 ps (+13.6); TT +121.7 ps, FF +174.5 ps | +19.8 ps (+14.1); TT +121.7 ps, FF +174.5 ps | sign-off `slack` |
+| Hold at SS, TT and FF, both modes | slack >= 0 | +3.5 ps at FF (+3.8); SS +16.0 ps, TT +10.5 ps | +3.0 ps at FF (+3.8); SS +15.3 ps, TT +10.0 ps | sign-off `slack` |
+| Shift mode, 100 MHz, setup | slack >= 0 | +4,364 ps at SS (+4,405) | +4,364 ps at SS (+4,405) | sign-off `slack` |
+| Port registers near the mean clock arrival | 5% of the period (55.6 ps) | 25.1 ps (25.7), insertion 275 ps at SS | 25.5 ps (25.7) | sign-off `clocks` |
+| Clock-pin slew at TT | at most 60 ps | 30.1 ps (24.5) | 30.1 ps (24.5) | sign-off `clocks` |
+| Slew, capacitance | Liberty, 320 ps | met at SS, TT and FF (worst 301 ps) | met at SS, TT and FF (worst 301 ps) | sign-off `electrical` |
+| Placed cells | about 50,000 | 52,404 (46,513 logic cells); 1,575 hold buffers (1,780) | 52,411 standard cells (46,563 logic cells) | sign-off `placement`, `size` |
+| Outline | about 1.6:1, 52% at start | 177.506 x 112.561 um die (19,980 um2), 1.58:1, 52.1% | same outline | `make check-layout`, doc/spec.rst section 5.1 |
 | Routing layers | M1 to M7 | M2 to M7, no router or deck violation | M2 to M7, no router or deck violation | sign-off `routing`, `drc` |
-| SLVT share | at most 32% | 4.6% (2,446 of 52,759 standard cells) | 4.6% (2,450 of 52,766) | `make check-layout` |
-| Static IR drop at SS, 2 mW per macro | 3% (18.9 mV) | 4.4 mV, 0.7% (12.5 mV), estimate | 4.4 mV, 0.7%, estimate | sign-off `ir` |
+| SLVT share | at most 32% | 4.5% (2,380 of 52,404 standard cells) | 4.6% (2,385 of 52,411) | `make check-layout` |
+| Static IR drop at SS, 2 mW per macro | 3% (18.9 mV) | 4.4 mV, 0.7% (4.4 mV), estimate | 4.4 mV, 0.7%, estimate | sign-off `ir` |
 | Coverage of lines and branches | 90% | 100% (574 lines, 199 branches) | 100% (576 lines, 201 branches) | sign-off `coverage` |
 | Mutants, default draw | 85%, 70% in control | 28 of 30, 20 of 20 (survivors 4 and 5 answered) | 28 of 30, 20 of 20 | sign-off `mutants` (`runs/mutants.rst`) |
 | Equivalence, RTL match, crossings, gate-level bench | pass | pass | pass, against the patched RTL | sign-off `equiv`, `rtl`, `crossings`, `gatesim` |
 | ECO: instances added or moved, new flops, frozen macros and clock tree | at most 300, at most 4 | n/a | 20 added or moved (13 removed), no flop; macros, clock tree, pins and outline unchanged | sign-off `frozen`, `goals` |
 | Scan chains shifted, no unknown output after reset | pass | 8 chains, 6,005 flops; no unknown output | 8 chains, 6,005 flops; no unknown output | `make check-scan`, `make check-xprop` |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | SIGNOFF PASS, 29 checks passed | `signoff run --record` on r16 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | SIGNOFF PASS, 29 checks passed | `signoff run --record` on r17 at b0b3c2c |
 
 
-The ECO revision's figures of r16 are those of its `signoff run --record`
-on r16's ECO layout, and the base revision's those of its `--record` run,
-whose checks passed as in the make run's sign-off step (which failed only
-`record`, as expected of a first run at the new power).
+The scan, reset and layout rows come from the steps of r17's make run, at
+commit 11a414d for the base revision and b0b3c2c for the ECO revision.
 
 ## Status
 
-RTL freeze was declared at commit f596096 on the RTL of commit 2b11706. The
-macro clock gates are the one RTL change after it (commit 0cdca3b), made
-for power, with r15's power figure as its reason. The outline is sized from
-the synthesized area at 52% utilization and grew with the gates from
-177.478 x 112.544 um to 177.571 x 112.602 um, within the outline goal.
+RTL freeze was declared at commit f596096 on the RTL of commit 2b11706.
+Two RTL changes followed it: the macro clock gates (commit 0cdca3b), made
+for power with r15's power figure as its reason, and the core reset fixes
+of DR-17 and DR-18 (commit 11a414d). The outline is sized from the
+synthesized area at 52% utilization and is 177.506 x 112.561 um, within
+the outline goal.
 
-Closed: the specification, interface, design review (DR-1 to DR-16) and
+Closed: the specification, interface, design review (DR-1 to DR-18) and
 integration documents; the reference model and vectors; the RTL at G = 2
 with clock gating of the registers and of the macros, and scan ports; the
 bench (twelve runs, all passing, 100% line and branch coverage, a scan
 capture phase that sees 45 of the 48 clock gates with a functional test
-enable); the port-trace comparisons against the first verified RTL (commit
-905931c), against the RTL frozen before the macro gates (commit 2b11706, no
-difference in any cycle of the twelve runs) and between RTL and netlists,
-with the check that each issue into an empty queue gets its read clock
-(`make traces`, `runs/traces.rst`); the answers to the mutation survivors
-(`make mutant-answers`, `runs/mutants.rst`); the mode constraints; the flow
-from synthesis to GDS with scan, clock tree, routing and a scripted repair
-stage on the routed database; the rounding-mode ECO stage; the project's
-scan, reset and layout checks; the hand-off views with plain SDC of each
-mode and corner, timed against sign-off (`make handoff`,
-`make handoff-rounding`); the layout and congestion pictures; releases 1.0
-and 1.1.
+enable, and core reset cases for an AHB access in a long reset and an issue
+held through a short one); the same twelve runs at G = 4
+(`make bench-g4`, in CI); the port-trace comparisons against the first
+verified RTL (commit 905931c), against the RTL frozen before the macro
+gates (commit 2b11706, every run matching in every cycle but
+`+test=core_reset`, which differs from its first reset case that the fixes
+change) and between RTL and netlists, with the check that each issue into
+an empty queue gets its read clock (`make traces`, `runs/traces.rst`); the
+answers to the mutation survivors (`make mutant-answers`,
+`runs/mutants.rst`); the mode constraints; the flow from synthesis to GDS
+with scan, clock tree, routing and a scripted repair stage on the routed
+database; the rounding-mode ECO stage; the project's scan, reset and layout
+checks; the hand-off views with plain SDC of each mode and corner, timed
+against sign-off (`make handoff`, `make handoff-rounding`); the layout and
+congestion pictures; releases 1.0 and 1.1.
 
-Run r16 is the first full run of the gated design. The make run's steps
-passed except sign-off's `record` check, which compares with the figures of
-release 1.1, and both revisions gave SIGNOFF PASS when recorded with
-`signoff run --record`, whose figures `runs/signoff.csv` now holds. The run
-was made in the development checkout, and three faults found on the way were
-fixed in the flow and the run continued from the stage each fix changed (its
-record, table at the top). `make handoff handoff-rounding` then built the
-views of both revisions from r16, and both `check_views.py` and
-`check_view_timing.py` passed on each, every port group of the plain SDC
-views reading sign-off's slack in both modes at SS and FF (the record,
-section 6).
+Run r17 laid out the core reset fixes from a clean clone of commit 11a414d
+in one `make -j2 signoff NUM_CORES=8` of 153 minutes. Every step passed
+except sign-off's `record` check in each revision, which failed only on the
+wire length, 2.05% below r16's against the 2% allowed. While the flow ran,
+the clone was brought to commit b0b3c2c, which changes no flow input, so the
+ECO revision's steps and the traces ran there and the base revision's steps
+at 11a414d. `signoff run --record` at b0b3c2c then gave SIGNOFF PASS for both
+revisions, the base one with the new bench cases, and its figures are in
+`runs/signoff.csv`.
+`make handoff handoff-rounding` then built the views of both revisions from
+r17, and both `check_views.py` and `check_view_timing.py` passed on each,
+every port group of the plain SDC views reading sign-off's slack in both
+modes at SS and FF (the record, section 5).
 
 No target of the table is missed, so `tb/pending` lists nothing and there
 is no `signoff/pending`. The items below are open without a miss.
@@ -118,20 +125,20 @@ is no `signoff/pending`. The items below are open without a miss.
 Open:
 
 - Release 2.0 needs one `make -j2 signoff NUM_CORES=8` in a clean checkout
-  with an empty build folder at the commit that holds r16's recorded
+  with an empty build folder at a commit that holds r17's recorded
   figures, and the hand-off views built from it. That run has not been
   made, so DR-16 is covered only once it is, and 2.0 is not released.
 - Each change on the routed database is routed as a full pass of the
   router over the block (about 25 minutes at 8 threads). In that pass the
   router can stop with `DRT-1231` on a pin that the change did not touch.
-  The repair stage then runs again in a new session started by make, with
-  the nets of the named pins routed again, up to four attempts. In r16 it
-  needed three; r15 needed two, and the ECO stage routed clean in its first
-  attempt in r16. Why the router repeats the whole block was not looked
-  into in its sources.
-- Sign-off's `rtl` check proves all but 4 of its 20,723 compare points,
-  and `array.col_sum[501]`, `normalize.partial_carry_q[318]`, `[334]` and
-  `[350]` rest on 20,000 random cycles (release 1.1: the last three).
+  The stage then runs again in a new session started by make, with the
+  nets of the named pins routed again, up to four attempts. In r17 the
+  repair stage routed clean in its first attempt and the ECO stage in its
+  second; r16's repair stage needed three. Why the router repeats the whole
+  block was not looked into in its sources.
+- Sign-off's `rtl` check proves the next states of all but 3 of 6,048
+  registers, and `normalize.partial_carry_q[318]`, `[334]` and `[350]`
+  rest on 64 random runs of 20,000 cycles, as in release 1.1.
 
 CI: `.ci/run` passed on a clean clone of commit 864724e with an empty
 HOME and `NUM_CORES=4` (5 passed, 0 failed: model tests, the own checks'
@@ -143,12 +150,14 @@ lock beside them, so sign-off's `lock` check was not applicable there. No
 
 Known weaknesses:
 
-- Hold margins are thin: +3.8 ps at FF in both revisions of r16, on the
-  load input port paths into the load write register (`ld_data[113]` to
-  `register_file.load_data[113]`), where release 1.1 had +7.2 ps on the
-  repack's link from `pack.transport_word[86]` into `pack.wr_data_a[86]`.
-  The by-group report reads +3.3 ps on that path, 0.5 ps below sign-off,
-  which was not traced.
+- Hold margins are thin: +3.5 ps at FF in the base revision and +3.0 ps in
+  the ECO revision of r17, on the repack's link from
+  `pack.transport_word[10]` into `pack.wr_data_a[10]`, where r16 had +3.8
+  ps on the load input port paths and release 1.1 +7.2 ps.
+- The bench's random core now holds a waiting issue through a core reset,
+  as the interface requires, and its default draw reaches an issue held
+  through a reset with a kept wakeup twice in `+test=core_reset`. The other
+  runs have no core reset.
 - Mutant 28 of the draw `--seed 2` (a digit count under a carry) is proved
   equal at the ports in every functional cycle after a reset
   (`make formal-digits`, `make formal-top-group`), with scan off and at
@@ -220,7 +229,8 @@ The test command, which `.ci/run` calls:
 
 It runs the model tests, the tests of the project's own checks on inputs
 that must fail, `signoff run signoff/dfu.toml --only
-lock,design,bench,coverage,mutants`, the flow through global placement with
+lock,design,bench,coverage,mutants`, the bench's twelve runs at G = 4
+(`make bench-g4`), the flow through global placement with
 its constraint, macro, supply and floorplan checks, and `signoff run --early`
 on the placed database.
 
@@ -244,7 +254,8 @@ and `make check-layout` (SLVT share, outline, a single flat level, so the
 whole run is flat timing), with `-rounding` targets for the ECO revision.
 It then runs `make traces` (the port traces of the twelve bench runs on the
 reference RTL of commit 905931c, the RTL frozen before the macro gates
-(commit 2b11706, which must match in every cycle), the present RTL with
+(commit 2b11706, which must match in every cycle of every run but the
+core reset run, whose listed difference the reset fixes make), the present RTL with
 the read-gate monitor bound in, the ECO RTL and both final netlists,
 compared against `tests/cases/traces/expected.toml`; `make traces-rtl`
 runs the RTL comparisons alone),
