@@ -108,7 +108,9 @@ Wire length                         355,347 um        355,406 um        346,464 
 Power by class for release 1.1 comes from run r15b, which rebuilt release
 1.1's flow, on its routed base before the repair stage; its total equals
 r15's. Both revisions of r17 gave SIGNOFF PASS when recorded (``dfu`` 28
-checks, ``dfu-rounding`` 29), and the goal of at most 55 mW passed in both.
+checks, ``dfu-rounding`` 29), and again in a second ``make -j2 signoff`` on
+the same layout at commit 0ea20dd, which passed every step (29 and 30
+checks, ``record`` included). The goal of at most 55 mW passed in both.
 
 
 4 Open Items

@@ -160,6 +160,18 @@ TT rose by 5.6 ps (on ``register_file.read_copy[1].bank_select[3]``), was not
 traced.
 
 
+``make -j2 signoff NUM_CORES=8 SIGNOFF_JOBS=6`` was then run again in the
+same clone at commit 0ea20dd, which holds the recorded figures. No flow
+stage was redone, every step ran at that commit in 42 min 42 s, and every
+step passed, ``record`` included:
+
+.. code-block:: text
+
+   SIGNOFF PASS dfu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dfu-rounding: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF STEPS FAILED: base 0, rounding 0
+
+
 5 Hand-off views
 ================
 
@@ -185,9 +197,9 @@ and FF:
 6 What r17 leaves open
 ======================
 
-- The base revision's steps of the make run ran at commit 11a414d, before
-  the bench's new reset cases. Its bench, coverage, mutants and gate-level
-  runs at commit b0b3c2c come from the ``--record`` run of section 3.
+- The layout was built at commit 11a414d and its steps last ran at commit
+  0ea20dd in the same build folder, so r17 is not one make run from an
+  empty build at one commit, which a release run is.
 - Hold at FF is +3.0 ps in the ECO revision, the thinnest margin of the
   block.
 - ``make bench-g4`` runs the bench at G = 4 on the RTL only. No layout is

@@ -30,18 +30,21 @@ reads with nothing else. Run r17 (`runs/r17-core-reset.rst`) laid out the
 RTL of commit 11a414d from a clean clone with an empty build folder, and
 `signoff run --record` at commit b0b3c2c gave SIGNOFF PASS for the base
 revision (28 checks) and the rounding-mode ECO revision (29 checks), whose
-figures `runs/signoff.csv` holds. Release 2.0 is not yet made: it is made
-by one `make -j2 signoff` in a clean checkout with an empty build folder at
-a commit that holds those figures. Release 1.1 stays buildable at commit
-f70ab32 (run r15, `runs/r15-release.rst`, doc/release-1.1.rst), and release
-1.0 at commit 90c6d76. No ECO script or patch of an earlier layout is left
-that the present layout does not use.
+figures `runs/signoff.csv` holds. A second `make -j2 signoff` on that layout
+at commit 0ea20dd then passed every step, with SIGNOFF PASS for both
+revisions (29 and 30 checks, `record` included). Release 2.0 is not yet
+made: it is made by one `make -j2 signoff` in a clean checkout with an empty
+build folder at a commit that holds those figures. Release 1.1 stays
+buildable at commit f70ab32 (run r15, `runs/r15-release.rst`,
+doc/release-1.1.rst), and release 1.0 at commit 90c6d76. No ECO script or
+patch of an earlier layout is left that the present layout does not use.
 
 ## Targets and measured results
 
 Every figure below comes from run r17 (section 3 of its record): the
 layout of a clean clone of commit 11a414d, judged by `signoff run --record`
-at commit b0b3c2c, with run r16's figures in parentheses. The base
+at commit b0b3c2c and again by `make -j2 signoff` at commit 0ea20dd with
+the same figures, with run r16's figures in parentheses. The base
 revision is the layout after the scripted repair stage, and the ECO
 revision is the rounding ECO on that layout.
 Power, IR drop and every path through a macro rest on the macros'
@@ -69,7 +72,7 @@ typical-only model and are estimates.
 | Equivalence, RTL match, crossings, gate-level bench | pass | pass | pass, against the patched RTL | sign-off `equiv`, `rtl`, `crossings`, `gatesim` |
 | ECO: instances added or moved, new flops, frozen macros and clock tree | at most 300, at most 4 | n/a | 20 added or moved (13 removed), no flop; macros, clock tree, pins and outline unchanged | sign-off `frozen`, `goals` |
 | Scan chains shifted, no unknown output after reset | pass | 8 chains, 6,005 flops; no unknown output | 8 chains, 6,005 flops; no unknown output | `make check-scan`, `make check-xprop` |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | SIGNOFF PASS, 29 checks passed | `signoff run --record` on r17 at b0b3c2c |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | SIGNOFF PASS, 30 checks passed | `make -j2 signoff` on r17 at 0ea20dd |
 
 
 The scan, reset and layout rows come from the steps of r17's make run, at
@@ -113,7 +116,9 @@ the clone was brought to commit b0b3c2c, which changes no flow input, so the
 ECO revision's steps and the traces ran there and the base revision's steps
 at 11a414d. `signoff run --record` at b0b3c2c then gave SIGNOFF PASS for both
 revisions, the base one with the new bench cases, and its figures are in
-`runs/signoff.csv`.
+`runs/signoff.csv`. A second `make -j2 signoff` in the same clone at commit
+0ea20dd redid no flow stage and passed every step, `record` included (SIGNOFF
+PASS, 29 checks for the base revision and 30 for the ECO revision).
 `make handoff handoff-rounding` then built the views of both revisions from
 r17, and both `check_views.py` and `check_view_timing.py` passed on each,
 every port group of the plain SDC views reading sign-off's slack in both
@@ -140,13 +145,13 @@ Open:
   registers, and `normalize.partial_carry_q[318]`, `[334]` and `[350]`
   rest on 64 random runs of 20,000 cycles, as in release 1.1.
 
-CI: `.ci/run` passed on a clean clone of commit 864724e with an empty
-HOME and `NUM_CORES=4` (5 passed, 0 failed: model tests, the own checks'
-tests, design, bench, coverage and mutants, the flow through global
-placement with its checks, and the early sign-off run). The clones had no
-lock beside them, so sign-off's `lock` check was not applicable there. No
-[[fault]] is listed, so the `faults` check is N/A. The commits after
-864724e change only documents and run records.
+CI: `.ci/run` passed on a clean clone of commit b0b3c2c with an empty
+HOME and `NUM_CORES=4` in 17.5 minutes (6 passed, 0 failed: model tests,
+the own checks' tests, design, bench, coverage and mutants, the bench at
+G = 4, the flow through global placement with its checks, and the early
+sign-off run). The clone had no lock beside it, so sign-off's `lock` check
+was not applicable there. No [[fault]] is listed, so the `faults` check is
+N/A. The commits after b0b3c2c change only documents and run records.
 
 Known weaknesses:
 
