@@ -75,8 +75,9 @@ typical-only model and are estimates.
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | SIGNOFF PASS, 30 checks passed | `make -j2 signoff` on r17 at 0ea20dd |
 
 
-The scan, reset and layout rows come from the steps of r17's make run, at
-commit 11a414d for the base revision and b0b3c2c for the ECO revision.
+The scan, reset and layout rows come from the steps of r17's second make
+run, at commit 0ea20dd for both revisions, which gave the same results as
+its first.
 
 ## Status
 
@@ -119,8 +120,8 @@ revisions, the base one with the new bench cases, and its figures are in
 `runs/signoff.csv`. A second `make -j2 signoff` in the same clone at commit
 0ea20dd redid no flow stage and passed every step, `record` included (SIGNOFF
 PASS, 29 checks for the base revision and 30 for the ECO revision).
-`make handoff handoff-rounding` then built the views of both revisions from
-r17, and both `check_views.py` and `check_view_timing.py` passed on each,
+Between the two make runs, `make handoff handoff-rounding` built the views
+of both revisions from r17 at commit b0b3c2c, and both `check_views.py` and `check_view_timing.py` passed on each,
 every port group of the plain SDC views reading sign-off's slack in both
 modes at SS and FF (the record, section 5).
 
