@@ -146,12 +146,13 @@ Open:
   registers, and `normalize.partial_carry_q[318]`, `[334]` and `[350]`
   rest on 64 random runs of 20,000 cycles, as in release 1.1.
 
-CI: `.ci/run` passed on a clean clone of commit b0b3c2c with an empty
-HOME and `NUM_CORES=4` in 17.5 minutes (6 passed, 0 failed: model tests,
+CI: `.ci/run` passed on clean clones of commits b0b3c2c and bd1c524 with
+an empty HOME and `NUM_CORES=4` in 17.5 and 16.1 minutes (6 passed, 0
+failed each: model tests,
 the own checks' tests, design, bench, coverage and mutants, the bench at
 G = 4, the flow through global placement with its checks, and the early
-sign-off run). The clone had no lock beside it, so sign-off's `lock` check
-was not applicable there. No [[fault]] is listed, so the `faults` check is
+sign-off run). The clones had no lock beside them, so sign-off's `lock`
+check was not applicable there. No [[fault]] is listed, so the `faults` check is
 N/A. The commits after b0b3c2c change only documents and run records.
 
 Known weaknesses:
