@@ -117,8 +117,8 @@ DR-17   An AHB read made in the 15th cycle   Serious   While ``rst_n`` is low th
         of a 3,000-cycle ``rst_n`` holds               acknowledge also rises once the      ``ID`` and a write of ``MODE``
         ``hreadyout`` low for 996 ``hclk``             link flop is clear, with the error   in a 3,000-cycle reset, each
         cycles, which stalls the whole AHB             bit in the response registers. The   answered ERROR within the
-        layer until the core reset ends                access is answered ERROR at once     crossing's wait states
-                                                       and not performed
+        layer until the core reset ends                access is answered ERROR before the  crossing's wait states
+                                                       reset ends, and not performed
 DR-18   A multiply that waits for            Serious   The kept wakeups are cleared only    ``+test=core_reset``: the
         ``iss_ready`` through a 2-cycle                by a cycle without ``iss_valid``     multiply held through the
         ``rst_n`` is accepted after it                 or by acceptance, not by ``rst_n``.  reset, with its wakeup before

@@ -246,7 +246,13 @@ does not hold the multiplier.
 The AHB side keeps running and accepts transfers during ``rst_n``. An access
 that reaches the ``clk`` side while ``rst_n`` is low is answered ERROR, without
 waiting for the reset to end, and is not performed. Its data phase has the
-wait states of a word access in section 4. An access that is pending when
+wait states of a word access in section 4, except when the ``clk`` side first
+sees the request in the cycle that ends with the first edge to sample
+``rst_n`` low. The acknowledge then rises one ``clk`` period later, so that
+round trip takes four ``clk`` periods instead of three, and floor(4C / H)
+takes the place of floor(3C / H) in its bound. With the ``hclk`` period at
+least twice the ``clk`` period, that is at most one wait state more, and none
+at the rated clocks (H = 3C). An access that is pending when
 ``rst_n`` falls is answered OKAY when it was performed before the reset took
 effect, or reaches the ``clk`` side after the reset ended, and ERROR otherwise.
 Which of the two applies depends on the phase of the reset and is free. No
@@ -326,7 +332,8 @@ acknowledge to fall, and the access takes two round trips and at most
 and 7 ``hclk`` cycles (15 and 21 ``clk`` cycles). The first access after
 ``hresetn`` also waits for the hold-off, which raises its request no earlier
 than the eighth ``hclk`` edge after the last edge that sampled ``hresetn`` low.
-This adds up to six wait states, for at most 11 at the rated clocks. A
+This adds up to six wait states, for at most 11 at the rated clocks. An
+access that meets a core reset has the bound of section 3.1. A
 synchronizer flop that resolves late can add one period of its clock to a
 crossing, which RTL simulation does not show.
 
