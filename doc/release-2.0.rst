@@ -17,7 +17,7 @@ held through a core reset, and hands off constraints that a timer reads
 with nothing else sourced. It holds two revisions of the same hard
 block, which share one outline, one LEF and one pin order:
 
-- the base revision, from the RTL of commit 11a414d, built by the flow to
+- the base revision, from the RTL of commit 25c96c5, built by the flow to
   GDS and finished by the scripted repair stage on the routed database
   (flow variant ``repair``);
 - the rounding-mode ECO revision, in which the spare rounding codes 5 and 6
@@ -25,20 +25,23 @@ block, which share one outline, one LEF and one pin order:
   (Driftwood-DFU Specification, section 11), built by the ECO stage on the
   base layout (flow variant ``rounding``).
 
-The release is made by one ``make -j2 signoff NUM_CORES=8`` in a clean
-checkout with an empty ``build/`` at the release commit, which holds the
-figures of run r17 in ``runs/signoff.csv``. That run has not been made
-yet, so release 2.0 is not made. The figures below are those of run r17
-(``runs/r17-core-reset.rst``), laid out from a clean clone of commit
-11a414d and signed off with ``signoff run --record`` at commit b0b3c2c.
-Release 1.1 stays buildable at commit f70ab32.
+The release commit is 25c96c5. Release 2.0 was made by run r18
+(``runs/r18-release-2.0.rst``): one ``make -j2 signoff NUM_CORES=8
+SIGNOFF_JOBS=6`` in a fresh clone of that commit with an empty ``build/``,
+which passed every step in both revisions, ``record`` included, against the
+figures of run r17 that the commit holds in ``runs/signoff.csv``. The
+views were then built by ``make handoff handoff-rounding`` in the same
+clone, and their checks passed. The RTL of 25c96c5 is that of commit
+11a414d, which run r17 laid out, and r18's layouts are r17's, DEF for DEF,
+so the figures below are those of both runs. Release 1.1 stays buildable at
+commit f70ab32.
 
 
 2 Changes since release 1.1
 ===========================
 
 The changes are listed below by the part of the block that they touch
-(``git diff f70ab32 b0b3c2c``).
+(``git diff f70ab32 25c96c5``).
 
 ==================  =============================================================
 Part                Change
@@ -69,6 +72,8 @@ Verification        Trace comparison with the frozen RTL over all twelve runs,
                     G = 4 (``make bench-g4``)
 Sign-off            A goal of at most 55 mW on ``power_mw`` in both
                     configurations
+Documents           The wait states of an AHB access that meets a core reset
+                    (Driftwood-DFU Interface, section 3.1)
 ==================  =============================================================
 
 The outline changed from 177.478 x 112.544 um to 177.506 x 112.561 um,
@@ -79,7 +84,7 @@ um2, and the LEF and pin positions change with it.
 3 Figures
 =========
 
-The table gives sign-off's figures of run r17 for both revisions, beside
+The table gives sign-off's figures of runs r17 and r18 for both revisions, beside
 release 1.1's (run r15). Power, IR drop and every path
 through a register file macro rest on the macros' typical-only model and
 are estimates.
@@ -110,7 +115,9 @@ Power by class for release 1.1 comes from run r15b, which rebuilt release
 r15's. Both revisions of r17 gave SIGNOFF PASS when recorded (``dfu`` 28
 checks, ``dfu-rounding`` 29), and again in a second ``make -j2 signoff`` on
 the same layout at commit 0ea20dd, which passed every step (29 and 30
-checks, ``record`` included). The goal of at most 55 mW passed in both.
+checks, ``record`` included). The release run r18 passed every step with
+the same checks and the same figures. The goal of at most 55 mW passed in
+both revisions.
 
 
 4 Open Items
@@ -119,7 +126,6 @@ checks, ``record`` included). The goal of at most 55 mW passed in both.
 The items below are open. None is a miss against a limit, so
 ``tb/pending`` lists nothing and there is no ``signoff/pending``.
 
-- The release run itself (section 1) has not been made.
 - Hold at FF is +3.0 ps in the ECO revision and +3.5 ps in the base, on
   the repack's link into the write data register, against +7.2 ps in
   release 1.1.

@@ -43,6 +43,9 @@ r16    Macro clock gates, first    0cdca3b        +13.6      0         +3.8     
        checkout, base revision
 r17    Core reset fixes, clean     11a414d        +19.6      0         +3.5       0         0      10,615 (57%)    r17-core-reset.rst
        clone, base revision
+r18    Release 2.0, clean clone,   25c96c5        +19.6      0         +3.5       0         0      10,615 (57%)    r18-release-2.0.rst
+       one make run of both
+       revisions, base revision
 =====  ==========================  =============  =========  ========  =========  ========  =====  ==============  ===========================================
 
 Area is the standard-cell and macro area, with the utilization of the core in
@@ -66,6 +69,10 @@ macros' Liberty area.
 The figures of r17 are sign-off's on its repaired base, counted as for r16;
 its ECO revision passed as well, and both were recorded (its record,
 section 3).
+The figures of r18 are sign-off's on its repaired base, counted as for r16;
+r18 is the release run of 2.0, one make run of both revisions at one commit
+from an empty build folder. Its layouts are those of r17, DEF for DEF, and
+every step passed, ``record`` included (its record, section 2).
 
 The function checks of the ECO revision's RTL, before its layout, are in
 eco_rtl.rst.

@@ -13,38 +13,39 @@ clocked only in a cycle in which it reads or writes. During a core reset the
 AHB slave answers ERROR without waiting for the reset to end, and an issue
 held through the reset keeps the wakeups of its wait.
 
-![Routed layout of dfu, run r17](runs/dfu_final.png)
+![Routed layout of dfu, runs r17 and r18](runs/dfu_final.png)
 
-Routed layout of the base revision in run r17, cells coloured by unit (dark:
+Routed layout of the base revision in runs r17 and r18, cells coloured by unit (dark:
 macros and their tie cells; red: issue queue; orange: register file
 channels; yellow: unpack; green: array; blue: normalizer; purple: rounder;
 pink: repack; cyan: AHB and registers). Cells without a unit in their name
 take the unit that most of their connected cells have, and 0.2% keep none
 and are grey. The global-route congestion of the same run is in
-`runs/dfu_congestion.png`. Both pictures come from r17's `make pictures`.
+`runs/dfu_congestion.png`. Both pictures come from r17's `make pictures`,
+and r18's wrote the same bytes.
 
 Release 2.0 gates the register file's macro clocks, which brings the
 workload power at SS from 120.9 mW to 47.5 mW (estimate), mends two faults
 of the core reset (DR-17, DR-18) and hands off constraints that a timer
-reads with nothing else. Run r17 (`runs/r17-core-reset.rst`) laid out the
-RTL of commit 11a414d from a clean clone with an empty build folder, and
-`signoff run --record` at commit b0b3c2c gave SIGNOFF PASS for the base
-revision (28 checks) and the rounding-mode ECO revision (29 checks), whose
-figures `runs/signoff.csv` holds. A second `make -j2 signoff` on that layout
-at commit 0ea20dd then passed every step, with SIGNOFF PASS for both
-revisions (29 and 30 checks, `record` included). Release 2.0 is not yet
-made: it is made by one `make -j2 signoff` in a clean checkout with an empty
-build folder at a commit that holds those figures. Release 1.1 stays
+reads with nothing else. Release 2.0 is made at commit 25c96c5 by run r18
+(`runs/r18-release-2.0.rst`): one `make -j2 signoff NUM_CORES=8` in a fresh
+clone of that commit with an empty build folder, which passed every step
+with SIGNOFF PASS for the base revision (29 checks) and the rounding-mode
+ECO revision (30 checks), `record` included, and `make handoff
+handoff-rounding` after it. Its layouts are those of run r17
+(`runs/r17-core-reset.rst`), which laid out the same RTL (commit 11a414d)
+and whose figures, recorded by `signoff run --record`, `runs/signoff.csv`
+holds: the final databases of both runs give the same DEF, byte for byte,
+and sign-off gave the same figures. Release 1.1 stays
 buildable at commit f70ab32 (run r15, `runs/r15-release.rst`,
 doc/release-1.1.rst), and release 1.0 at commit 90c6d76. No ECO script or
 patch of an earlier layout is left that the present layout does not use.
 
 ## Targets and measured results
 
-Every figure below comes from run r17 (section 3 of its record): the
-layout of a clean clone of commit 11a414d, judged by `signoff run --record`
-at commit b0b3c2c and again by `make -j2 signoff` at commit 0ea20dd with
-the same figures, with run r16's figures in parentheses. The base
+Every figure below comes from the release run r18 at commit 25c96c5
+(sections 2 and 3 of its record), which gave the same figures as run r17
+(section 4 of r17's record), with run r16's figures in parentheses. The base
 revision is the layout after the scripted repair stage, and the ECO
 revision is the rounding ECO on that layout.
 Power, IR drop and every path through a macro rest on the macros'
@@ -72,12 +73,11 @@ typical-only model and are estimates.
 | Equivalence, RTL match, crossings, gate-level bench | pass | pass | pass, against the patched RTL | sign-off `equiv`, `rtl`, `crossings`, `gatesim` |
 | ECO: instances added or moved, new flops, frozen macros and clock tree | at most 300, at most 4 | n/a | 20 added or moved (13 removed), no flop; macros, clock tree, pins and outline unchanged | sign-off `frozen`, `goals` |
 | Scan chains shifted, no unknown output after reset | pass | 8 chains, 6,005 flops; no unknown output | 8 chains, 6,005 flops; no unknown output | `make check-scan`, `make check-xprop` |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | SIGNOFF PASS, 30 checks passed | `make -j2 signoff` on r17 at 0ea20dd |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | SIGNOFF PASS, 30 checks passed | `make -j2 signoff`, r18 at 25c96c5 |
 
 
-The scan, reset and layout rows come from the steps of r17's second make
-run, at commit 0ea20dd for both revisions, which gave the same results as
-its first.
+The scan, reset and layout rows come from the steps of r18's make run at
+commit 25c96c5, which gave the same results as both make runs of r17.
 
 ## Status
 
@@ -107,44 +107,44 @@ with scan, clock tree, routing and a scripted repair stage on the routed
 database; the rounding-mode ECO stage; the project's scan, reset and layout
 checks; the hand-off views with plain SDC of each mode and corner, timed
 against sign-off (`make handoff`, `make handoff-rounding`); the layout and
-congestion pictures; releases 1.0 and 1.1.
+congestion pictures; releases 1.0, 1.1 and 2.0.
 
-Run r17 laid out the core reset fixes from a clean clone of commit 11a414d
-in one `make -j2 signoff NUM_CORES=8` of 153 minutes. Every step passed
-except sign-off's `record` check in each revision, which failed only on the
-wire length, 2.05% below r16's against the 2% allowed. While the flow ran,
-the clone was brought to commit b0b3c2c, which changes no flow input, so the
-ECO revision's steps and the traces ran there and the base revision's steps
-at 11a414d. `signoff run --record` at b0b3c2c then gave SIGNOFF PASS for both
-revisions, the base one with the new bench cases, and its figures are in
-`runs/signoff.csv`. A second `make -j2 signoff` in the same clone at commit
-0ea20dd redid no flow stage and passed every step, `record` included (SIGNOFF
-PASS, 29 checks for the base revision and 30 for the ECO revision).
-Between the two make runs, `make handoff handoff-rounding` built the views
-of both revisions from r17 at commit b0b3c2c, and both `check_views.py` and `check_view_timing.py` passed on each,
-every port group of the plain SDC views reading sign-off's slack in both
-modes at SS and FF (the record, section 5).
+Run r17 laid out the core reset fixes from a clean clone of commit 11a414d.
+Its first make run failed only sign-off's `record` check in each revision,
+on the wire length, 2.05% below r16's against the 2% allowed, and `signoff
+run --record` then recorded its figures in `runs/signoff.csv` (SIGNOFF
+PASS in both revisions). The release run r18 made one `make -j2 signoff
+NUM_CORES=8 SIGNOFF_JOBS=6` of 148 minutes in a fresh clone of commit
+25c96c5 with an empty build folder. Every step passed at that one commit,
+`record` included (SIGNOFF PASS, 29 checks for the base revision and 30 for
+the ECO revision), and its final databases give the same DEF as r17's.
+`make handoff handoff-rounding` then built the views of both revisions in
+the same clone, and both `check_views.py` and `check_view_timing.py`
+passed on each, every port group of the plain SDC views reading sign-off's
+slack in both modes at SS and FF (the record, section 3). That closes
+DR-16.
 
 No target of the table is missed, so `tb/pending` lists nothing and there
 is no `signoff/pending`. The items below are open without a miss.
 
 Open:
 
-- Release 2.0 needs one `make -j2 signoff NUM_CORES=8` in a clean checkout
-  with an empty build folder at a commit that holds r17's recorded
-  figures, and the hand-off views built from it. That run has not been
-  made, so DR-16 is covered only once it is, and 2.0 is not released.
 - Each change on the routed database is routed as a full pass of the
   router over the block (about 25 minutes at 8 threads). In that pass the
   router can stop with `DRT-1231` on a pin that the change did not touch.
   The stage then runs again in a new session started by make, with the
-  nets of the named pins routed again, up to four attempts. In r17 the
-  repair stage routed clean in its first attempt and the ECO stage in its
-  second; r16's repair stage needed three. Why the router repeats the whole
+  nets of the named pins routed again, up to four attempts. In r17 and r18
+  the repair stage routed clean in its first attempt and the ECO stage in
+  its second; r16's repair stage needed three. Why the router repeats the whole
   block was not looked into in its sources.
 - Sign-off's `rtl` check proves the next states of all but 3 of 6,048
   registers, and `normalize.partial_carry_q[318]`, `[334]` and `[350]`
   rest on 64 random runs of 20,000 cycles, as in release 1.1.
+- Why r17's tree stage needed 1,575 hold buffers where r16's needed 1,780,
+  and why the clock-pin slew at TT rose from 24.5 to 30.1 ps, was not
+  traced.
+- `make bench-g4` runs the bench at G = 4 on the RTL only. No layout is
+  made at G = 4.
 
 CI: `.ci/run` passed on clean clones of commits b0b3c2c and bd1c524 with
 an empty HOME and `NUM_CORES=4` in 17.5 and 16.1 minutes (6 passed, 0
@@ -158,7 +158,7 @@ N/A. The commits after b0b3c2c change only documents and run records.
 Known weaknesses:
 
 - Hold margins are thin: +3.5 ps at FF in the base revision and +3.0 ps in
-  the ECO revision of r17, on the repack's link from
+  the ECO revision of r17 and r18, on the repack's link from
   `pack.transport_word[10]` into `pack.wr_data_a[10]`, where r16 had +3.8
   ps on the load input port paths and release 1.1 +7.2 ps.
 - The bench's random core now holds a waiting issue through a core reset,
@@ -189,6 +189,10 @@ Known weaknesses:
   cycle after an `hresetn` edge that cut an access whose response was due,
   and any value in the cycle after the first `hresetn` edge after power-up
   (Driftwood-DFU Interface, section 4). A master ignores it there.
+- An AHB access that meets a core reset can have one wait state more than
+  the bound of the Interface, section 4, as its section 3.1 gives. The
+  bench checks the handshake time only away from a core reset, and in the
+  long-reset case against the bound of section 4.
 - The reset check in Icarus takes an unknown `if` condition as false in the
   RTL, so the RTL run can hide an X; the netlist runs do not, and pass.
 - Paths through the macros, power and IR drop rest on the macros'
