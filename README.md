@@ -146,14 +146,13 @@ Open:
 - `make bench-g4` runs the bench at G = 4 on the RTL only. No layout is
   made at G = 4.
 
-CI: `.ci/run` passed on clean clones of commits b0b3c2c and bd1c524 with
-an empty HOME and `NUM_CORES=4` in 17.5 and 16.1 minutes (6 passed, 0
-failed each: model tests,
-the own checks' tests, design, bench, coverage and mutants, the bench at
-G = 4, the flow through global placement with its checks, and the early
-sign-off run). The clones had no lock beside them, so sign-off's `lock`
-check was not applicable there. No [[fault]] is listed, so the `faults` check is
-N/A. The commits after b0b3c2c change only documents and run records.
+CI: `.ci/run` passed on a clean clone of commit 22077b9 with an empty HOME
+and `NUM_CORES=4` in 14.7 minutes (6 passed, 0 failed: model tests, the own
+checks' tests, design, bench, coverage and mutants, the bench at G = 4, the
+flow through global placement with its checks, and the early sign-off run),
+as it had on b0b3c2c and bd1c524. The clone had no lock beside it, so
+sign-off's `lock` check was not applicable there. No [[fault]] is listed, so
+the `faults` check is N/A. The commits after 22077b9 change only the README.
 
 Known weaknesses:
 
